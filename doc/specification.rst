@@ -1,0 +1,449 @@
+Nueces-ANC specification
+========================
+
+Nueces-ANC is a digital annealing core that minimizes a quadratic energy over
+512 binary variables with dense 4-bit signed couplings and 12-bit signed
+biases. A chip carries 16 cores on a problem stream. Each core either runs one
+replica of a shared problem or its own problem. The core is built in ASAP7 at
+850 MHz (1.176 ns) as a top level, ``anc_core``, and four copies of one hardened
+partition, ``anc_partition`` (``u_part0`` to ``u_part3``).
+
+The algorithm follows the differential stochastic annealing scheme of
+*Differential Stochastic Simulated Annealing Processor for Fully Connected
+2048-Spin Optimization* (Onizawa et al.), section 3: every variable is a
+candidate in every iteration, one random source is shared by sixteen
+variables, and only the coupling row of the variable that flips is read.
+
+Ports and registers are given in the interface document (*Nueces-ANC
+interface*). This document gives the algorithm, the pipeline, the memories,
+the clocks, resets and scan, and the physical plan.
+
+Problem and energy
+------------------
+
+The energy of a state x (x(i) in {0, 1}) is::
+
+    E(x) = sum over i<j of J(i,j) x(i) x(j)  +  sum over i of h(i) x(i)
+
+J(i,j) is a 4-bit two's complement value (-8 to 7) and h(i) a 12-bit two's
+complement value (-2048 to 2047). The loader must write a symmetric matrix
+with a zero diagonal. The hardware uses the stored values as they are, so an
+asymmetric matrix or a non-zero diagonal gives energies that are not E(x).
+
+The local field of variable i is f(i) = h(i) + sum over j of J(i,j) x(j). A
+flip of x(i) changes the energy by::
+
+    dE(i) = (1 - 2 x(i)) f(i)
+
+When x(j) flips from 0 to 1 every field moves by +J(i,j), and by -J(i,j) when
+it flips from 1 to 0.
+
+Sizes
+~~~~~
+
+=================  ======  ===========================================================
+quantity           width   reason
+=================  ======  ===========================================================
+field f(i)         15      abs(f) <= 2048 + 511 x 8 = 6136 < 2^13, signed, one spare bit
+flip energy dE(i)  16      signed, so that the threshold compare needs no range check
+threshold          16      -3570 to 7665 (below)
+energy E, best E   24      abs(E) <= 512 x 2048 + (512 x 511 / 2) x 8 = 2,095,104 < 2^21
+escape offset      12      unsigned, saturates at 4095
+temperature T      8       unsigned
+offset step        8       unsigned
+priority           8       unsigned
+=================  ======  ===========================================================
+
+Field arithmetic is exact within these widths, so the reference model uses
+plain integers and needs no wrap rule.
+
+The partition parameter ``VARS_PER_PART`` (V, 96 to 128, set to 128) is the
+number of variables in each partition. Partition p owns variables 128p to
+128p+V-1, so the variable index keeps its 9-bit form (partition in bits 8:7,
+lane in bits 6:0) whatever V is. The lane groups, random sources and bias
+words below scale with V.
+
+Random sources
+~~~~~~~~~~~~~~
+
+Each partition has V/16 random sources (eight at V = 128). Source g serves
+lanes 16g to 16g+15. A source is a 64-bit xorshift generator::
+
+    s = s ^ (s << 13)
+    s = s ^ (s >> 7)
+    s = s ^ (s << 17)          (all modulo 2^64)
+
+At run start the top gives partition p the seed word ``SEED xor C(p)``, with
+C = 0x9E3779B9, 0x3C6EF372, 0xDAA66D2B, 0x78DDE6E4 for p = 0 to 3. Source g of
+a partition whose seed word is w starts at::
+
+    s = (w << 32) | (w xor K(g))        K(g) = (0x85EBCA6B x (g+1)) mod 2^32
+
+K(g) is never zero, so the state is never zero. Every evaluation (forced or
+not) uses the sources' current states and then advances every source by one
+step.
+
+The lane at position k = lane mod 16 of its group reads the nibble
+``N(k) = s[4k+3:4k]``. Its noise index is N(k). Its priority is
+``16 N((k+8) mod 16) + N((k+4) mod 16)``.
+
+Noise table and acceptance
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The noise table holds the quartiles of a logistic distribution at 16
+points, scaled by 4 and rounded (index 0 to 15)::
+
+    -14 -9 -7 -5 -4 -3 -2 -1 1 2 3 4 5 7 9 14
+
+With temperature T and escape offset O, threshold entry n is
+``thr(n) = T x table(n) + O``. In an ordinary evaluation lane i is accepted
+when::
+
+    dE(i) < thr(noise index of i)
+
+With T = 0 and O = 0 only flips that lower the energy are accepted.
+
+Pick
+~~~~
+
+Among the accepted lanes of a partition the one with the highest priority is
+picked, and on a tie the lowest lane. The top then picks among the four
+partitions' candidates the highest priority, and on a tie the lowest
+partition. The result is the accepted variable with the highest priority and,
+among equals, the lowest index. The picked variable flips.
+
+Escape offset
+~~~~~~~~~~~~~
+
+After an ordinary evaluation with no accepted lane the offset grows by the
+current schedule step's offset step, saturating at 4095. After a flip it is 0.
+A field load clears it, and forced evaluations leave it unchanged.
+
+Run
+~~~
+
+A run is started by the START bit of CONTROL and performs, in order:
+
+1. Field load. Every partition sets f(i) = h(i) and x(i) = 0 for its lanes,
+   reading the bias memory. The top clears E, the state mirror and the
+   offset, and sets the best energy to 0 and the best state to all zeros.
+   Every random source is seeded from SEED.
+2. Forced phase. For every variable whose INIT_STATE bit is 1, in ascending
+   index order, one forced evaluation: only that variable is accepted, and it
+   flips exactly as a picked variable does (E, mirror, fields), whatever its
+   dE. The offset is held. If there was at least one forced flip, the best
+   energy and best state are set to E and the state after the last one.
+3. Schedule. For step s = 0 to STEPS-1 the schedule word s gives T (bits 7:0)
+   and the offset step (bits 15:8). ITERATIONS_PER_STEP ordinary evaluations
+   are made with them. After each flip, if E is lower than the best energy,
+   the best energy and best state are set to E and the state.
+4. The run ends after the last evaluation's flip is applied. DONE is set.
+
+If STEPS or ITERATIONS_PER_STEP is 0, the run ends after the forced phase. A
+STOP request ends the run after the evaluation in flight and its flip. The
+reference model (``model/anc_model.py``) is this section in Python and is
+exact for every state, energy, best value, offset and counter at the end of a
+run.
+
+Iteration pipeline
+------------------
+
+One iteration is one evaluation and its flip. It passes seven registers, so a
+run makes one iteration every 7 cycles, with or without a flip and with no
+stall. The eighth cycle allowed by the requirements is held in reserve.
+
+=====  =========  ======================================================  =============================================
+cycle  level      work                                                    registered at the end
+=====  =========  ======================================================  =============================================
+0      top        four-way pick, offset update                           flip register (flip_*), ctl_run token, offset
+1      partition  takes flip_* and ctl_*, toggles x of an owned variable  ISSUE: SRAM address and chip enables
+2      partition  SRAM read, T x table                                   SRAM output, products
+3      partition  bank select, f +/- J in every lane, products + offset  field registers, thresholds
+4      partition  dE, threshold compare, priority                        accept, priority, dE of every lane
+5      partition  tree, 128 to 16                                        tree registers
+6      partition  tree, 16 to 1                                          cand_* output register
+=====  =========  ======================================================  =============================================
+
+The iteration token ``ctl_run`` leaves the top with the flip register and
+returns as ``cand_run`` with the candidate. The top applies the candidate in
+cycle 0 of the next iteration. E, the state mirror and the best values are
+updated in the cycles after cycle 0, outside the loop.
+
+Flips are applied in cycle 1 and 3 whether or not a token goes with them. The
+flip of a run's last evaluation goes to the partitions with no token, so the
+partitions' x and f equal the top's mirror at the end of every run.
+
+A forced evaluation carries ``ctl_force`` with the token. Every partition then
+accepts no lane except the partition that ``ctl_force_own`` marks, which
+accepts only lane ``ctl_force_index``. cand_delta is that lane's dE.
+
+Memories
+--------
+
+========  =================  =====  ==================================================
+memory    macro              count  contents
+========  =================  =====  ==================================================
+coupling  fakeram_256x128    8      per partition: columns 128p to 128p+127 of every row
+bias      fakeram7_256x32    1      word w: h(2w) in bits 11:0, h(2w+1) in bits 27:16
+schedule  fakeram7_256x32    1      word s: T in bits 7:0, offset step in bits 15:8
+========  =================  =====  ==================================================
+
+In partition p, row j (the coupling row of variable j) lies in bank
+b = j[8], in macros 4b to 4b+3, at address j[7:0]. Macro 4b+k holds columns
+128p+32k to 128p+32k+31, column c of the macro in bits 4c+3:4c.
+
+The coupling address space, as seen by the stream and the register port, is
+one 128-bit word per macro word: address a (13 bits) is row a[12:4],
+partition a[3:2] and macro k = a[1:0]. A whole matrix is 8192 words.
+
+Every macro sits in a wrapper (``anc_sram_256x128``, ``anc_sram_256x32``).
+With test_mode high the wrapper's read data comes from a register loaded
+from the wrapper's inputs, so scan sees no macro output. Only typical timing
+exists for these macros, so the constraints give them a 10% derate and every
+figure through them is an estimate.
+
+Memory writes and run
+~~~~~~~~~~~~~~~~~~~~~
+
+Coupling, bias and schedule memories are written only while the core is
+idle, so a run never sees its problem change and the loop never stalls. A
+stream word for this core that arrives during a run is dropped, and every
+later word of that frame is dropped through its last word. A register-port
+memory commit during a run is acknowledged with no effect. Each sets its
+sticky status bit. The staging register itself is written at any time, so a
+commit after the run always writes the four words last written.
+
+A register-port memory read during a run waits for a cycle in which the
+memory is idle. The coupling memories are busy only in the cycle after a flip
+is issued, the bias memory during the field load and the schedule memory for
+one cycle at each step change.
+
+A START accepted while a stream or register write is still in the top's
+write pipeline begins the field load after that write has completed.
+
+Problem stream
+--------------
+
+The stream enters on the west edge and leaves on the east edge exactly four
+cycles later, unchanged in all 130 bits. The four forwarding registers have
+no reset and no enable, so a core in reset still forwards. The load engine
+takes words from the second forwarding register.
+
+Frames
+~~~~~~
+
+A frame is a header word followed by data words, the last of which has
+stream_in_last set. A header is only the first valid word after a word with
+last. The flag that marks this follows stage 2's valid and last and has no
+reset. At power-up it is unknown, so the loader must first send one valid
+word with last set, which every core ignores as the end of a frame.
+
+====================  =========================================================
+header bits           meaning
+====================  =========================================================
+3:0                   destination core
+4                     broadcast: taken by every core whose number is valid
+9:8                   target: 0 coupling, 1 bias, 2 schedule, 3 none
+28:16                 first address
+====================  =========================================================
+
+A header with last set is a frame without data. A core takes a frame when its
+number is valid and either matches bits 3:0 or bit 4 is set. Data word i of a
+coupling frame goes to coupling address (first + i) mod 8192. Data word i of
+a bias or schedule frame carries four memory words: bits 32m+31:32m go to
+address (first + 4i + m) mod 256, for m = 0 to 3. Target 3 frames are ignored.
+
+The core number comes out of reset not valid, matching no frame, broadcast
+included, until the CORE register is written. A frame that is in progress
+when rst_n is asserted is not taken after rst_n ends.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on reg_clk. reg_req is
+synchronized into the clk domain by two flops, the held address, write enable
+and write data are taken as qualified data when the synchronized request
+rises, the access is made in the clk domain, and the acknowledge returns
+through two reg_clk flops. Read data is loaded into a reg_clk register when
+the synchronized acknowledge rises, so reg_rdata is stable while reg_ack is
+high. The register map and the outcome of each collision are in the
+interface document.
+
+Clocks
+------
+
+============  ==========  ============================  ===================
+clock         period      setup / hold uncertainty      modes
+============  ==========  ============================  ===================
+clk           1.176 ns    35 / 8 ps                     func
+reg_clk       5.0 ns      150 / 8 ps, asynchronous      func
+scan_clk      2.5 ns      75 / 8 ps                     shift, capture
+============  ==========  ============================  ===================
+
+clk and scan_clk meet in a clock mux (``anc_clock_mux``, select test_mode) at
+the spine centre. Five group gates (``anc_clock_gate``) follow it. Gates 0 to 3
+drive the partitions' clk pins and gate 4 the top's own registers. reg_clk has
+its own mux (test_mode selects scan_clk) and a gate whose enable is that of
+gate 4. The reset synchronizers and the shift rotation counter are clocked
+ahead of the gates.
+
+Functional clock gates use the same ``anc_clock_gate`` wrapper around
+ICGx1_ASAP7_75t_R, with scan_en on the test enable. The field registers of
+each group of 16 lanes have one.
+
+Modes
+~~~~~
+
+=======  =========  =======  ===============================================
+mode     test_mode  scan_en  clocks
+=======  =========  =======  ===============================================
+func     0          0        clk and reg_clk, every gate open
+shift    1          1        scan_clk, one group gate open per scan_clk cycle
+capture  1          0        scan_clk, every gate open
+=======  =========  =======  ===============================================
+
+In shift a rotation counter opens one group gate per scan_clk cycle, in the
+order partition 0, 1, 2, 3, top, so that no two groups shift together. The
+counter holds the partition 0 state whenever scan_en is low and counts only
+while test_mode and scan_en are both high. It and the gate enables are kept
+out of the scan chains. The tester gives five scan_clk cycles per chain bit
+and stops at the end of a rotation. In shift mode the reg_clk domain shifts
+with the top.
+
+Resets
+~~~~~~
+
+Each reset enters a two-flop synchronizer (``anc_reset_sync``) clocked in its
+own domain. Every other register resets synchronously, because ASAP7's scan
+flops have no asynchronous reset. rst_n must be held for at least 8 clk
+cycles with clk running, and reg_rst_n for at least 4 reg_clk cycles with
+reg_clk running. In test_mode the reset port bypasses the synchronizer.
+
+A reset of rst_n alone returns the clk domain to idle: the run, the load
+engine and the register-port access logic stop, the registers of the map
+return to their reset values, and the partitions' pipeline is emptied.
+Memories, fields, x and the random sources keep their contents. The stream
+is still forwarded. A reset of reg_rst_n alone clears reg_ack and reg_rdata
+and, once synchronized into clk, stops the clk side from taking a new
+request. reg_rst_n is synchronized into the clk domain by a second
+``anc_reset_sync``. The outcome for a handshake in progress is in the
+interface document.
+
+The partitions get ``rst``, a synchronous active-high reset registered in
+the top's clk domain.
+
+Scan
+----
+
+There are 32 chains. Each partition has 8 chains and the top 32 segments.
+Chain i runs from scan_in[i] through top segment i and chain (i mod 8) of
+partition i/8 to scan_out[i]. In each rotation the partitions shift before the
+top, so a partition's first flop takes the top segment's last bit before the
+top overwrites it. Every chain is P/8 + T/32 flops long (P and T being the
+flop counts of a partition and of the top), so chains balance within 5% when
+each level balances its own.
+
+Chains are stitched in placement order after global placement. ASAP7's
+SDFHx1 has only QN, so a chain inverts where it passes one. The scan ports
+stand in the RTL: the partition's scan_out is tied low and the top passes
+each chain through the partitions, so the layout and RTL ports agree.
+
+Partition ports
+---------------
+
+Every partition input and output is registered inside the partition, except
+clk, rst and the static test_mode and scan_en.
+
+=================  ===  =====  ===================================================
+port               dir  width  meaning
+=================  ===  =====  ===================================================
+clk                in   1      gated core clock from the top
+rst                in   1      synchronous reset, active high
+flip_valid         in   1      a variable flips
+flip_index         in   9      the variable
+flip_value         in   1      its new value (1: add J, 0: subtract J)
+flip_own           in   1      the variable is in this partition: toggle its x
+ctl_run            in   1      iteration token
+ctl_temperature    in   8      T of the iteration
+ctl_offset         in   12     escape offset of the iteration
+ctl_force          in   1      forced evaluation
+ctl_force_own      in   1      the forced variable is in this partition
+ctl_force_index    in   7      its lane
+ctl_seed_load      in   1      load the random sources from ctl_seed
+ctl_seed           in   32     this partition's seed word
+load_we            in   1      coupling write to this partition
+load_re            in   1      coupling read from this partition
+load_field         in   1      field load of two lanes
+load_addr          in   11     coupling: {row, macro}; field load: lane pair in bits 5:0
+load_data          in   128    coupling word, or a bias word in bits 31:0
+load_rdata         out  128    coupling word read, valid from the 3rd cycle after load_re
+cand_run           out  1      returned token
+cand_valid         out  1      a lane was accepted
+cand_index         out  7      its lane
+cand_priority      out  8      its priority
+cand_delta         out  16     its dE
+cand_value         out  1      its new value
+scan_in, scan_out  in,  8      chain ends (scan_out tied low in the RTL)
+                   out
+scan_en            in   1      shift enable, static in func
+test_mode          in   1      static
+=================  ===  =====  ===================================================
+
+The top never asserts load_re in a cycle in which flip_valid is high, nor
+load_we, load_re or load_field during a run, apart from load_re in a cycle
+with no flip.
+
+Port budgets
+~~~~~~~~~~~~
+
+The loop crosses the hierarchy twice in two full cycles, and both ends of
+each crossing are registered, so each side gets a share of the cycle. The
+budgets are set in the partition's constraints as port delays against the
+partition clock (1.176 ns).
+
+============  ======================  =============================================
+ports         budget outside          reason
+============  ======================  =============================================
+flip_*        input 0.55 ns           top clock-to-output, wire across the spine
+ctl_*         input 0.55 ns           as flip_*
+load_*        input 0.55 ns           as flip_*
+cand_*        output 0.80 ns          the top's four-way pick before its register
+load_rdata    output 0.55 ns          the top's read mux before its register
+============  ======================  =============================================
+
+The partition keeps 0.59 to 0.62 ns on its inputs for the input register
+(about 0.1 ns used) and 0.34 to 0.59 ns on its outputs for clock-to-output
+and the output buffer.
+
+Floorplan
+---------
+
+The partition is 230 um wide. Its macro band lies along the south edge as
+four mirrored pairs (MY and R0) whose pin edges face a lane channel of about
+24 um, each channel holding the 32 lanes of its pair. A strip of about 40 um
+on the north side holds the input registers, random sources, the tree and the
+candidate register. The loop pins sit at the east end of the north edge.
+
+The die is four partitions in a 2 x 2 array with 12 um channels between the
+columns and the spine between the rows. Part 0 is mirrored (MX) at the
+north-west, part 1 turned (R180) at the north-east, part 2 plain (R0) at the
+south-west and part 3 mirrored (MY) at the south-east, so every copy faces the
+spine with its north edge and the die centre with its east end. The spine holds
+the stream pipeline, with stage registers about a third of the width apart,
+and at its centre the pick, the flip register, energy, schedule and the bias
+and schedule SRAMs. The register port sits at the mouth of the south channel.
+
+Utilization is (standard cells + macros) / core area on the final layout. The
+partition height follows from its measured cell area at 53%, the die is
+1.6:1, and the spine takes what is left, at least 46 um.
+
+Power grid
+----------
+
+Bumps on a 50 um grid over the whole block, VDD and VSS alternating, feed M9.
+The top has M9 and M8 straps and M7 straps that land on the partitions' M6
+pins and on the spine's own lower grid. The partition has M1 and M2 rails,
+M5 and M6 straps, straps over each SRAM to its M4 pins and supply pins on
+M6. IR drop is judged at SS, 0.63 V, 100 C. The limit of 3% at 1.25 times the
+workload's power is 2.4% at 1.0 times, shared as 2.1% for the top and 0.3%
+for each partition.

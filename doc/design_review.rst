@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and read only the requirements and the plan. They worked concrete cases
+through it and reported faults with a failing case. A second reading of the
+plan added R13 to R15. Each fix is in the specification, and each finding
+names the testbench run or flow check that covers it. Bench runs are named by
+their plusargs (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 32 15
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - A written initial state applied as plain flips leaves E unchanged, since
+       the top takes dE only from the tree's pick. With h(3) = 40 and x(3)
+       forced to 1, every later E is 40 low and a worse state is kept as best.
+     - A forced evaluation accepts only the target in its partition, cand_delta
+       carries its dE, and the top applies it as any flip. Offset held. Best is
+       set after the last forced flip.
+     - bench ``forced``, ``forced_only`` (E, state and best against the model)
+   * - R2
+     - high
+     - A coupling or bias write during a run leaves fields stale. J(0,1) moved
+       from 0 to 3 with x(1) = 1 leaves f(0) 3 low, and a later flip of x(1)
+       subtracts the new value.
+     - Memories are written only while idle. A stream word for this core
+       during a run is dropped and a register-port commit is acknowledged with
+       no effect, each with a sticky status bit.
+     - bench ``during_run``
+   * - R3
+     - medium
+     - The 256x128 macros have no bit mask, so a 32-bit write of one coupling
+       word would also write the other 96 bits.
+     - The register port fills a 128-bit staging register with four writes and
+       commits it as one word through the load path.
+     - bench ``load``
+   * - R4
+     - medium
+     - A second run starts from the previous run's x, while the field load
+       sets f = h, so every field misses the rows of the variables left at 1.
+     - The field load clears x in every partition, and E, the mirror and the
+       offset at the top. A written state follows as forced evaluations.
+     - bench ``rerun``
+   * - R5
+     - medium
+     - A stream write to the schedule memory in the cycle a run moves to a new
+       step loses the write or gives the step a wrong temperature. The bias
+       memory meets the same case at run start.
+     - Covered by R2: no memory is written during a run.
+     - bench ``during_run``
+   * - R6
+     - high
+     - rst_n after the clk side raised its acknowledge lets reg_ack rise during
+       the reset with cleared read data. With reg_rst_n alone, a request still
+       reaches the clk side and a write is taken while the port is in reset.
+     - reg_rst_n is also synchronized into clk and no request is taken while
+       either reset is asserted. The clk half of the handshake is reset only by
+       reg_rst_n, and the read data hold register has no reset. The interface
+       document gives each outcome.
+     - bench ``resets``
+   * - R7
+     - high
+     - A rotation counter inside a chain loads shift data and opens the group
+       gates at random. Outside the chains but counting on every edge, one
+       capture pulse moves it on, and chains 0 to 7 unload one bit short.
+     - The counter and the gate enables stay out of the chains. The counter
+       holds the partition 0 state whenever scan_en is low and counts only in
+       shift.
+     - bench ``shift``; the scan shift simulation on the final netlist
+   * - R8
+     - high
+     - rst_n held for 8 cycles in the middle of a frame for core 7 makes the
+       load engine decode the next coupling word as a header and write core 7's
+       data here.
+     - A header is only the first valid word after a word with last, tracked by
+       a flag with no reset. The core number comes out of reset matching no
+       core. The loader starts with a word with last.
+     - bench ``resets``, ``stream``
+   * - R9
+     - high
+     - Static IR left at the typical corner reads about 2.8% where SS gives
+       more, against a requirement set at SS.
+     - The power corner is SS at both levels. The shift IR script uses SS too.
+     - sign-off ``ir`` at both levels; shift IR script
+   * - R10
+     - medium
+     - With alternating bumps at 50 um each rail has one bump per 5,185 um2,
+       and the top's drop over a macro band is about 2.8% with pad-wide
+       sources.
+     - The IR share is 2.1% for the top and 0.3% for each partition. Each bump
+       is modelled as source points on the M9 straps under its pad, and the M8
+       and M9 straps are sized from this case.
+     - sign-off ``ir`` at both levels
+   * - R11
+     - medium
+     - The cell limits (52,000 and 24,000) are twice the estimates, so the size
+       check alone allows three times the requirement.
+     - Not changed. The size is held by VARS_PER_PART at the first synthesis,
+       by 53% utilization and by the die area that joins the limits at RTL
+       freeze.
+     - cell counts in the run records
+   * - R12
+     - medium
+     - The macro band fixes the partition width, so with a fixed spine the
+       first cut leaves 2% of area margin and a smaller cell area misses 1.6:1.
+     - The measured cell area at 53% sets the partition height, the die is held
+       at 1.6:1 and the spine takes what is left.
+     - floorplan check script
+   * - R13
+     - high
+     - Run A ends with best energy -5000. A new problem is loaded and run B has
+       no forced flip. Best was set only after the last forced flip, so run B,
+       reaching -3000, reports run A's best energy and state.
+     - Every field load sets the best energy to 0 and the best state to all
+       zeros, and the last forced flip sets them again.
+     - bench ``anneal`` (case best_reset after anneal_a)
+   * - R14
+     - medium
+     - A coupling frame arrives during a run and the run ends in its middle.
+       The rest of the frame is then taken or not, and at which address,
+       depending on how dropped words were counted. Staging writes dropped in a
+       run would mix old and new data at the next commit.
+     - Once a word of a frame is dropped, the rest of the frame through its last
+       word is dropped too. Staging writes are always taken and only the commit
+       is dropped during a run, so a commit writes the four words last written.
+     - bench ``during_run``
+   * - R15
+     - medium
+     - The partition width is fixed at 230 um and the die at 1.6:1, so the
+       first cut leaves a 45.6 um spine, below the 46 um minimum, and 2% more
+       cell area leaves 40.6 um, too little for the 42 um SRAMs, after the
+       outline is locked.
+     - The lane-channel width is a floorplan variable, and the outline is sized
+       for the final cell area with margin before it is locked.
+     - floorplan check script; the outline record at RTL freeze

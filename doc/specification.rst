@@ -36,7 +36,9 @@ flip of x(i) changes the energy by::
     dE(i) = (1 - 2 x(i)) f(i)
 
 When x(j) flips from 0 to 1 every field moves by +J(i,j), and by -J(i,j) when
-it flips from 1 to 0.
+it flips from 1 to 0. The hardware reads row j of the coupling memory, which
+holds J(j,i), so for a matrix that is not symmetric the fields follow the
+memory. The reference model does the same.
 
 Sizes
 ~~~~~
@@ -90,8 +92,9 @@ The lane at position k = lane mod 16 of its group reads the nibble
 Noise table and acceptance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The noise table holds the quartiles of a logistic distribution at 16
-points, scaled by 4 and rounded (index 0 to 15)::
+The noise table holds the quantiles of a logistic distribution at
+(n + 0.5) / 16, scaled by 4 and rounded half away from zero (index n = 0 to
+15)::
 
     -14 -9 -7 -5 -4 -3 -2 -1 1 2 3 4 5 7 9 14
 
@@ -187,6 +190,8 @@ coupling  fakeram_256x128    8      per partition: columns 128p to 128p+127 of e
 bias      fakeram7_256x32    1      word w: h(2w) in bits 11:0, h(2w+1) in bits 27:16
 schedule  fakeram7_256x32    1      word s: T in bits 7:0, offset step in bits 15:8
 ========  =================  =====  ==================================================
+
+Bits of the bias and schedule words that the table does not name are ignored.
 
 In partition p, row j (the coupling row of variable j) lies in bank
 b = j[8], in macros 4b to 4b+3, at address j[7:0]. Macro 4b+k holds columns

@@ -60,8 +60,7 @@ A transfer is a four-phase handshake on reg_clk:
 3. The requester drops reg_req.
 4. reg_ack falls. The next request may then be raised.
 
-A request is acknowledged no sooner than 3 reg_clk cycles after it rises, and
-later by the clk-domain synchronizer's delay. Bits 1:0 of reg_addr are
+Bits 1:0 of reg_addr are
 ignored and addresses wrap at 0x200: bits 31:9 are ignored too. Any address
 not in the map reads 0 and ignores writes, and is acknowledged as usual.
 
@@ -81,8 +80,8 @@ address        name         access  reset       contents
 0x018          ITERATIONS   RW      0           bits 15:0 iterations per step
 0x01C          ENERGY       RO      0           E, 24 bits sign-extended
 0x020          BEST_ENERGY  RO      0           best E, 24 bits sign-extended
-0x024          ITER_COUNT   RO      0           ordinary evaluations of this run
-0x028          FLIP_COUNT   RO      0           flips from ordinary evaluations of this run
+0x024          ITER_COUNT   RO      0           bits 23:0 ordinary evaluations of this run
+0x028          FLIP_COUNT   RO      0           bits 23:0 flips from ordinary evaluations
 0x030          MEM_COMMIT   WO      -           bits 12:0 address, bits 17:16 target: write the
                                                 staging word to memory
 0x034          MEM_READ     WO      -           bits 12:0 address, bits 17:16 target: read a
@@ -102,7 +101,12 @@ bias or schedule puts the word in READ_DATA0 and 0 in READ_DATA1 to 3.
 A write to MEM_READ is acknowledged once the word is in READ_DATA. ENERGY,
 BEST_ENERGY, STATE and BEST_STATE read the values at the moment of the
 access, so during a run they can be from different iterations. ITER_COUNT
-and FLIP_COUNT are cleared when a run starts.
+and FLIP_COUNT are cleared when a run starts, and 24 bits hold 256 steps of
+65,535 iterations. DONE stays set until it is cleared by a write of 1, also
+across a later START. A CONTROL write with both START and STOP set while idle
+starts a run. CORE can be written at any time. A coupling MEM_READ that
+arrives during the field load waits for its end (about 260 cycles), because
+the field load holds the partitions' load port.
 
 Collisions
 ~~~~~~~~~~
@@ -154,7 +158,16 @@ reg_rst_n with a request raised          reg_ack and reg_rdata are 0 during reg_
 reg_rst_n after reg_ack has risen        reg_ack falls with the reset; the access was performed
 both resets                              both domains return to idle; no request is taken until both end
 the first access after a reset ends      performed and acknowledged as usual
+stream word in the top's write pipeline  lost; the memory keeps its old word
+when the synchronized rst_n arrives
 =======================================  ====================================================================
+
+The resets pass through two-flop synchronizers, so their effect starts two
+to three edges of the domain's clock after the port falls: reg_ack and
+reg_rdata clear within 3 reg_clk edges of reg_rst_n falling. reg_ack is
+registered after its synchronizer, so the first acknowledge comes 4 reg_clk
+edges or more after reg_req rises, and reg_rdata changes only on the
+acknowledge of a read.
 
 While either reset is asserted (as seen in the clk domain) no new request is
 taken and no stream word is taken for this core. The clk-domain half of the

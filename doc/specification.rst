@@ -142,8 +142,13 @@ A run is started by the START bit of CONTROL and performs, in order:
    the best energy and best state are set to E and the state.
 4. The run ends after the last evaluation's flip is applied. DONE is set.
 
-If STEPS or ITERATIONS_PER_STEP is 0, the run ends after the forced phase. A
-STOP request ends the run after the evaluation in flight and its flip. The
+If STEPS or ITERATIONS_PER_STEP is 0, the run ends after the forced phase.
+STEPS above 256 reads the schedule words again from word 0, since the
+schedule address wraps at 256. A STOP request ends the run after the
+evaluation in flight and its flip. A STOP during the field load lets the
+field load finish and ends the run with no evaluation. A STOP in the forced
+phase makes the last forced flip applied the last one, so the best values are
+set from it. The
 reference model (``model/anc_model.py``) is this section in Python and is
 exact for every state, energy, best value, offset and counter at the end of a
 run.
@@ -255,8 +260,10 @@ header bits           meaning
 A header with last set is a frame without data. A core takes a frame when its
 number is valid and either matches bits 3:0 or bit 4 is set. Data word i of a
 coupling frame goes to coupling address (first + i) mod 8192. Data word i of
-a bias or schedule frame carries four memory words: bits 32m+31:32m go to
-address (first + 4i + m) mod 256, for m = 0 to 3. Target 3 frames are ignored.
+a bias or schedule frame carries one memory word in bits 31:0, for address
+(first + i) mod 256, and its other bits are ignored. A full bias or schedule
+memory is one frame of 256 data words, and the single-port 256x32 macros then
+take one write per cycle at the full stream rate. Target 3 frames are ignored.
 
 The core number comes out of reset not valid, matching no frame, broadcast
 included, until the CORE register is written. A frame that is in progress
@@ -394,9 +401,12 @@ scan_en            in   1      shift enable, static in func
 test_mode          in   1      static
 =================  ===  =====  ===================================================
 
-The top never asserts load_re in a cycle in which flip_valid is high, nor
-load_we, load_re or load_field during a run, apart from load_re in a cycle
-with no flip.
+The top never asserts load_re in a cycle in which flip_valid is high, and
+asserts load_we only while idle. load_field is asserted only during the field
+load at the start of a run, before the first token. The first token leaves
+the top 4 cycles after the last bias read, so a partition must have written
+its fields within 5 cycles of load_field at its pins. The top applies a
+candidate when all four cand_run are high.
 
 Port budgets
 ~~~~~~~~~~~~

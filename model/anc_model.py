@@ -247,15 +247,7 @@ def coupling_frame(core, first, words, broadcast=False):
 
 
 def narrow_frame(core, target, first, words, broadcast=False):
-    words = list(words)
-    if len(words) % 4:
-        raise ValueError("a data word carries exactly four memory words")
-    data = []
-    for i in range(0, len(words), 4):
-        value = 0
-        for m in range(4):
-            value |= (words[i + m] & MASK32) << (32 * m)
-        data.append(value)
+    data = [word & MASK32 for word in words]
     return frame(frame_header(core, target, first, broadcast), data)
 
 
@@ -282,9 +274,8 @@ def frame_writes(words, core):
         if target == TARGET_COUPLING:
             writes.append((target, (first + position) % COUPLING_WORDS, data))
         elif target in (TARGET_BIAS, TARGET_SCHEDULE):
-            for m in range(4):
-                address = (first + 4 * position + m) % BIAS_WORDS
-                writes.append((target, address, (data >> (32 * m)) & MASK32))
+            address = (first + position) % BIAS_WORDS
+            writes.append((target, address, data & MASK32))
         position += 1
     return writes
 

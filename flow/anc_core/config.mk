@@ -1,0 +1,63 @@
+# DESIGN
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_SCRIPTS = $(TOP_ROOT)/flow/scripts
+
+export DESIGN_NAME = anc_core
+export DESIGN_NICKNAME = anc_core
+export PLATFORM = asap7
+
+export SDC_FILE = $(TOP_ROOT)/constraints/anc_core.func.sdc
+
+# The partitions are hardened macros; rules.mk names the folder that holds their abstract
+export TOP_PARTITION_VIEWS ?= $(TOP_ROOT)/build/anc_partition/results/asap7/anc_partition/base
+TOP_SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+TOP_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+export ADDITIONAL_LEFS = $(TOP_PARTITION_VIEWS)/anc_partition.lef $(TOP_SRAM_LEF)
+export ADDITIONAL_LIBS = $(TOP_PARTITION_VIEWS)/anc_partition_slow.lib $(TOP_SRAM_LIB)
+
+# The clock gate wrapper instantiates ICGx1_ASAP7_75t_R, so RVT must be loaded
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# The platform assigns DONT_USE_CELLS outright. DFFHQx4 and DFFLQx4 have no scan twin, and
+# DFFASRHQNx1 has none either, so an asynchronous reset stops synthesis instead of escaping scan.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*
+
+# The SRAM has a typical view only, so it stands in both corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_PARTITION_VIEWS)/anc_partition_slow.lib $(TOP_SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_PARTITION_VIEWS)/anc_partition_fast.lib $(TOP_SRAM_LIB)
+
+# SYNTHESIS
+export CORNER = WC
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_outline.tcl
+export TOP_CHANNEL = 12.0
+export TOP_ASPECT = 1.6
+export TOP_SPINE_MIN = 46.0
+
+export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_macros.tcl
+export TOP_SRAM_MARGIN = 4.0
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/top_stream.tcl
+
+export PRE_IO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export TOP_SOUTH_REACH = 40.0
+
+export PLACE_DENSITY = 0.50

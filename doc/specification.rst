@@ -160,17 +160,28 @@ One iteration is one evaluation and its flip. It passes seven registers, so a
 run makes one iteration every 7 cycles, with or without a flip and with no
 stall. The eighth cycle allowed by the requirements is held in reserve.
 
-=====  =========  ======================================================  =============================================
+=====  =========  ======================================================  ==============================================
 cycle  level      work                                                    registered at the end
-=====  =========  ======================================================  =============================================
+=====  =========  ======================================================  ==============================================
 0      top        four-way pick, offset update                           flip register (flip_*), ctl_run token, offset
-1      partition  takes flip_* and ctl_*, toggles x of an owned variable  ISSUE: SRAM address and chip enables
-2      partition  SRAM read, T x table                                   SRAM output, products
-3      partition  bank select, f +/- J in every lane, products + offset  field registers, thresholds
-4      partition  dE, threshold compare, priority                        accept, priority, dE of every lane
-5      partition  tree, 128 to 16                                        tree registers
-6      partition  tree, 16 to 1                                          cand_* output register
-=====  =========  ======================================================  =============================================
+1      partition  takes flip_*, ctl_* and load_*                         ISSUE: SRAM address and chip enables
+2      partition  SRAM read, T x m for m = 1, 2, 3, 4, 5, 7, 9, 14,      SRAM output, products, offset term, x
+                  offset term
+3      partition  bank select, even lanes: f +/- J and threshold compare  even fields and accepts, coupling hold
+4      partition  odd lanes: f +/- J and threshold compare                odd fields and accepts
+5      partition  tree, 128 to 16, priority read from the sources        tree registers; sources advance
+6      partition  tree, 16 to 1, dE of the winner from its field          cand_* output register
+=====  =========  ======================================================  ==============================================
+
+Two lanes share one adder and one compare, the even lane in cycle 3 and the
+odd lane in cycle 4, so flips must be at least two cycles apart, which the
+7-cycle iteration gives. Because the noise table is symmetric, a lane
+compares the sign of dE - O -/+ T x m with m = abs(table(n)), which equals the
+threshold compare exactly, so no 16-entry threshold table is built. Only the
+accept bit is registered per lane. The priority is read from the random
+sources in cycle 5, before they advance, and cand_delta is formed from the
+winner's field in cycle 6. This relies on no flip, seed load or field load
+arriving while a token is in flight, which the top guarantees.
 
 The iteration token ``ctl_run`` leaves the top with the flip register and
 returns as ``cand_run`` with the candidate. The top applies the candidate in
@@ -300,8 +311,8 @@ gate 4. The reset synchronizers and the shift rotation counter are clocked
 ahead of the gates.
 
 Functional clock gates use the same ``anc_clock_gate`` wrapper around
-ICGx1_ASAP7_75t_R, with scan_en on the test enable. The field registers of
-each group of 16 lanes have one.
+ICGx1_ASAP7_75t_R, with scan_en on the test enable. Each lane's field
+register has one, since the shared adders update a pair over two cycles.
 
 Modes
 ~~~~~

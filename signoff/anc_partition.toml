@@ -3,3 +3,60 @@ design = "designs/anc_partition.json"
 
 [[macro]]
 name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/anc_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/anc_partition.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/anc_partition.capture.sdc"]
+
+[files]
+synth = "build/anc_partition/results/asap7/anc_partition/base/1_2_yosys.v"
+odb = "build/anc_partition/results/asap7/anc_partition/base/6_final.odb"
+gds = "build/anc_partition/results/asap7/anc_partition/base/6_final.gds"
+
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are stitched into eight chains after global placement; the RTL ties scan_out low"
+
+# Port budgets of the specification, section Port budgets. The synchronous reset is registered
+# in the top like flip_*, so it takes their budget.
+[[timing.port]]
+name = ["flip_*", "ctl_*", "load_we", "load_re", "load_field", "load_addr*", "load_data*", "rst"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["cand_*"]
+modes = ["func"]
+output_ns = [0.0, 0.80]
+
+[[timing.port]]
+name = ["load_rdata*"]
+modes = ["func"]
+output_ns = [0.0, 0.55]
+
+# Chain inputs drive no timed path in functional mode and keep the scan budget there
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0

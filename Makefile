@@ -3,3 +3,4 @@
 include flow/common.mk
 include flow/anc_partition/rules.mk
 include flow/anc_core/rules.mk
+include flow/scan.mk

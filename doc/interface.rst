@@ -36,8 +36,8 @@ stream_out_valid  out  1      clk         east    stream_in_valid, 4 cycles late
 stream_out_last   out  1      clk         east    stream_in_last, 4 cycles later
 ================  ===  =====  ==========  ======  ==================================================
 
-In functional mode test_mode and scan_en are 0. scan_out is then 0 in the
-RTL and a chain end in the layout, and neither is observed.
+In functional mode test_mode and scan_en are 0, and scan_out is held at 0,
+since its chain ends are registers without a reset.
 
 Problem stream
 --------------

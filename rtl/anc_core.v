@@ -499,6 +499,13 @@ module anc_core (
     .read_data    (schedule_read_data)
   );
 
+  // SCAN OUTPUTS
+  // Chain ends are registers without a reset, so the outputs are held low outside
+  // test mode, where nothing observes them.
+  wire [31:0] chain_end;
+
+  assign scan_out = chain_end & {32{test_mode}};
+
   // PARTITIONS
   // Seed word SEED xor C(p) for partition p
   anc_partition u_part0 (
@@ -529,7 +536,7 @@ module anc_core (
     .cand_delta      (cand_delta[15:0]),
     .cand_value      (cand_value[0]),
     .scan_in         (scan_in[7:0]),
-    .scan_out        (scan_out[7:0]),
+    .scan_out        (chain_end[7:0]),
     .scan_en         (scan_en),
     .test_mode       (test_mode)
   );
@@ -562,7 +569,7 @@ module anc_core (
     .cand_delta      (cand_delta[31:16]),
     .cand_value      (cand_value[1]),
     .scan_in         (scan_in[15:8]),
-    .scan_out        (scan_out[15:8]),
+    .scan_out        (chain_end[15:8]),
     .scan_en         (scan_en),
     .test_mode       (test_mode)
   );
@@ -595,7 +602,7 @@ module anc_core (
     .cand_delta      (cand_delta[47:32]),
     .cand_value      (cand_value[2]),
     .scan_in         (scan_in[23:16]),
-    .scan_out        (scan_out[23:16]),
+    .scan_out        (chain_end[23:16]),
     .scan_en         (scan_en),
     .test_mode       (test_mode)
   );
@@ -628,7 +635,7 @@ module anc_core (
     .cand_delta      (cand_delta[63:48]),
     .cand_value      (cand_value[3]),
     .scan_in         (scan_in[31:24]),
-    .scan_out        (scan_out[31:24]),
+    .scan_out        (chain_end[31:24]),
     .scan_en         (scan_en),
     .test_mode       (test_mode)
   );

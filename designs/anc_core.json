@@ -71,8 +71,15 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=anneal",
+      "+test=anneal_other",
+      "+test=forced",
+      "+test=control",
+      "+test=stream",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

@@ -54,9 +54,16 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=anneal",
+      "+test=anneal_other",
+      "+test=forced",
+      "+test=control",
+      "+test=stream",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

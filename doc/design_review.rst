@@ -25,7 +25,7 @@ their plusargs (``test=NAME``).
      - A forced evaluation accepts only the target in its partition, cand_delta
        carries its dE, and the top applies it as any flip. Offset held. Best is
        set after the last forced flip.
-     - bench ``forced``, ``forced_only`` (E, state and best against the model)
+     - bench ``forced`` (cases forced and forced_only: E, state and best against the model)
    * - R2
      - high
      - A coupling or bias write during a run leaves fields stale. J(0,1) moved
@@ -34,28 +34,28 @@ their plusargs (``test=NAME``).
      - Memories are written only while idle. A stream word for this core
        during a run is dropped and a register-port commit is acknowledged with
        no effect, each with a sticky status bit.
-     - bench ``during_run``
+     - bench ``control``
    * - R3
      - medium
      - The 256x128 macros have no bit mask, so a 32-bit write of one coupling
        word would also write the other 96 bits.
      - The register port fills a 128-bit staging register with four writes and
        commits it as one word through the load path.
-     - bench ``load``
+     - bench ``control``, ``stream``
    * - R4
      - medium
      - A second run starts from the previous run's x, while the field load
        sets f = h, so every field misses the rows of the variables left at 1.
      - The field load clears x in every partition, and E, the mirror and the
        offset at the top. A written state follows as forced evaluations.
-     - bench ``rerun``
+     - bench ``control``, ``anneal``
    * - R5
      - medium
      - A stream write to the schedule memory in the cycle a run moves to a new
        step loses the write or gives the step a wrong temperature. The bias
        memory meets the same case at run start.
      - Covered by R2: no memory is written during a run.
-     - bench ``during_run``
+     - bench ``control``
    * - R6
      - high
      - rst_n after the clk side raised its acknowledge lets reg_ack rise during
@@ -65,7 +65,7 @@ their plusargs (``test=NAME``).
        either reset is asserted. The clk half of the handshake is reset only by
        reg_rst_n, and the read data hold register has no reset. The interface
        document gives each outcome.
-     - bench ``resets``
+     - bench ``control``
    * - R7
      - high
      - A rotation counter inside a chain loads shift data and opens the group
@@ -74,7 +74,7 @@ their plusargs (``test=NAME``).
      - The counter and the gate enables stay out of the chains. The counter
        holds the partition 0 state whenever scan_en is low and counts only in
        shift.
-     - bench ``shift``; the scan shift simulation on the final netlist
+     - bench ``scan``; the scan shift simulation on the final netlist
    * - R8
      - high
      - rst_n held for 8 cycles in the middle of a frame for core 7 makes the
@@ -83,7 +83,7 @@ their plusargs (``test=NAME``).
      - A header is only the first valid word after a word with last, tracked by
        a flag with no reset. The core number comes out of reset matching no
        core. The loader starts with a word with last.
-     - bench ``resets``, ``stream``
+     - bench ``control``, ``stream``
    * - R9
      - high
      - Static IR left at the typical corner reads about 2.8% where SS gives
@@ -131,7 +131,7 @@ their plusargs (``test=NAME``).
      - Once a word of a frame is dropped, the rest of the frame through its last
        word is dropped too. Staging writes are always taken and only the commit
        is dropped during a run, so a commit writes the four words last written.
-     - bench ``during_run``
+     - bench ``control``
    * - R15
      - medium
      - The partition width is fixed at 230 um and the die at 1.6:1, so the

@@ -151,8 +151,9 @@ rst_n with a request raised, not yet     the request is held off; it is performe
 acknowledged                             registers' reset values, and acknowledged then
 rst_n after reg_ack has risen            reg_ack stays high with the data already in reg_rdata until
                                          reg_req falls, then falls as usual
-reg_rst_n with a request raised          reg_ack and reg_rdata are 0 during reg_rst_n; an access already
-                                         taken by the clk side is performed, with no acknowledge; the
+reg_rst_n with a request raised          reg_ack and reg_rdata are 0 from the 3rd reg_clk edge of
+                                         reg_rst_n; an access already taken by the clk side is performed,
+                                         and its acknowledge can rise only on the 1st or 2nd edge; the
                                          requester holds reg_req low during reg_rst_n, so a request not yet
                                          taken is not performed
 reg_rst_n after reg_ack has risen        reg_ack falls with the reset; the access was performed

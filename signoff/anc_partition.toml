@@ -4,6 +4,10 @@ design = "designs/anc_partition.json"
 [[macro]]
 name = "fakeram_256x128"
 
+# The partition is tested where it stands, by the top's bench, which needs the top's SRAMs too
+[[macro]]
+name = "fakeram7_256x32"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/anc_partition.func.sdc"]
@@ -20,6 +24,12 @@ sdc = ["constraints/anc_partition.capture.sdc"]
 synth = "build/anc_partition/results/asap7/anc_partition/base/1_2_yosys.v"
 odb = "build/anc_partition/results/asap7/anc_partition/base/6_final.odb"
 gds = "build/anc_partition/results/asap7/anc_partition/base/6_final.gds"
+
+# Activity of the sustained anneal, between the bench's own marks of its start and end
+[power]
+workload = "test=workload"
+from_ns = "anneal_start_ns"
+to_ns = "anneal_end_ns"
 
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]

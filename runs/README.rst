@@ -1,0 +1,73 @@
+Runs
+====
+
+One row per flow run that decided something. Timing is at SS (0.63 V,
+100 C) with 5% OCV, 10% on the SRAMs, the specification's uncertainty, scan
+flops and clock gates, and ideal clocks before the clock tree. Hold is the
+worst hold slack that the flow reported. Overflow is from global routing or
+its estimate. A dash means not measured at that stage. Records of the runs
+are the .rst files beside this one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage
+     - WNS ps
+     - TNS ps
+     - hold ps
+     - overflow
+     - DRC
+     - cells
+     - cell area um2
+     - utilization
+   * - p1
+     - work tree before de7f20a
+     - partition
+     - detailed placement
+     - -50.3
+     - -1,328
+     - -
+     - -
+     - -
+     - 68,042
+     - 8,646
+     - 50.2%
+   * - p2
+     - work tree before de7f20a
+     - partition
+     - detailed placement
+     - +8.9
+     - 0
+     - -1.8
+     - 0 (estimate)
+     - -
+     - 83,242
+     - 9,262
+     - 49.6%
+   * - p3
+     - trial of de7f20a's synthesis
+     - partition
+     - detailed placement
+     - +65.9
+     - 0
+     - -
+     - -
+     - -
+     - 57,451
+     - 6,805
+     - 50.5%
+   * - t1
+     - work tree of f6155e6, stand-in partition
+     - top
+     - detailed placement
+     - 0 (+176 worst)
+     - 0
+     - -
+     - -
+     - -
+     - 16,942
+     - 2,136
+     - 84.2% with macros

@@ -43,3 +43,11 @@ margin). For the netlist of de7f20a it chose::
 
 The final utilization rests on a growth of 15% from the scan netlist to the
 routed layout, which is still a guess until the first routed run.
+
+Run p4 (commit 94e07bf) placed this outline, 257.63 x 138.78 um of core, at
++48.1 ps worst slack with no failing endpoint, 58,076 cells in 6,839 um2 and
+50.6% utilization before the clock tree::
+
+    detailedplace__design__instance__area__stdcell 6839.38
+    detailedplace__design__instance__utilization 0.505538
+    worst slack max 48.14

@@ -71,3 +71,15 @@ are the .rst files beside this one.
      - 16,942
      - 2,136
      - 84.2% with macros
+   * - p4
+     - 94e07bf
+     - partition
+     - detailed placement
+     - +48.1 (worst)
+     - 0
+     - -
+     - -
+     - -
+     - 58,076
+     - 6,839
+     - 50.6%

@@ -444,9 +444,11 @@ and the output buffer.
 Floorplan
 ---------
 
-The partition is 230 um wide. Its macro band lies along the south edge as
-four mirrored pairs (MY and R0) whose pin edges face a lane channel of about
-24 um, each channel holding the 32 lanes of its pair. A strip of about 40 um
+The partition's macro band lies along the south edge as four mirrored pairs
+(MY and R0) whose pin edges face a lane channel, each channel holding the 32
+lanes of its pair. The channels are at least 24 um and widen until four
+copies fit the die below, so the partition's width follows from its cell
+area as well as its height. A strip of about 40 um
 on the north side holds the input registers, random sources, the tree and the
 candidate register. The loop pins sit at the east end of the north edge.
 
@@ -461,7 +463,23 @@ and schedule SRAMs. The register port sits at the mouth of the south channel.
 
 Utilization is (standard cells + macros) / core area on the final layout. The
 partition height follows from its measured cell area at 53%, the die is
-1.6:1, and the spine takes what is left, at least 46 um.
+1.6:1, and the spine takes what is left, at least 46 um for the 42 um SRAMs.
+
+The sizes are derived as follows, for a partition with core width W and
+height H and a margin m of two rows (1.08 um) round the core::
+
+    die width   Wd = 2 (W + 2m) + 12
+    die height  Hd = Wd / 1.6
+    spine       S  = Hd - 2 (H + 2m)      >= 50 um (46 um and 4 um of margin)
+    H = (1.15 A + 11,236) / (0.53 W)
+
+A is the cell area of the scan netlist and 1.15 the growth assumed from it to
+the routed layout (clock tree, hold buffers, repair). 11,236 um2 is the eight
+SRAMs. The first cut of 230 x 125 um left a spine of 45.6 um, under the
+minimum, so the channels had to widen in any case. The netlist of the first
+placed run (6,420 um2 of cells with scan) gives channels of 30.97 um, a core
+of 257.63 x 138.78 um and a die of about 532 x 332 um with a 51 um spine.
+These figures are estimates until the routed layout gives the real growth.
 
 Power grid
 ----------

@@ -71,6 +71,13 @@ Issue-level state of the work, as landed:
 - The partition is about twice the planned cell count at 128 variables. We
   kept 128 variables per partition (runs/001-first-synthesis.rst), so the
   partition outline is 257.6 x 138.8 um instead of the first cut of 230 x 125.
-- Mutant survivors at the top level (4 of 50, within the bars) have no better
-  test yet; they are listed in `tb/pending`.
+- Mutants: 46 of 50 caught at the top level (one more proved equivalent) and
+  the partition's draw also passes its bars, with four survivors each. None
+  has a better test yet. The survivors are: single bits of one lane's
+  threshold-compare carry logic (three), a bit of an SRAM wrapper's scan
+  bypass register at each level, one lane clock gate's clock inverted, the
+  reset value of one partition's flip register, and the load condition of the
+  offset step in the run sequencer. Directed cases that put dE exactly on a
+  threshold in every lane, and a check of the offset step within a schedule
+  step, are the tests still to write.
 

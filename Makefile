@@ -7,6 +7,7 @@ include flow/scan.mk
 
 # CONTINUOUS INTEGRATION
 CI_OUT := $(BUILD)/ci
+SIGNOFF_JOBS ?=
 PARTITION_PLACED := $(PARTITION_RESULTS)/3_place.odb
 
 .PHONY: ci ci-model ci-function ci-flow ci-early ci-checks
@@ -17,12 +18,12 @@ ci-model:
 	$(PYTHON) -m pytest -q model
 
 ci-function:
-	$(SIGNOFF) run signoff/anc_core.toml --only lock,design,bench,mutants --out $(CI_OUT)/anc_core-function
-	$(SIGNOFF) run signoff/anc_partition.toml --only lock,design,bench,mutants --out $(CI_OUT)/anc_partition-function
+	$(SIGNOFF) run $(SIGNOFF_JOBS) signoff/anc_core.toml --only lock,design,bench,mutants --out $(CI_OUT)/anc_core-function
+	$(SIGNOFF) run $(SIGNOFF_JOBS) signoff/anc_partition.toml --only lock,design,bench,mutants --out $(CI_OUT)/anc_partition-function
 
 ci-flow: partition-place
 
-ci-early: ci-flow top-synth
+ci-early: ci-flow partition-abstract top-synth
 	$(SIGNOFF) run signoff/anc_partition.toml --early $(PARTITION_PLACED) --out $(CI_OUT)/anc_partition-early
 	$(SIGNOFF) run signoff/anc_core.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI_OUT)/anc_core-early
 

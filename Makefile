@@ -37,3 +37,4 @@ ci-checks: ci-flow xcheck
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(PARTITION_PLACED) --settings $(PARTITION_CONFIG)
 	! $(OPENROAD) -python -exit scripts/check_floorplan.py $(PARTITION_PLACED) \
 		--settings tests/cases/floorplan_check/routing_m7.mk
+include flow/report.mk

@@ -79,13 +79,12 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # TEST
 set test_clock [at_mean_arrival clk]
 if {[info exists ::env(SIGNOFF_MODE)]} {
-    # The chains are not observed in functional mode, so their ports carry no budget here
+    # The chains are not observed in functional mode, so their ports carry no budget here.
+    # test_mode holds scan_out low, so it needs no exception.
     set_input_delay {*}$test_clock 0 [get_ports scan_in*]
     set_output_delay {*}$test_clock 0 [get_ports scan_out*]
     # Chain starts are not observed in functional mode; shift mode times them
     set_false_path -from [get_ports scan_in*]
-    # Chain ends are not observed in functional mode, where scan_out reads 0 in the RTL
-    set_false_path -to [get_ports scan_out*]
 } else {
     # The flow times scan_en and the chain ports with their shift budget
     set scan_clock [at_mean_arrival scan_clk]

@@ -145,10 +145,20 @@ def pin_edge(macro):
     return "mixed"
 
 
+def pin_pitch(macro):
+    for iterm in macro.getITerms():
+        if iterm.getSigType() not in ("POWER", "GROUND"):
+            for mpin in iterm.getMTerm().getMPins():
+                for box in mpin.getGeometry():
+                    return box.getTechLayer().getPitch()
+    return 1
+
+
 def check_macros(block, macros, lane_channel):
     core = block.getCoreArea()
     ordered = sorted(macros, key=lambda m: m.getBBox().xMin())
     problems = []
+    gaps = []
     if len(ordered) % 2:
         problems.append(f"{len(ordered)} SRAMs do not pair")
     for west, east in zip(ordered[0::2], ordered[1::2]):
@@ -158,14 +168,18 @@ def check_macros(block, macros, lane_channel):
         if (pin_edge(west), pin_edge(east)) != ("east", "west"):
             problems.append(f"{names} have pins on the {pin_edge(west)} / {pin_edge(east)} sides, not facing")
         gap = microns(block, east.getBBox().xMin() - west.getBBox().xMax())
+        gaps.append(gap)
         if gap < lane_channel - 0.01:
             problems.append(f"{names} leave a {gap:.2f} um channel, under {lane_channel:.2f}")
+        # place_macro lifts an SRAM onto the track grid of its pins, by less than one pitch
         for macro in (west, east):
-            if macro.getBBox().yMin() != core.yMin():
-                problems.append(f"{macro.getName()} is off the south edge")
+            lift = macro.getBBox().yMin() - core.yMin()
+            if not 0 <= lift < pin_pitch(macro):
+                problems.append(f"{macro.getName()} is {microns(block, lift):.3f} um off the south edge")
     report("macro orientation", not problems,
            "; ".join(problems) if problems else
-           f"{len(ordered) // 2} pairs MY / R0 on the south edge, pins facing {lane_channel:.1f} um channels")
+           f"{len(ordered) // 2} pairs MY / R0 on the south edge, pins facing channels of "
+           f"{min(gaps, default=0.0):.2f} um (at least {lane_channel:.1f})")
 
 
 def next_scan_pins(net, seen):

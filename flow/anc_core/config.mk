@@ -41,6 +41,11 @@ export TOP_CHANNEL = 12.0
 export TOP_ASPECT = 1.6
 export TOP_SPINE_MIN = 46.0
 
+# Every plain flop becomes a scan flop, except the shift rotation counter and the reset
+# synchronizers, which stay out of the chains
+export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_scan_replace.tcl
+export TOP_SCAN_EXCLUDE = u_shift_rotation/* *reset*sync/*
+
 export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_macros.tcl
 export TOP_SRAM_MARGIN = 4.0
 export MACRO_PLACE_HALO = 2 2
@@ -61,3 +66,28 @@ export IO_PLACER_V = M5 M7
 export TOP_SOUTH_REACH = 40.0
 
 export PLACE_DENSITY = 0.50
+
+# One segment for each scan_in port, stitched in placement order between the port and the
+# partition chain that the RTL connects to it
+export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_scan_stitch.tcl
+export TOP_SCAN_COLUMN = 6.0
+export TOP_SCAN_SYNC_FIRST = *_sync/first*
+
+# CLOCK TREE
+# The tree builder takes each partition's insertion delay from its Liberty view, which it does
+# unless told otherwise. The SRAMs' clock pins stay off the tree until it is built.
+export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_clock_prepare.tcl
+export TOP_PARTITION_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+
+# Timing repair waits for POST_CTS_TCL, which reads the constraints again once the port budgets
+# can count from the tree. ORFS no longer holds SDC_FILE at that point.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_SCRIPTS)/top_clock_repair.tcl
+export TOP_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 15
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_route_layers.tcl
+
+# FINAL
+export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_final_rc.tcl

@@ -27,12 +27,26 @@ TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_VIEWS) constraints/anc_core.func.sdc flow/co
 
 TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.sum \
 	flow/scripts/top_outline.tcl \
+	flow/scripts/top_scan_replace.tcl \
 	flow/scripts/top_macros.tcl \
 	flow/scripts/top_pdn.tcl
 
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sum \
 	flow/scripts/top_stream.tcl \
-	flow/scripts/top_pins.tcl
+	flow/scripts/top_pins.tcl \
+	flow/scripts/top_scan_stitch.tcl
+
+TOP_CLOCK_INPUTS = $(TOP_STAMPS)/place.sum \
+	flow/scripts/top_clock_prepare.tcl \
+	flow/scripts/top_clock_repair.tcl
+
+TOP_GLOBAL_ROUTE_INPUTS = $(TOP_STAMPS)/cts.sum \
+	flow/scripts/top_route_layers.tcl
+
+TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.sum
+
+TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.sum \
+	flow/scripts/top_final_rc.tcl
 
 # CONTENT STAMPS
 # A stage's .sum changes only when the content of its inputs does: the files named above, the
@@ -56,6 +70,20 @@ $(TOP_STAMPS)/floorplan.sum: $(TOP_STAMPS)/synth.sum FORCE
 $(TOP_STAMPS)/place.sum: $(TOP_STAMPS)/floorplan.sum FORCE
 	$(call top_stamp,$(TOP_PLACE_INPUTS),CLOCK TREE)
 
+$(TOP_STAMPS)/cts.sum: $(TOP_STAMPS)/place.sum FORCE
+	$(call top_stamp,$(TOP_CLOCK_INPUTS),ROUTING)
+
+# Global and detailed routing share the settings under ROUTING
+$(TOP_STAMPS)/grt.sum: $(TOP_STAMPS)/cts.sum FORCE
+	$(call top_stamp,$(TOP_GLOBAL_ROUTE_INPUTS),FINAL)
+
+$(TOP_STAMPS)/route.sum: $(TOP_STAMPS)/grt.sum FORCE
+	$(call top_stamp,$(TOP_ROUTE_INPUTS),FINAL)
+
+# The whole of config.mk
+$(TOP_STAMPS)/final.sum: $(TOP_STAMPS)/route.sum FORCE
+	$(call top_stamp,$(TOP_FINAL_INPUTS),END)
+
 # STAGES
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.sum
 	$(TOP_ORFS) clean_synth
@@ -70,16 +98,40 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sum $(TOP_STAMPS)/floorplan.done
 	$(TOP_ORFS) do-place
 	touch $@
 
-.PHONY: top-synth top-floorplan top-place
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sum $(TOP_STAMPS)/place.done
+	$(TOP_ORFS) do-cts
+	touch $@
+
+$(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.sum $(TOP_STAMPS)/cts.done
+	$(TOP_ORFS) do-grt
+	touch $@
+
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum $(TOP_STAMPS)/grt.done
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sum $(TOP_STAMPS)/route.done
+	$(TOP_ORFS) do-finish
+	touch $@
+
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
 top-synth: $(TOP_STAMPS)/synth.done
 top-floorplan: $(TOP_STAMPS)/floorplan.done
 top-place: $(TOP_STAMPS)/place.done
+top-cts: $(TOP_STAMPS)/cts.done
+top-grt: $(TOP_STAMPS)/grt.done
+top-route: $(TOP_STAMPS)/route.done
+top-final: $(TOP_STAMPS)/final.done
 
 # CHECKS
-.PHONY: top-early
+.PHONY: top-early top-picture
 top-early: $(TOP_STAMPS)/place.done
 	$(SIGNOFF) run signoff/anc_core.toml --early $(TOP_RESULTS)/3_place.odb \
 		--out $(BUILD)/signoff-top-early
+
+top-picture: $(TOP_STAMPS)/place.done
+	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_PNG=$(abspath $(TOP_WORK)/anc_core_place.png) \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_splash flow/scripts/top_picture.tcl
 
 .PHONY: FORCE
 FORCE:

@@ -73,3 +73,34 @@ export PLACE_DENSITY = 0.55
 
 export POST_GLOBAL_PLACE_TCL = $(PARTITION_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = 8
+
+# CLOCK TREE
+# The SRAMs leave the clock net before the tree and join its register leaves after it. Timing is
+# repaired after that, once the SDC has been read again, since the port budgets count from the
+# mean clock arrival, which exists only once the tree is built.
+export PRE_CTS_TCL = $(PARTITION_SCRIPTS)/partition_cts_prepare.tcl
+export POST_CTS_TCL = $(PARTITION_SCRIPTS)/partition_cts_repair.tcl
+export PARTITION_SDC = $(PARTITION_ROOT)/constraints/anc_partition.func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# Flat timing across the levels reads hold in a block a few picoseconds worse than the block
+# alone. The floorplan's repair reads this too, clamped to 0.
+export HOLD_SLACK_MARGIN = 10
+
+# GLOBAL ROUTE
+# The platform's layer adjustment of 0.25 left every layer under 35% used on the placed trial
+
+# DETAILED ROUTE
+export PRE_DETAIL_ROUTE_TCL = $(PARTITION_SCRIPTS)/partition_decap.tcl
+export PARTITION_DECAP_SHARE = 0.1
+
+# Decaps are placed before detailed routing, so only fillers remain for the empty sites
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# FINISHING
+export POST_FINAL_REPORT_TCL = $(PARTITION_SCRIPTS)/partition_final_timing.tcl
+
+# ABSTRACT
+# The top's views, one corner to a session: slow (WC), fast (BC) and typ (TC)
+export ABSTRACT_LIB_FILES = $($(ABSTRACT_KIT_CORNER)_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

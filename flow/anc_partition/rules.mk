@@ -1,6 +1,7 @@
 PARTITION_CONFIG := flow/anc_partition/config.mk
 PARTITION_WORK := $(BUILD)/anc_partition
 PARTITION_RESULTS := $(PARTITION_WORK)/results/asap7/anc_partition/base
+PARTITION_LOGS := $(PARTITION_WORK)/logs/asap7/anc_partition/base
 PARTITION_STAMPS := $(PARTITION_WORK)/stamps
 
 # The RTL list is the design description's own; a scratch list can be given on the command line
@@ -25,6 +26,18 @@ PARTITION_PLACE_INPUTS = $(PARTITION_STAMPS)/floorplan.sum \
 	flow/scripts/partition_pins.tcl \
 	flow/scripts/scan_stitch.tcl
 
+PARTITION_CTS_INPUTS = $(PARTITION_STAMPS)/place.sum \
+	flow/scripts/partition_cts_prepare.tcl \
+	flow/scripts/partition_cts_repair.tcl
+
+PARTITION_GRT_INPUTS = $(PARTITION_STAMPS)/cts.sum
+
+PARTITION_ROUTE_INPUTS = $(PARTITION_STAMPS)/grt.sum \
+	flow/scripts/partition_decap.tcl
+
+PARTITION_FINAL_INPUTS = $(PARTITION_STAMPS)/route.sum \
+	flow/scripts/partition_final_timing.tcl
+
 # CONTENT STAMPS
 # A stage's .sum changes only when the content of its inputs does: the files named above, and the
 # settings of config.mk up to the heading of the next stage, comments aside. Settings must
@@ -48,6 +61,18 @@ $(PARTITION_STAMPS)/floorplan.sum: $(PARTITION_STAMPS)/synth.sum FORCE
 $(PARTITION_STAMPS)/place.sum: $(PARTITION_STAMPS)/floorplan.sum FORCE
 	$(call partition_stamp,$(PARTITION_PLACE_INPUTS),CLOCK TREE)
 
+$(PARTITION_STAMPS)/cts.sum: $(PARTITION_STAMPS)/place.sum FORCE
+	$(call partition_stamp,$(PARTITION_CTS_INPUTS),GLOBAL ROUTE)
+
+$(PARTITION_STAMPS)/grt.sum: $(PARTITION_STAMPS)/cts.sum FORCE
+	$(call partition_stamp,$(PARTITION_GRT_INPUTS),DETAILED ROUTE)
+
+$(PARTITION_STAMPS)/route.sum: $(PARTITION_STAMPS)/grt.sum FORCE
+	$(call partition_stamp,$(PARTITION_ROUTE_INPUTS),FINISHING)
+
+$(PARTITION_STAMPS)/final.sum: $(PARTITION_STAMPS)/route.sum FORCE
+	$(call partition_stamp,$(PARTITION_FINAL_INPUTS),ABSTRACT)
+
 # STAGES
 $(PARTITION_STAMPS)/synth.done: $(PARTITION_STAMPS)/synth.sum
 	$(PARTITION_ORFS) clean_synth
@@ -62,10 +87,57 @@ $(PARTITION_STAMPS)/place.done: $(PARTITION_STAMPS)/place.sum $(PARTITION_STAMPS
 	$(PARTITION_ORFS) do-place
 	touch $@
 
-.PHONY: partition-synth partition-floorplan partition-place
+$(PARTITION_STAMPS)/cts.done: $(PARTITION_STAMPS)/cts.sum $(PARTITION_STAMPS)/place.done
+	$(PARTITION_ORFS) do-cts
+	touch $@
+
+# Detailed routing starts only from a global route without overflow, where the flow stops
+# by itself, and with setup and hold at least PARTITION_GRT_FLOOR at the slow corner.
+PARTITION_GRT_FLOOR ?= -20
+
+$(PARTITION_STAMPS)/grt.done: $(PARTITION_STAMPS)/grt.sum $(PARTITION_STAMPS)/cts.done
+	$(PARTITION_ORFS) do-5_1_grt
+	$(PYTHON) scripts/check_global_route.py $(PARTITION_LOGS) --floor $(PARTITION_GRT_FLOOR)
+	touch $@
+
+$(PARTITION_STAMPS)/route.done: $(PARTITION_STAMPS)/route.sum $(PARTITION_STAMPS)/grt.done
+	$(PARTITION_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(PARTITION_STAMPS)/final.done: $(PARTITION_STAMPS)/final.sum $(PARTITION_STAMPS)/route.done
+	$(PARTITION_ORFS) do-finish
+	$(PARTITION_ORFS) do-gds
+	touch $@
+
+.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-grt partition-route partition-final
 partition-synth: $(PARTITION_STAMPS)/synth.done
 partition-floorplan: $(PARTITION_STAMPS)/floorplan.done
 partition-place: $(PARTITION_STAMPS)/place.done
+partition-cts: $(PARTITION_STAMPS)/cts.done
+partition-grt: $(PARTITION_STAMPS)/grt.done
+partition-route: $(PARTITION_STAMPS)/route.done
+partition-final: $(PARTITION_STAMPS)/final.done
+
+# ABSTRACT
+# Views for the top from the newest database (placed, with the tree, routed or final), each
+# corner in an openroad session of its own. The constraints lose set_driving_cell, whose cell
+# write_timing_model would count into every arc.
+PARTITION_ABSTRACT_DIR = $(PARTITION_RESULTS)
+PARTITION_ABSTRACT_SDC = $(PARTITION_WORK)/abstract/anc_partition.abstract.sdc
+partition_latest = $(basename $(notdir $(shell ls -t $(wildcard $(addprefix $(PARTITION_RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)) | head -1)))
+
+partition_abstract = $(PARTITION_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/partition_abstract.tcl) \
+	ABSTRACT_STAGE=$(1) ABSTRACT_CORNER=$(2) ABSTRACT_KIT_CORNER=$(3) ABSTRACT_LEF=$(4) \
+	ABSTRACT_SDC=$(abspath $(PARTITION_ABSTRACT_SDC)) ABSTRACT_DIR=$(abspath $(PARTITION_ABSTRACT_DIR)) \
+	RUN_LOG_NAME_STEM=abstract_$(2)
+
+.PHONY: partition-abstract
+partition-abstract: $(PARTITION_STAMPS)/place.done
+	@mkdir -p $(dir $(PARTITION_ABSTRACT_SDC))
+	sed -e '/set_driving_cell/d' constraints/anc_partition.func.sdc > $(PARTITION_ABSTRACT_SDC)
+	$(call partition_abstract,$(partition_latest),slow,WC,1)
+	$(call partition_abstract,$(partition_latest),fast,BC,0)
+	$(call partition_abstract,$(partition_latest),typ,TC,0)
 
 # CHECKS
 .PHONY: partition-check partition-early
@@ -85,8 +157,10 @@ partition-timing: $(PARTITION_STAMPS)/place.done
 	$(PARTITION_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/partition_timing.tcl) \
 		TIMING_STAGE=3_place TIMING_SDC=3_place.sdc TIMING_GLOBAL_ROUTE=1 RUN_LOG_NAME_STEM=timing_3_place
 
+# The newest database, the placed one as anc_partition_3_place.png
 partition-picture: $(PARTITION_STAMPS)/place.done
-	PICTURE_ODB=$(PARTITION_RESULTS)/3_place.odb PICTURE_PNG=$(abspath $(PARTITION_WORK)/anc_partition_place.png) \
+	PICTURE_ODB=$(PARTITION_RESULTS)/$(partition_latest).odb \
+		PICTURE_PNG=$(abspath $(PARTITION_WORK)/anc_partition_$(partition_latest).png) \
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_splash flow/scripts/partition_picture.tcl
 
 .PHONY: FORCE

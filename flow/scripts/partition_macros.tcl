@@ -24,14 +24,16 @@ set lane_channel [expr {floor(($core_width / $pairs - 2 * $macro_width) * 1000.0
 # The coupling SRAMs form a band along the south edge. Macro 4b+k serves lanes 32k to 32k+31 in
 # bank b, so macros k and 4+k make pair k: bank 0 on the west side turned MY and bank 1 on the
 # east side at R0, both with their pin edge on the lane channel between them. Pairs sit back to
-# back with no gap, since their outer edges carry no pins.
+# back with no gap, since their outer edges carry no pins. Without -exact, place_macro lifts each
+# SRAM onto the M4 track grid of its pins, 36 nm above the core edge. Placed exactly, no track ran
+# through the pins and detailed routing failed on them.
 for {set k 0} {$k < $pairs} {incr k} {
   set pair_west [expr {$core_west + $k * (2 * $macro_width + $lane_channel)}]
   set bank0 [lindex $macros $k]
   set bank1 [lindex $macros [expr {$k + $pairs}]]
-  place_macro -macro_name $bank0 -location [list $pair_west $core_bottom] -orientation MY -exact
+  place_macro -macro_name $bank0 -location [list $pair_west $core_bottom] -orientation MY
   place_macro -macro_name $bank1 -location [list [expr {$pair_west + $macro_width + $lane_channel}] $core_bottom] \
-    -orientation R0 -exact
+    -orientation R0
   puts "Lane channel $k: $bank0 (MY) and $bank1 (R0)"
 }
 

@@ -83,3 +83,15 @@ are the .rst files beside this one.
      - 58,076
      - 6,839
      - 50.6%
+   * - t2
+     - 84b1e65
+     - top
+     - detailed placement
+     - +177 (worst)
+     - 0
+     - -
+     - -
+     - -
+     - 21,271
+     - 2,445
+     - 84.4% with the partitions

@@ -56,6 +56,21 @@ class Level:
                     self.loads[bits[0]].append((name, pin))
         for target, source in module.assigns:
             self.loads[source].append((None, target))
+        self.drivers = {}
+        for cell, name, pins in module.instances:
+            if cell not in modules and len(pins.get("Y", [])) == 1:
+                self.drivers[pins["Y"][0]] = (cell, pins)
+
+    def held_by_port(self, net, port):
+        """True when net is the port itself or the port through buffers."""
+        for _ in range(32):
+            if net == port:
+                return True
+            driver = self.drivers.get(net)
+            if driver is None or not (kit_base(driver[0]) or "").startswith("BUF"):
+                return False
+            net = driver[1].get("A", [None])[0]
+        return False
 
 
 class Tracer:
@@ -141,6 +156,11 @@ class Tracer:
                         found.append(("block", pin, inverts, instance))
                     continue
                 passage = step_through(cell, pin)
+                # scan_out is held low outside test mode by an AND with test_mode
+                if passage is None and (kit_base(cell) or "").startswith("AND2") and pin in ("A", "B"):
+                    other = pins.get("B" if pin == "A" else "A", [None])[0]
+                    if level.held_by_port(other, "test_mode"):
+                        passage = ("Y", False, 0)
                 if passage is None:
                     continue
                 out_pin, step_inverts, flops = passage

@@ -22,15 +22,15 @@ level. Figures name the run in `runs/README.rst` and its commit.
 |---|---|---|---|---|
 | iteration cycles | 8 or fewer | 7 | bench `workload`, a200778 | met on RTL |
 | clock, partition | 1.176 ns at SS, placed WNS -59 ps or better | +48.1 ps worst slack, no failing endpoint | p4, 94e07bf | met at placement |
-| clock, top | 1.176 ns at SS | 0 failing endpoints, +176 ps worst, with a stand-in partition | t1, f6155e6 | placement with the real partition open |
+| clock, top | 1.176 ns at SS | 0 failing endpoints, +177 ps worst, with the placed partition's views | t2, 84b1e65 | met at placement |
 | cells per partition | about 26,000 (limit 52,000) | 53,994 synthesized, 58,076 placed | p4, 94e07bf | over the estimate, see runs/001 |
-| cells in the top | about 12,000 (limit 24,000) | 16,400 synthesized | t1, f6155e6 | over the estimate |
+| cells in the top | about 12,000 (limit 24,000) | 16,400 synthesized, 21,271 placed | t1 f6155e6, t2 84b1e65 | over the estimate |
 | partition utilization | 53% on the final layout | 50.6% at placement, outline sized for 53% after 15% growth | p4, 94e07bf | open until routed |
-| die | 1.6:1, channels at most 12 um | planned 531.6 x 332.2 um from the p4 partition, 12 um channel, 50 um spine | p4, 94e07bf | open until the top is placed |
-| scan chains | 32, balanced within 5% | partition: 8 chains of 488 and 489 flops | p2 database, 12aebce | top segments open |
-| insertion delay at stream flops | 350 ps at SS | not measured | | open |
-| SLVT share | 32% of cells | 0% at synthesis | p4 | open until routed |
-| hold buffers | under 8% of cell area, func and shift | not measured | | open |
+| die | 1.6:1, channels at most 12 um | 529.47 x 331.02 um (1.5995:1), 12.04 um channel, 51.3 um spine | t2, 84b1e65 | met at placement |
+| scan chains | 32, balanced within 5% | 32 chains of 568 to 570 flops (0.4%), each 99 top flops and 469 to 471 in a partition | t2 and the partition rerun, `make scan-balance-core` | met at placement; shift simulation of the whole core not rerun |
+| insertion delay at stream flops | 350 ps at SS | about 1,114 ps on a trial tree | trial tree after t2, `make report-clock` | missed, see runs/003 |
+| SLVT share | 32% of cells | partition 0.2%, top 15.5%, core 1.2% after the partition's tree | `make report-slvt`, 84b1e65 | met so far |
+| hold buffers | under 8% of cell area, func and shift | partition 2.59% after its tree (not split by mode) | `make report-hold`, 84b1e65 | met so far at the partition |
 | static IR | 3% at 1.25 x power, func and shift | not measured | | open |
 | sign-off | SIGNOFF PASS at both levels | not run in full | | open |
 
@@ -65,9 +65,10 @@ Issue-level state of the work, as landed:
   mutants); constraints by mode for both levels; the partition's flow through
   detailed placement on a designed floorplan; the top's flow through
   placement; the scan, reset, floorplan and placed-design checks; CI.
-- Open: clock tree, routing, GDS and full sign-off at both levels; the top's
-  scan segments; the hand-off views; insertion delay, SLVT, hold-buffer, IR
-  and flat-timing scripts; RTL freeze.
+- Open: routing, GDS and full sign-off at both levels (the partition was in
+  detailed routing when this landed); the top's clock tree, whose stream
+  registers need a branch not balanced with the partitions; the hand-off
+  views of the core; static IR in shift; RTL freeze.
 - The partition is about twice the planned cell count at 128 variables. We
   kept 128 variables per partition (runs/001-first-synthesis.rst), so the
   partition outline is 257.6 x 138.8 um instead of the first cut of 230 x 125.

@@ -18,8 +18,8 @@ ci-model:
 	$(PYTHON) -m pytest -q model
 
 ci-function:
-	$(SIGNOFF) run $(SIGNOFF_JOBS) signoff/anc_core.toml --only lock,design,bench,mutants --out $(CI_OUT)/anc_core-function
-	$(SIGNOFF) run $(SIGNOFF_JOBS) signoff/anc_partition.toml --only lock,design,bench,mutants --out $(CI_OUT)/anc_partition-function
+	$(SIGNOFF) run $(SIGNOFF_JOBS) signoff/anc_core.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/anc_core-function
+	$(SIGNOFF) run $(SIGNOFF_JOBS) signoff/anc_partition.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/anc_partition-function
 
 ci-flow: partition-place
 

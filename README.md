@@ -21,6 +21,7 @@ level. Figures name the run in `runs/README.rst` and its commit.
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
 | iteration cycles | 8 or fewer | 7 | bench `workload`, a200778 | met on RTL |
+| coverage | 90% of lines and branches | 100% of lines and branches at both levels | `signoff run --only coverage`, 84b1e65 | met on RTL |
 | clock, partition | 1.176 ns at SS, placed WNS -59 ps or better | +48.1 ps worst slack, no failing endpoint | p4, 94e07bf | met at placement |
 | clock, top | 1.176 ns at SS | 0 failing endpoints, +177 ps worst, with the placed partition's views | t2, 84b1e65 | met at placement |
 | cells per partition | about 26,000 (limit 52,000) | 53,994 synthesized, 58,076 placed | p4, 94e07bf | over the estimate, see runs/001 |
@@ -39,7 +40,7 @@ level. Figures name the run in `runs/README.rst` and its commit.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, bench and mutants on both levels, partition flow through global placement, early sign-off on both levels, floorplan and scan check |
+| `make ci` | the test command: model tests, bench, coverage and mutants on both levels, partition flow through global placement, early sign-off on both levels, floorplan and scan check |
 | `make partition-place`, `make top-place` | a level's flow through detailed placement, under `build/` |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project's own scripts |
 

@@ -98,6 +98,13 @@ def state_of(indices):
     return state
 
 
+def local_minimum(couplings, biases):
+    core = model.AnnealingCore(couplings, biases, [(0, 0)] * model.SCHEDULE_WORDS)
+    core.configure(0x00000001, 1, 2000)
+    core.run()
+    return [i for i in range(model.VARIABLES) if core.state[i]]
+
+
 # CASES
 
 def define_cases():
@@ -152,6 +159,7 @@ def define_cases():
         schedule=schedule_words(random, [(t, 8) for t in temperatures]),
         seed=0x2468ACE0, steps=len(temperatures), iterations=150, init=sorted(forced),
         purpose="forced flips, then T from 60 to 0"))
+    forced_problem = (couplings, biases)
 
     random = Random(0x5EED0006)
     couplings, biases = random_problem(random)
@@ -182,10 +190,52 @@ def define_cases():
         seed=0x00C0FFEE, steps=3, iterations=400, init=[],
         purpose="T = 0, offset step 0, stalls at a local minimum"))
 
+    # Neighbouring steps differ widely, so an offset step taken from the next
+    # schedule word before the step changes moves the offset at once.
+    random = Random(0x5EED0009)
+    couplings, biases = forced_problem
+    offset_steps = [1, 200, 3, 150, 7, 120, 2, 255, 5, 90, 11, 180, 4, 60, 9, 230, 6, 100, 13, 170,
+                    8, 140, 15, 210, 10, 80, 17, 190, 12, 110, 19, 240, 14, 70, 21, 160, 16, 130, 23, 220]
+    cases.append(dict(
+        name="offset_steps", couplings=couplings, biases=biases,
+        schedule=schedule_words(random, [(0, step) for step in offset_steps]),
+        seed=0x000FF5E7, steps=len(offset_steps), iterations=4, init=local_minimum(couplings, biases),
+        purpose="T = 0 from a local minimum, another offset step in every step"))
+
     return cases
 
 
 # CHECKS ON THE MODEL RESULTS
+
+# The run of the model, except that the last `early` evaluations of every
+# step grow the offset by the next schedule word's offset step
+def results_with_early_offset_step(case, early):
+    core = model.AnnealingCore(case["couplings"], case["biases"], case["schedule"])
+    core.configure(case["seed"], case["steps"], case["iterations"], state_of(case["init"]))
+    core.field_load()
+    for index in case["init"]:
+        core.flip(core.evaluate_forced(index))
+    if case["init"]:
+        core.best_energy = core.energy
+        core.best_state = list(core.state)
+    for step in range(case["steps"]):
+        temperature, offset_step = case["schedule"][step]
+        next_step = case["schedule"][(step + 1) % model.SCHEDULE_WORDS][1]
+        for iteration in range(case["iterations"]):
+            step_used = next_step if iteration >= case["iterations"] - early else offset_step
+            index = core.evaluate(temperature, core.offset)
+            core.iter_count += 1
+            if index is None:
+                core.offset = model.next_offset(core.offset, False, step_used)
+            else:
+                core.flip(index)
+                core.flip_count += 1
+                core.offset = model.next_offset(core.offset, True, step_used)
+                if core.energy < core.best_energy:
+                    core.best_energy = core.energy
+                    core.best_state = list(core.state)
+    return core.results()
+
 
 def require(condition, message):
     if not condition:
@@ -221,6 +271,22 @@ def check_case(case, core):
         require(all(model.flip_energy(core.state[i], core.fields[i]) >= 0 for i in range(model.VARIABLES)),
                 "greedy: final state is not a local minimum")
         require(core.last_flip_iteration < core.iter_count - 100, "greedy: run does not stall")
+    if name == "offset_steps":
+        used = case["schedule"][:case["steps"]]
+        require(all(temperature == 0 for temperature, _ in used), "offset_steps: a step with T above 0")
+        require(len(set(step for _, step in used)) == len(used), "offset_steps: two steps share an offset step")
+        require(core.flip_count < core.iter_count, "offset_steps: the offset never grows")
+        forced = model.AnnealingCore(case["couplings"], case["biases"])
+        forced.field_load()
+        for i in case["init"]:
+            forced.flip(i)
+        require(all(model.flip_energy(forced.state[i], forced.fields[i]) >= 0 for i in range(model.VARIABLES)),
+                "offset_steps: forced state is not a local minimum")
+        require(results_with_early_offset_step(case, 0) == core.results(),
+                "offset_steps: the early-step run differs from the model with no early evaluation")
+        for early in range(1, case["iterations"] + 1):
+            require(results_with_early_offset_step(case, early) != core.results(),
+                    "offset_steps: next offset step %d evaluations early gives the same results" % early)
     ones = [j for j in range(model.VARIABLES) if core.state[j]]
     for i in range(model.VARIABLES):
         field = case["biases"][i] + sum(case["couplings"][j][i] for j in ones)
@@ -327,6 +393,13 @@ Cases
   anneal_a's best energy or best state fails it.
 - greedy accepts only lowering flips. Its last flip is in evaluation
   {greedy_last}, and the run then stalls at a local minimum.
+- offset_steps uses forced's problem and forces the {offset_forced} ones of a
+  local minimum of it, so that its T = 0 run stalls from the first
+  evaluation and the offset grows across step boundaries. The offset steps
+  of neighbouring steps differ by up to 253. {offset_stalls} of its
+  evaluations accept no flip. If the last one to {offset_early_max}
+  evaluations of every step grow the offset by the next step's offset step,
+  the run ends with other results.
 
 Expected values
 ---------------
@@ -366,7 +439,10 @@ def write_readme(cases, outcomes):
                          forced_count=len(named["forced"]["init"]),
                          forced_energy=outcomes["forced"].forced_energy,
                          forced_only_count=len(named["forced_only"]["init"]),
-                         greedy_last=outcomes["greedy"].last_flip_iteration)
+                         greedy_last=outcomes["greedy"].last_flip_iteration,
+                         offset_forced=len(named["offset_steps"]["init"]),
+                         offset_stalls=outcomes["offset_steps"].iter_count - outcomes["offset_steps"].flip_count,
+                         offset_early_max=named["offset_steps"]["iterations"])
     paragraphs = []
     for paragraph in text.split("\n\n"):
         if paragraph.startswith("- "):

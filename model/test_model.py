@@ -9,7 +9,7 @@ import anc_model as model
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 CASE_NAMES = ("workload", "workload_short", "anneal_a", "anneal_b", "anneal_c",
-              "forced", "forced_only", "best_reset", "greedy")
+              "forced", "forced_only", "best_reset", "greedy", "offset_steps")
 
 
 def empty_problem():

@@ -1183,6 +1183,7 @@ module anc_core_tb;
       set_core(0, 1'b1);
       run_case("forced");
       run_case("forced_only");
+      run_case("offset_steps");
       finish_case();
     endtask
 

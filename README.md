@@ -73,13 +73,13 @@ Issue-level state of the work, as landed:
 - The partition is about twice the planned cell count at 128 variables. We
   kept 128 variables per partition (runs/001-first-synthesis.rst), so the
   partition outline is 257.6 x 138.8 um instead of the first cut of 230 x 125.
-- Mutants: 46 of 50 caught at the top level (one more proved equivalent) and
-  the partition's draw also passes its bars, with four survivors each. None
-  has a better test yet. The survivors are: single bits of one lane's
-  threshold-compare carry logic (three), a bit of an SRAM wrapper's scan
-  bypass register at each level, one lane clock gate's clock inverted, the
-  reset value of one partition's flip register, and the load condition of the
-  offset step in the run sequencer. Directed cases that put dE exactly on a
-  threshold in every lane, and a check of the offset step within a schedule
-  step, are the tests still to write.
-
+- Mutants: at the top level 47 of 50 are now caught (one more proved
+  equivalent), and the partition's draw also passes its bars. The case
+  `offset_steps` (a stalled greedy run with a different offset step in every
+  schedule step) catches the survivor that took the offset step too early.
+  Still surviving, with no better test yet: single bits of one lane's
+  threshold-compare carry logic (three, across the two draws), a bit of an
+  SRAM wrapper's scan bypass register at each level, one lane clock gate's
+  clock inverted, and the reset value of one partition's flip register.
+  Directed cases that put dE exactly on a threshold in every lane are the
+  tests still to write.

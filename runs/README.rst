@@ -95,3 +95,15 @@ are the .rst files beside this one.
      - 21,271
      - 2,445
      - 84.4% with the partitions
+   * - p5
+     - 84b1e65
+     - partition
+     - global route (detailed route in progress)
+     - +1.9
+     - 0
+     - +10.0
+     - 0
+     - 2,415 after the 1st router pass
+     - 61,666
+     - 7,221
+     - 51.6%

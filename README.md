@@ -22,11 +22,11 @@ level. Figures name the run in `runs/README.rst` and its commit.
 |---|---|---|---|---|
 | iteration cycles | 8 or fewer | 7 | bench `workload`, a200778 | met on RTL |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels | `signoff run --only coverage`, 84b1e65 | met on RTL |
-| clock, partition | 1.176 ns at SS, placed WNS -59 ps or better | +48.1 ps worst slack, no failing endpoint | p4, 94e07bf | met at placement |
+| clock, partition | 1.176 ns at SS, placed WNS -59 ps or better | +48.1 ps worst slack at placement; +1.9 ps setup and +10.0 ps hold at global route after the tree, no overflow | p4 94e07bf, p5 84b1e65 | met at global route; detailed route running |
 | clock, top | 1.176 ns at SS | 0 failing endpoints, +177 ps worst, with the placed partition's views | t2, 84b1e65 | met at placement |
 | cells per partition | about 26,000 (limit 52,000) | 53,994 synthesized, 58,076 placed | p4, 94e07bf | over the estimate, see runs/001 |
 | cells in the top | about 12,000 (limit 24,000) | 16,400 synthesized, 21,271 placed | t1 f6155e6, t2 84b1e65 | over the estimate |
-| partition utilization | 53% on the final layout | 50.6% at placement, outline sized for 53% after 15% growth | p4, 94e07bf | open until routed |
+| partition utilization | 53% on the final layout | 51.6% at global route (cells grew 5.7% from placement, not the 15% allowed) | p5, 84b1e65 | open until routed |
 | die | 1.6:1, channels at most 12 um | 529.47 x 331.02 um (1.5995:1), 12.04 um channel, 51.3 um spine | t2, 84b1e65 | met at placement |
 | scan chains | 32, balanced within 5% | 32 chains of 568 to 570 flops (0.4%), each 99 top flops and 469 to 471 in a partition | t2 and the partition rerun, `make scan-balance-core` | met at placement; shift simulation of the whole core not rerun |
 | insertion delay at stream flops | 350 ps at SS | about 1,114 ps on a trial tree | trial tree after t2, `make report-clock` | missed, see runs/003 |

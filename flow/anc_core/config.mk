@@ -38,6 +38,8 @@ export ADDER_MAP_FILE =
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_outline.tcl
 export TOP_CHANNEL = 12.0
+# M5 track offset and pitch, as the platform's make_tracks.tcl lays them out
+export TOP_PIN_TRACKS = 0.012 0.048
 export TOP_ASPECT = 1.6
 export TOP_SPINE_MIN = 46.0
 
@@ -85,6 +87,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_clock_repair.tcl
 export TOP_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
+
+# Delay after the register clock mux, up to this many buffers, balances its flops against the
+# core flops in test mode
+export TOP_TEST_SKEW_BUFFER = BUFx24_ASAP7_75t_L
+export TOP_TEST_SKEW_BUFFERS = 24
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_route_layers.tcl

@@ -72,12 +72,84 @@ foreach entry $::top_sram_clocks {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
-# TIMING REPAIR
+# CONSTRAINTS
 # The port budgets count from the mean clock arrival at the port registers, which exists only
 # now, so the constraints are read again before repair.
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 estimate_parasitics -placement
+
+# TEST MODE SKEW
+# In test mode scan_clk reaches the register port's flops through their own mux and tree, which
+# the tree builder balanced apart from the core tree. Those flops came out about 200 ps early, and
+# the chains and capture paths from them into the core missed hold by as much, beyond what repair
+# mended. Buffers after the register clock mux bring their mean arrival to that of the core flops
+# at every corner, within one buffer. In functional mode reg_clk is asynchronous to clk and its
+# port budgets count from its own mean arrival, so the delay costs nothing there.
+proc test_skews {} {
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set register_pins [dict keys [dict get $latencies reg_clk]]
+  set times [dict create]
+  dict for {pin corners} [dict get $latencies scan_clk] {
+    set side [expr {$pin in $register_pins ? "register" : "core"}]
+    dict for {corner time} $corners {
+      dict lappend times $corner $side $time
+    }
+  }
+  set skews [dict create]
+  dict for {corner sides} $times {
+    set sums [dict create register {} core {}]
+    foreach {side time} $sides {
+      dict lappend sums $side $time
+    }
+    set means [dict map {side values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+    dict set skews $corner [sta::time_sta_ui [expr {[dict get $means core] - [dict get $means register]}]]
+  }
+  return $skews
+}
+
+set register_pin [lindex [dict keys [dict get [::clock_arrival::latencies [::clock_arrival::macros]] reg_clk]] 0]
+set root [[sta::sta_to_db_pin $register_pin] getNet]
+while {1} {
+  set driver ""
+  foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set master [[$driver getMaster] getName]
+  if {[string match ICG* $master]} {
+    set root [[$driver findITerm CLK] getNet]
+  } elseif {[regexp {^(BUF|INV)} $master]} {
+    set root [[$driver findITerm A] getNet]
+  } else {
+    break
+  }
+}
+set location [lmap value [$driver getLocation] {ord::dbu_to_microns $value}]
+set step [dict create]
+for {set count 0} {$count < $::env(TOP_TEST_SKEW_BUFFERS)} {incr count} {
+  set skews [test_skews]
+  puts "Test mode skew, core less register port: [dict map {corner skew} $skews {format %.1f $skew}]"
+  set done [expr {[tcl::mathfunc::min {*}[dict values $skews]] <= 0}]
+  dict for {corner skew} $step {
+    if {[dict get $skews $corner] < $skew / 2.0} {
+      set done 1
+    }
+  }
+  if {$done} {
+    break
+  }
+  insert_buffer -buffer_cell $::env(TOP_TEST_SKEW_BUFFER) -net [$root getName] -location $location \
+    -buffer_name register_skew_buffer -net_name register_skew
+  estimate_parasitics -placement
+  dict for {corner skew} $skews {
+    dict set step $corner [expr {$skew - [dict get [test_skews] $corner]}]
+  }
+}
+puts "Test mode skew: $count buffers after [$driver getName]"
+
+# TIMING REPAIR
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -17,22 +17,30 @@ set partition_width [expr {[$partition getWidth] / double($dbu)}]
 set partition_height [expr {[$partition getHeight] / double($dbu)}]
 
 # OUTLINE
-# Two partition columns and the channel between them set the width, the aspect ratio sets the
-# height, and the spine between the two rows takes what is left. Both are rounded up to whole
-# sites and rows, so that the core reaches every edge of the die and the partitions sit flush
-# in its corners.
+# Two partition columns and a channel of at most TOP_CHANNEL between them set the width, the
+# aspect ratio sets the height, and the spine between the two rows takes what is left. The width
+# is whole sites and the height whole rows, so that the core reaches every edge of the die and
+# the partitions sit flush in its corners.
 foreach lib [$db getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} {
     break
   }
 }
-set site_width [expr {[$site getWidth] / double($dbu)}]
-set row_height [expr {[$site getHeight] / double($dbu)}]
-set width [expr {ceil((2 * $partition_width + $::env(TOP_CHANNEL)) / $site_width) * $site_width}]
-set height [expr {ceil($width / $::env(TOP_ASPECT) / $row_height) * $row_height}]
-set width [expr {round($width * $dbu) / double($dbu)}]
-set height [expr {round($height * $dbu) / double($dbu)}]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set width [expr {int(floor((2 * [$partition getWidth] + $::env(TOP_CHANNEL) * $dbu) / $site_width)) * $site_width}]
+
+# The east column is mirrored, so its M5 pins land on the top's M5 tracks only where the die
+# width less twice the track offset is a whole number of pitches. Off the tracks, the router
+# found no access point for some of them. The width steps down a site at a time until it fits.
+lassign [lmap value $::env(TOP_PIN_TRACKS) {expr {round($value * $dbu)}}] track_offset track_pitch
+while {($width - 2 * $track_offset) % $track_pitch != 0} {
+  incr width -$site_width
+}
+set height [expr {int(ceil($width / $::env(TOP_ASPECT) / $row_height)) * $row_height}]
+set width [expr {$width / double($dbu)}]
+set height [expr {$height / double($dbu)}]
 set spine [expr {$height - 2 * $partition_height}]
 
 if {$spine < $::env(TOP_SPINE_MIN)} {

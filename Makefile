@@ -38,3 +38,15 @@ ci-checks: ci-flow xcheck
 	! $(OPENROAD) -python -exit scripts/check_floorplan.py $(PARTITION_PLACED) \
 		--settings tests/cases/floorplan_check/routing_m7.mk
 include flow/report.mk
+
+# SIGN-OFF
+# Every level from its sources to GDS, the partition first, whose views the top reads, then
+# signoff at each level and the project's own checks. Hours long; not part of CI.
+.PHONY: signoff
+signoff:
+	$(MAKE) partition-final
+	$(MAKE) partition-abstract
+	$(MAKE) top-final
+	$(SIGNOFF) run signoff/anc_partition.toml --out $(BUILD)/signoff/anc_partition
+	$(SIGNOFF) run signoff/anc_core.toml --out $(BUILD)/signoff/anc_core
+	$(MAKE) scan-checks xcheck-netlist report

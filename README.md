@@ -40,9 +40,9 @@ level. Figures name the run in `runs/README.rst` and its commit.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, bench, coverage and mutants on both levels, partition flow through global placement, early sign-off on both levels, floorplan and scan check |
-| `make partition-place`, `make top-place` | a level's flow through detailed placement, under `build/` |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project's own scripts |
+| `make ci` | the test command: model tests, bench, coverage and mutants on both levels, partition flow through detailed placement and its views, the top's synthesis, early sign-off on both levels, the placed-design and floorplan checks and the four-state reset simulation |
+| `make partition-place`, `make top-place` (and `-cts`, `-route`, `-final`) | a level's flow through that stage, under `build/` |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project's own scripts; written but not yet run end to end |
 
 The sign-off command `signoff` (installed on the machine) is a tool this
 project needs; only its `SIGNOFF PASS` counts as signed off. It is configured

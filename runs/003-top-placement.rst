@@ -23,3 +23,12 @@ the partitions' internal clock latency (about 460 ps from their Liberty). The
 stream registers need a branch of their own that is not balanced with the
 partitions, with the loop paths to and from the partitions then closed with
 that skew in view. This is open.
+
+The top's own clock-tree stage (commit 018c0bc) then gave, with placement
+parasitics and clock wires on M5 (``make report-clock``)::
+
+    FAIL insertion delay stream: 905.4 ps at u_stream/stage1[127]$_DFF_P_, latest of 260 registers on clk, limit 350 ps at the slow corner
+    PASS port register spread stream: 12.6 ps from the mean of 835.3 ps at u_stream/stage4[67]$_DFF_P_, 260 registers on clk, limit 58.8 ps (5% of 1176 ps or 30 ps)
+
+The spread at the stream registers is small, but the whole top tree sits
+behind the partitions' latency, so the miss stands as described above.

@@ -29,7 +29,7 @@ level. Figures name the run in `runs/README.rst` and its commit.
 | partition utilization | 53% on the final layout | 51.6% at global route (cells grew 5.7% from placement, not the 15% allowed) | p5, 84b1e65 | open until routed |
 | die | 1.6:1, channels at most 12 um | 529.47 x 331.02 um (1.5995:1), 12.04 um channel, 51.3 um spine | t2, 84b1e65 | met at placement |
 | scan chains | 32, balanced within 5% | 32 chains of 568 to 570 flops (0.4%), each 99 top flops and 469 to 471 in a partition | t2 and the partition rerun, `make scan-balance-core` | met at placement; shift simulation of the whole core not rerun |
-| insertion delay at stream flops | 350 ps at SS | about 1,114 ps on a trial tree | trial tree after t2, `make report-clock` | missed, see runs/003 |
+| insertion delay at stream flops | 350 ps at SS | 905 ps latest, 835 ps mean, 12.6 ps spread, on the top's clock tree with placement parasitics | top 4_cts of 018c0bc, `make report-clock` | missed, see runs/003 |
 | SLVT share | 32% of cells | partition 0.2%, top 15.5%, core 1.2% after the partition's tree | `make report-slvt`, 84b1e65 | met so far |
 | hold buffers | under 8% of cell area, func and shift | partition 2.59% after its tree (not split by mode) | `make report-hold`, 84b1e65 | met so far at the partition |
 | static IR | 3% at 1.25 x power, func and shift | not measured | | open |

@@ -17,9 +17,12 @@ read_sdc $::env(ABSTRACT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # PARASITICS
+# Extraction reaches the timer only through a SPEF
 if {[string index $stage 0] >= 5} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/abstract_$stage.spef
+  read_spef $::env(OBJECTS_DIR)/abstract_$stage.spef
 } else {
   estimate_parasitics -placement
 }

@@ -8,6 +8,8 @@ gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Layers/M5" visible true
 gui::set_display_controls "Layers/M6" visible true
 gui::set_display_controls "Instances/*" visible true
+# Fill and decap cells would cover the logic of a routed layout
+gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Shape Types/*" visible true

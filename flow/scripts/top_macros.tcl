@@ -1,6 +1,6 @@
 # The four partitions fill the corners of the die. Each is turned so that its north edge faces
 # the spine and its east end, where the loop pins sit, faces the centre. The two 256x32 SRAMs
-# stand upright in the spine on either side of the column channel, pin edges outward.
+# stand upright in the spine on either side of the loop pins, pin edges outward.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -57,10 +57,28 @@ foreach inst $partitions {
 set spine_bottom [expr {$spine_bottom / double($dbu)}]
 set spine_top [expr {$spine_top / double($dbu)}]
 
+# LOOP PINS
+# The flip, control and candidate pins of the four copies bound the centre of the spine, where
+# the four-way pick and the flip register go.
+set loop_west $die_width
+set loop_east 0
+foreach inst $partitions {
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^(flip|ctl|cand)_} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set loop_west [expr {min($loop_west, [$box xMin] / double($dbu))}]
+    set loop_east [expr {max($loop_east, [$box xMax] / double($dbu))}]
+  }
+}
+puts [format "Loop pins: %.2f to %.2f um" $loop_west $loop_east]
+
 # SRAMS
-# The bias and schedule SRAMs flank the mouth of the column channel at the centre of the spine,
-# where the pick, the flip register and the load path sit, pin edges outward. The partitions'
-# loop pins spread over the east half of each copy, so the channel, not the pins, marks the centre.
+# Bias memory west of the loop pins, schedule memory east of them, each centred in the spine. An
+# SRAM blocks M1 to M4 over 42 um of the spine's height, so it stands clear of the load and loop
+# buses that run between the partitions' pins and the centre. Beside the column channel the two
+# cut the horizontal routing there, and global routing overflowed.
 set srams [instances_of $block fakeram7_256x32]
 set sram_master [[lindex $srams 0] getMaster]
 set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
@@ -69,8 +87,8 @@ set sram_y [expr {($spine_bottom + $spine_top - $sram_height) / 2}]
 set margin $::env(TOP_SRAM_MARGIN)
 
 set sides [list \
-  [list [expr {$partition_width - $margin - $sram_width}] R0] \
-  [list [expr {$east_column + $margin}] MY]]
+  [list [expr {$loop_west - $margin - $sram_width}] R0] \
+  [list [expr {$loop_east + $margin}] MY]]
 
 foreach inst $srams side $sides {
   lassign $side x orientation

@@ -4,6 +4,7 @@ include flow/common.mk
 include flow/anc_partition/rules.mk
 include flow/anc_core/rules.mk
 include flow/scan.mk
+include flow/handoff.mk
 
 # CONTINUOUS INTEGRATION
 CI_OUT := $(BUILD)/ci
@@ -50,3 +51,4 @@ signoff:
 	$(SIGNOFF) run signoff/anc_partition.toml --out $(BUILD)/signoff/anc_partition
 	$(SIGNOFF) run signoff/anc_core.toml --out $(BUILD)/signoff/anc_core
 	$(MAKE) scan-checks xcheck-netlist report
+	$(MAKE) handoff handoff-fail

@@ -491,3 +491,14 @@ M5 and M6 straps, straps over each SRAM to its M4 pins and supply pins on
 M6. IR drop is judged at SS, 0.63 V, 100 C. The limit of 3% at 1.25 times the
 workload's power is 2.4% at 1.0 times, shared as 2.1% for the top and 0.3%
 for each partition.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that added ``signoff/rtl_freeze.sha256``,
+which holds the digest of every RTL file in the design description. From
+then on a change to the design is made as an ECO patch applied to a copy, and
+``make rtl-freeze-check`` (part of CI) fails on any edit of a frozen file.
+The outline at the freeze is a partition core of 257.63 x 138.78 um and a die
+of 529.47 x 331.02 um (1.5995:1) with a 51.3 um spine, as placed in run t2.
+The outline is not yet part of the locked limits.

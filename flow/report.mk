@@ -14,7 +14,7 @@ REPORT_TOP_ODB ?= $(call report_newest,$(call report_stages,$(TOP_RESULTS)))
 REPORT_CORNER ?= slow
 
 .PHONY: report report-utilization report-slvt report-hold report-clock report-flat
-report: report-utilization report-slvt report-hold report-clock report-flat
+report: report-utilization report-slvt report-hold report-clock report-flat report-shift-ir-partition report-shift-ir-core
 
 report-utilization:
 	REPORT_ODB=$(REPORT_PARTITION_ODB) $(REPORT_OPENROAD) scripts/report/utilization.tcl
@@ -66,12 +66,75 @@ report-flat-slow: $(REPORT_TOP_NETLIST) $(REPORT_PARTITION_NETLIST)
 report-flat-fast: $(REPORT_TOP_NETLIST) $(REPORT_PARTITION_NETLIST)
 	$(call report_flat,fast)
 
+# SHIFT IR
+# Static drop with the activity of the staggered shift simulation, run on the very database that
+# is analyzed. Only the steps after the longest chain has filled are kept, so that every flop
+# shifts random data. The final database is read with its own SPEF, an earlier one with
+# parasitics estimated from placement. At the top, each partition takes the power of its own cells
+# in the top's simulation, worked out in a session of its own. The top's simulation takes about
+# half an hour and dumps about 2 GB; 900 random steps leave over 300 after its chains have filled.
+SHIFT_IR_WORK := $(REPORT_WORK)/shift_ir
+SHIFT_IR_SIMULATION := $(BUILD)/scan-ir
+SHIFT_IR_STEPS ?= 900
+SHIFT_IR_PARTITIONS := u_part0 u_part1 u_part2 u_part3
+
+shift_ir_database = $(firstword $(wildcard $(1)/6_final.odb) $(call report_newest,$(addprefix $(1)/,3_place.odb 4_cts.odb 5_route.odb)))
+shift_ir_spef = $(if $(filter %/6_final.odb,$(1)),$(wildcard $(1:.odb=.spef)))
+SHIFT_IR_PARTITION_ODB ?= $(call shift_ir_database,$(PARTITION_RESULTS))
+SHIFT_IR_TOP_ODB ?= $(call shift_ir_database,$(TOP_RESULTS))
+SHIFT_IR_PARTITION_VCD := $(SHIFT_IR_SIMULATION)/partition/window.vcd
+SHIFT_IR_CORE_VCD := $(SHIFT_IR_SIMULATION)/core/window.vcd
+SHIFT_IR_POWER := $(addprefix $(SHIFT_IR_WORK)/core/,$(addsuffix .power,$(SHIFT_IR_PARTITIONS)))
+
+# The simulation's own verdict stands first; the window must then hold at least 100 steps
+define shift_ir_simulate
+	$(if $(1),,$(error No placed database for the shift simulation))
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/scan/shift_sim.py --work $(@D) --random-steps $(SHIFT_IR_STEPS) --vcd $(@D)/shift.vcd $(1) \
+		> $(@D)/shift.log; status=$$?; cat $(@D)/shift.log; exit $$status
+	$(PYTHON) scripts/report/vcd_window.py $(@D)/shift.vcd $@.partial --log $(@D)/shift.log
+	rm $(@D)/shift.vcd
+	mv $@.partial $@
+endef
+
+shift_ir_partition = SHIFT_IR_ODB=$(SHIFT_IR_PARTITION_ODB) SHIFT_IR_SPEF=$(call shift_ir_spef,$(SHIFT_IR_PARTITION_ODB)) \
+	SHIFT_IR_SDC=constraints/anc_partition.shift.sdc SHIFT_IR_LIMITS=signoff/anc_partition.limits.toml
+
+$(SHIFT_IR_PARTITION_VCD): $(SHIFT_IR_PARTITION_ODB)
+	$(call shift_ir_simulate,$^)
+
+$(SHIFT_IR_CORE_VCD): $(SHIFT_IR_TOP_ODB) $(SHIFT_IR_PARTITION_ODB)
+	$(call shift_ir_simulate,$(SHIFT_IR_TOP_ODB) $(SHIFT_IR_PARTITION_ODB))
+
+$(SHIFT_IR_WORK)/core/%.power: $(SHIFT_IR_CORE_VCD) $(SHIFT_IR_PARTITION_ODB)
+	@mkdir -p $(@D)
+	$(shift_ir_partition) SHIFT_IR_VCD=$< SHIFT_IR_SCOPE=scan_shift_tb/core/dut/$* SHIFT_IR_POWER_FILE=$@ \
+		$(REPORT_OPENROAD) scripts/report/shift_ir.tcl
+
+.PHONY: report-shift-ir-partition report-shift-ir-core
+report-shift-ir-partition: $(SHIFT_IR_PARTITION_VCD)
+	$(shift_ir_partition) SHIFT_IR_VCD=$< SHIFT_IR_SCOPE=scan_shift_tb/partition/dut \
+		$(REPORT_OPENROAD) scripts/report/shift_ir.tcl
+
+report-shift-ir-core: $(SHIFT_IR_CORE_VCD) $(SHIFT_IR_POWER)
+	SHIFT_IR_ODB=$(SHIFT_IR_TOP_ODB) SHIFT_IR_SPEF=$(call shift_ir_spef,$(SHIFT_IR_TOP_ODB)) \
+		SHIFT_IR_SDC=constraints/anc_core.shift.sdc SHIFT_IR_LIMITS=signoff/anc_core.limits.toml \
+		SHIFT_IR_CONFIG=signoff/anc_core.toml SHIFT_IR_VCD=$< SHIFT_IR_SCOPE=scan_shift_tb/core/dut \
+		SHIFT_IR_PARTITION_POWER=$(SHIFT_IR_WORK)/core REPORT_VIEWS=$(TOP_PARTITION_VIEWS)/anc_partition_slow.lib \
+		$(REPORT_OPENROAD) scripts/report/shift_ir.tcl
+
 # Each report on a limit that it cannot meet, or on a bad input, must fail
 .PHONY: report-fail
-report-fail:
+report-fail: $(SHIFT_IR_PARTITION_VCD)
 	! REPORT_ODB=$(REPORT_PARTITION_ODB) UTILIZATION_TARGET=90 $(REPORT_OPENROAD) scripts/report/utilization.tcl
 	! PARTITION_ODB=$(REPORT_PARTITION_ODB) TOP_ODB=$(REPORT_TOP_ODB) SLVT_LIMIT=-1 $(REPORT_OPENROAD) scripts/report/slvt_share.tcl
 	! REPORT_ODB=$(REPORT_PARTITION_ODB) HOLD_LIMIT=0 $(REPORT_OPENROAD) scripts/report/hold_share.tcl
 	! REPORT_ODB=$(PARTITION_RESULTS)/3_place.odb REPORT_SDC=constraints/anc_partition.func.sdc \
 		PORT_GROUPS="loop {flip_* cand_*}" LATENCY_GROUP=loop $(REPORT_OPENROAD) scripts/report/clock_latency.tcl
 	! TOP_SPEF=$(REPORT_WORK)/missing.spef $(call report_flat,slow)
+	mkdir -p $(SHIFT_IR_WORK)
+	cp tests/cases/shift_ir/idle.vcd $(SHIFT_IR_WORK)/idle.vcd
+	! $(shift_ir_partition) SHIFT_IR_VCD=$(SHIFT_IR_WORK)/idle.vcd SHIFT_IR_SCOPE=scan_shift_tb/partition/dut \
+		$(REPORT_OPENROAD) scripts/report/shift_ir.tcl
+	! $(shift_ir_partition) SHIFT_IR_LIMITS=tests/cases/shift_ir/tight.limits.toml SHIFT_IR_VCD=$(SHIFT_IR_PARTITION_VCD) \
+		SHIFT_IR_SCOPE=scan_shift_tb/partition/dut $(REPORT_OPENROAD) scripts/report/shift_ir.tcl

@@ -1,6 +1,7 @@
 import argparse
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -66,15 +67,25 @@ def main():
         return 1
     built = time.time()
 
+    # The bench takes a file name of 32 characters at most, so the dump goes to the work folder first
     command = ["vvp", "-n", image]
+    dump = os.path.join(work, "random.vcd")
     if arguments.vcd:
-        command.append(f"+vcd={os.path.abspath(arguments.vcd)}")
+        command.append(f"+vcd={os.path.basename(dump)}")
+        for old in (dump, arguments.vcd):
+            if os.path.exists(old):
+                os.remove(old)
     run = subprocess.run(command, capture_output=True, text=True, cwd=work)
+    if arguments.vcd and os.path.isfile(dump):
+        shutil.move(dump, os.path.abspath(arguments.vcd))
     lines = [line for line in run.stdout.splitlines() if line.startswith("SCAN")]
     print("\n".join(lines))
 
     # SIMULATION AGAINST NETLIST
     failed = run.returncode != 0 or not lines or lines[-1] != "SCAN PASS" or bool(broken)
+    if arguments.vcd and not os.path.isfile(arguments.vcd):
+        print(f"SCAN FAIL: no VCD written to {arguments.vcd}")
+        failed = True
     for line in lines:
         match = re.match(r"SCAN chain (\d+) length (\d+)\s+(\S+)", line)
         if not match or int(match.group(1)) not in traced:

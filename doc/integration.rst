@@ -8,26 +8,13 @@ interface*), and the plan behind the figures here is in the specification.
 Views
 -----
 
-``make signoff`` rebuilds both levels from a clean checkout and leaves, for
-each level, under ``build/<level>/results/asap7/<level>/base/``:
-
-================  ==============================================================
-view              file
-================  ==============================================================
-GDS               ``6_final.gds``
-netlist           ``6_final.v``
-LEF               ``anc_partition.lef`` (partition); the core's LEF is written by
-                  the same abstract step at the top
-Liberty           ``<level>_slow.lib``, ``_fast.lib``, ``_typ.lib``, each written
-                  in a session with one corner loaded
-SPEF              signoff's extraction, ``build/signoff/<level>/parasitics/``
-SDC               ``constraints/<level>.func.sdc``, ``.shift.sdc``,
-                  ``.capture.sdc``
-================  ==============================================================
-
-At the time of writing the core's own hand-off views are not built yet, since
-the top has not been routed. The partition's views are written from its
-newest database by ``make partition-abstract``.
+``make handoff`` collects the core's views from the final layouts into
+``build/handoff/anc_core/`` with a ``manifest.sha256``: GDS with the
+partitions merged, LEF, the pin table, Liberty for the slow, fast and typical
+corners (each written in a session with one corner loaded), both levels'
+netlists and SPEF, and the three mode SDC files. The hand-off document
+(*Nueces-ANC hand-off*) describes each file. ``make signoff`` builds the
+views after both levels and their checks.
 
 Placing copies
 --------------
@@ -38,8 +25,10 @@ Placing copies
   budget is 470 ps on each side of the boundary at SS, counted from the mean
   clock arrival at the stream port registers.
 - The insertion delay at the stream port registers must be at most 350 ps at
-  SS so that neighbouring cores meet each other's budget. It is not measured
-  yet.
+  SS so that neighbouring cores meet each other's budget. The first and last
+  stream stages have a clock branch of their own for this, which is not
+  balanced with the rest of the core's tree (``make report-clock`` measures
+  it).
 - Every other port (clocks, resets, test, scan and the register port) is on
   the south edge near the centre.
 - clk is the only clock that the stream uses. reg_clk is asynchronous and

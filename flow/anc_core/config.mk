@@ -81,12 +81,25 @@ export TOP_SCAN_SYNC_FIRST = *_sync/first*
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_clock_prepare.tcl
 export TOP_PARTITION_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 
+# The stream's first and last stages get a branch of their own from a copy of the top's group
+# gate, built after the tree. SLVT cells, a handful, keep it inside the 350 ps insertion limit.
+export TOP_STREAM_GATE = ICGx4_ASAP7_75t_SL
+export TOP_STREAM_PORT_FLOPS = u_stream/stage1* u_stream/stage4*
+export TOP_STREAM_PORT_FLOP_COUNT = 260
+export TOP_STREAM_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+export TOP_STREAM_LEAF_BUFFER = BUFx12f_ASAP7_75t_SL
+export TOP_STREAM_TRUNK_STEP = 60
+export TOP_STREAM_LEAF_FANOUT = 33
+
 # Timing repair waits for POST_CTS_TCL, which reads the constraints again once the port budgets
 # can count from the tree. ORFS no longer holds SDC_FILE at that point.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_clock_repair.tcl
 export TOP_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
+export TOP_HOLD_DELAY_CELL = HB4xp67_ASAP7_75t_L
+export TOP_HOLD_DELAY_PS = 60
+export TOP_STREAM_FIRST_STAGE = u_stream/stage1*
 
 # Delay after the register clock mux, up to this many buffers, balances its flops against the
 # core flops in test mode
@@ -98,3 +111,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_route_layers.tcl
 
 # FINAL
 export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_final_rc.tcl
+
+# The partition's own layout goes into the top's GDS; the SRAMs stay empty cells, as the kit has them
+export ADDITIONAL_GDS = $(TOP_PARTITION_VIEWS)/6_final.gds

@@ -112,6 +112,7 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum $(TOP_STAMPS)/grt.done
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sum $(TOP_STAMPS)/route.done
 	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
 	touch $@
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final

@@ -48,3 +48,45 @@ foreach inst [$block getInsts] {
     -buffer_name [$inst getName]_clock_buffer -net_name [$inst getName]_clock
   puts "Clock pin of [$inst getName] driven by a $::env(TOP_PARTITION_CLOCK_BUFFER) beside [$gate getName]"
 }
+
+# STREAM PORT FLOPS
+# The stream's first and last stages must see the clock within 350 ps of the clk port, like the
+# neighbouring cores, where the tree balances the top's registers against the partitions' internal
+# latency, about twice that. They leave the clock net here, and top_clock_repair.tcl gives them a
+# branch of their own from the top's group gate once the tree is built.
+set ::top_stream_flops {}
+set ::top_stream_gate ""
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set matched 0
+  foreach pattern $::env(TOP_STREAM_PORT_FLOPS) {
+    if {[string match $pattern $name]} {
+      set matched 1
+    }
+  }
+  if {!$matched || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  set driver ""
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver [$pin getInst]
+    }
+  }
+  if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} {
+    utl::error FLW 994 "The clock of stream flop $name does not come straight from a group gate."
+  }
+  if {$::top_stream_gate eq ""} {
+    set ::top_stream_gate [$driver getName]
+  } elseif {$::top_stream_gate ne [$driver getName]} {
+    utl::error FLW 995 "Stream flops on two gates: $::top_stream_gate and [$driver getName]."
+  }
+  lappend ::top_stream_flops $name
+  $iterm disconnect
+}
+if {[llength $::top_stream_flops] != $::env(TOP_STREAM_PORT_FLOP_COUNT)} {
+  utl::error FLW 996 "[llength $::top_stream_flops] stream port flops found, $::env(TOP_STREAM_PORT_FLOP_COUNT) expected."
+}
+puts "Stream port flops: [llength $::top_stream_flops] taken off the clock of $::top_stream_gate"

@@ -72,6 +72,119 @@ foreach entry $::top_sram_clocks {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# STREAM CLOCK BRANCH
+# A copy of the top's group gate, next to the clock mux, feeds a buffered trunk along the spine
+# to each stream column, where leaf buffers drive the column in slices of equal height. The copy
+# takes the gate's enable, so the columns still shift in the top's turn, and it sits ahead of the
+# tree's own buffers. The branch is not balanced with the rest of the tree, which runs later by
+# the partitions' latency. Between the two lie stage 1 to 2, whose hold repair absorbs the skew,
+# and stage 3 to 4, whose setup does.
+set dbu [$block getDbUnitsPerMicron]
+set gate [$block findInst $::top_stream_gate]
+set mux_net [tree_root [[$gate findITerm CLK] getNet]]
+set mux [[$mux_net getFirstOutput] getInst]
+set stream_gate [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_STREAM_GATE)] stream_clock_gate]
+$stream_gate setLocation {*}[$mux getLocation]
+$stream_gate setPlacementStatus PLACED
+[$stream_gate findITerm CLK] connect $mux_net
+[$stream_gate findITerm ENA] connect [[$gate findITerm ENA] getNet]
+[$stream_gate findITerm SE] connect [[$gate findITerm SE] getNet]
+set root [odb::dbNet_create $block stream_clock]
+$root setSigType CLOCK
+[$stream_gate findITerm GCLK] connect $root
+puts "Stream clock gate beside [$mux getName], enabled with [$gate getName]"
+
+set gate_box [$stream_gate getBBox]
+set gate_x [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}]
+set gate_y [expr {([$gate_box yMin] + [$gate_box yMax]) / 2}]
+set trunk_master [[ord::get_db] findMaster $::env(TOP_STREAM_TRUNK_BUFFER)]
+set leaf_master [[ord::get_db] findMaster $::env(TOP_STREAM_LEAF_BUFFER)]
+set step [expr {round($::env(TOP_STREAM_TRUNK_STEP) * $dbu)}]
+set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+
+proc place_buffer {block master name x y input output} {
+  set inst [odb::dbInst_create $block $master $name]
+  set x [expr {$x - [$master getWidth] / 2}]
+  set y [expr {$y - [$master getHeight] / 2}]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  return $inst
+}
+
+set sides [dict create]
+foreach name $::top_stream_flops {
+  set inst [$block findInst $name]
+  set side [expr {[lindex [$inst getLocation] 0] < $die_middle ? "west" : "east"}]
+  dict lappend sides $side $inst
+}
+
+# Both columns get as many trunk buffers as the farther one needs, so that they are clocked together
+set gate_reach 0
+dict for {side flops} $sides {
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set gate_reach [expr {max($gate_reach, abs($x - $gate_x) + abs($y - $gate_y))}]
+  }
+}
+set count [expr {max(1, int(ceil(double($gate_reach) / $step)))}]
+
+dict for {side flops} $sides {
+  set xs [lmap flop $flops {lindex [$flop getLocation] 0}]
+  set ys [lmap flop $flops {lindex [$flop getLocation] 1}]
+  set column_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set column_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+
+  # Trunk up to the spine's centre line, then along it, a buffer every step and the last at the
+  # column's centre, so that none lands on a partition
+  set rise [expr {abs($column_y - $gate_y)}]
+  set distance [expr {$rise + abs($column_x - $gate_x)}]
+  set input $root
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {double($distance) * $index / $count}]
+    if {$along <= $rise} {
+      set x $gate_x
+      set y [expr {$gate_y + ($column_y > $gate_y ? $along : -$along)}]
+    } else {
+      set x [expr {$gate_x + ($column_x > $gate_x ? $along - $rise : $rise - $along)}]
+      set y $column_y
+    }
+    set output [odb::dbNet_create $block stream_clock_${side}_$index]
+    $output setSigType CLOCK
+    place_buffer $block $trunk_master stream_clock_${side}_buffer_$index $x $y $input $output
+    set input $output
+  }
+
+  # Leaves, each driving a slice of the column
+  set flops [lsort -command {apply {{a b} {
+    expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
+  }}} $flops]
+  set slices [expr {int(ceil(double([llength $flops]) / $::env(TOP_STREAM_LEAF_FANOUT)))}]
+  set size [expr {int(ceil(double([llength $flops]) / $slices))}]
+  for {set slice 0} {$slice < $slices} {incr slice} {
+    set members [lrange $flops [expr {$slice * $size}] [expr {($slice + 1) * $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex [$flop getLocation] 0}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex [$flop getLocation] 1}]] / [llength $members]}]
+    set leaf [odb::dbNet_create $block stream_clock_${side}_leaf_$slice]
+    $leaf setSigType CLOCK
+    place_buffer $block $leaf_master stream_clock_${side}_leaf_buffer_$slice $x $y $input $leaf
+    foreach flop $members {
+      [$flop findITerm CLK] connect $leaf
+    }
+  }
+  puts [format "Stream clock %s: %d trunk buffers over %.1f um, %d leaves for %d flops" $side $count \
+    [expr {$distance / double($dbu)}] $slices [llength $flops]]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # CONSTRAINTS
 # The port budgets count from the mean clock arrival at the port registers, which exists only
 # now, so the constraints are read again before repair.
@@ -148,6 +261,57 @@ for {set count 0} {$count < $::env(TOP_TEST_SKEW_BUFFERS)} {incr count} {
   }
 }
 puts "Test mode skew: $count buffers after [$driver getName]"
+
+# STREAM HOLD
+# The stream's second stage is clocked about 430 ps after the first at SS, so each of its 130
+# inputs needs that much delay besides the wire. Hold repair moved one buffer at a time there and
+# stalled, so a chain of the kit's delay cells goes in front of each input, as many as the
+# slow corner's hold slack asks for. The platform bars the delay cells with every other xp cell.
+estimate_parasitics -placement
+set chained 0
+set chains {}
+foreach name $::top_stream_flops {
+  if {![string match $::env(TOP_STREAM_FIRST_STAGE) $name]} {
+    continue
+  }
+  set sinks {}
+  foreach pin [get_fanout -from [get_pins $name/QN] -endpoints_only -flat] {
+    set sink [get_full_name [get_cells -of_objects $pin]]
+    if {[get_property $pin lib_pin_name] eq "D" && ![string match $::env(TOP_STREAM_FIRST_STAGE) $sink]} {
+      lappend sinks $pin
+    }
+  }
+  foreach pin $sinks {
+    set slack [get_property $pin slack_min]
+    if {![string is double -strict $slack] || $slack < -$::env(TOP_HOLD_DELAY_PS) * 12} {
+      utl::error FLW 997 "Hold slack $slack ps at [get_full_name $pin] is beyond a chain of delay cells."
+    }
+    lappend chains [get_full_name $pin] [expr {int(ceil(($::env(HOLD_SLACK_MARGIN) - $slack) / $::env(TOP_HOLD_DELAY_PS)))}]
+  }
+}
+
+# Slacks first, then the cells, placed on the flop and legalized below
+set delay_master [[ord::get_db] findMaster $::env(TOP_HOLD_DELAY_CELL)]
+foreach {name needed} $chains {
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set flop [$iterm getInst]
+  set input [$iterm getNet]
+  $iterm disconnect
+  for {set count 0} {$count < $needed} {incr count} {
+    set cell [odb::dbInst_create $block $delay_master stream_hold_delay_$chained]
+    $cell setLocation {*}[$flop getLocation]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $input
+    set input [odb::dbNet_create $block stream_hold_$chained]
+    [$cell findITerm Y] connect $input
+    incr chained
+  }
+  $iterm connect $input
+}
+global_connect
+detailed_placement
+puts "Stream hold: $chained delay cells in front of the second stage"
+estimate_parasitics -placement
 
 # TIMING REPAIR
 repair_timing_helper

@@ -47,11 +47,31 @@ reads::
     FAIL insertion delay stream: 383.2 ps at u_stream/stage1[32]$_DFF_P_, latest of 260 registers on clk, limit 350 ps at the slow corner
     PASS port register spread stream: 10.7 ps from the mean of 346.1 ps at u_stream/stage4[49]$_DFF_P_, 260 registers on clk, limit 58.8 ps (5% of 1176 ps or 30 ps)
 
-The 350 ps target is still missed, by 33 ps, against 905 ps before. The
-clock mux was placed 34 um east of the die's centre, so the west column's
-trunk is 313 um and the east one's 242 um (both get six buffers). Fixing the
-mux and the group gates at the centre of the spine, which the plan's trunk
-asks for, would take about 50 um off the west trunk.
+The 350 ps target was still missed, by 33 ps, against 905 ps before. The
+clock mux had been placed 34 um east of the die's centre, so the west
+column's trunk was 313 um and the east one's 242 um (both got six buffers).
+
+t3c: clock root at the centre
+-----------------------------
+
+The two clock muxes and the six gates are now fixed at the centre of the
+spine before global placement, so the two trunks are 263 and 265 um. With
+views and tree as in t3b, ``make report-clock`` on the database before repair
+read the latest stream register at these trunk settings:
+
+==========================================  ===========
+trunk                                       latest ps
+==========================================  ===========
+BUFx16f every 60 um (five buffers)          349.5
+BUFx24 every 60 um                          372.5
+BUFx16f every 80 um (four)                  340.7
+BUFx16f every 80 um, BUFx16f leaves         342.0
+BUFx16f every 100 um (three)                337.3
+==========================================  ===========
+
+The flow now uses three BUFx16f (SLVT) every 100 um and BUFx12f leaves, at
+337.3 ps, 12.7 ps inside the target with placement parasitics and clock
+wires estimated on M5. The spread at the stream registers stays near 1 ps.
 
 Hold
 ----
@@ -89,4 +109,5 @@ Open
 - The top's tree: place the mux and group gates at the spine's centre, give
   the gated branches (mirror, best state, register file) the same latency
   as the free ones, and measure hold one corner at a time before repair.
-- The stream's insertion delay: 383 ps against 350 ps.
+- The stream's insertion delay after routing: 337 ps with placement
+  parasitics leaves little room for the routed wires.

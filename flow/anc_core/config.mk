@@ -61,6 +61,8 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/top_stream.tcl
+export TOP_CLOCK_ROOT_CELLS = u_core_clock_mux/* u_register_clock_mux/* partition_gates*u_gate/u_cell \
+	u_top_gate/u_cell u_register_gate/u_cell
 
 export PRE_IO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_pins.tcl
 export IO_PLACER_H = M4 M6
@@ -88,7 +90,7 @@ export TOP_STREAM_PORT_FLOPS = u_stream/stage1* u_stream/stage4*
 export TOP_STREAM_PORT_FLOP_COUNT = 260
 export TOP_STREAM_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 export TOP_STREAM_LEAF_BUFFER = BUFx12f_ASAP7_75t_SL
-export TOP_STREAM_TRUNK_STEP = 60
+export TOP_STREAM_TRUNK_STEP = 100
 export TOP_STREAM_LEAF_FANOUT = 33
 
 # Timing repair waits for POST_CTS_TCL, which reads the constraints again once the port budgets

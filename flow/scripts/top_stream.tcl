@@ -173,3 +173,48 @@ dict for {stage flops} $stages {
   puts [format "Stream stage %d: %d flops fixed in x %.2f to %.2f um" $stage [llength $flops] \
     [expr {$west / double($dbu)}] [expr {$east / double($dbu)}]]
 }
+
+# CLOCK ROOT
+# The clock muxes and the group gates sit at the centre of the spine, where the trunk from the
+# south clock port arrives and from where the stream branch runs the same length to either end.
+# Each takes the free site nearest the die's centre line on the rows nearest the spine's middle.
+set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+set roots {}
+foreach inst [$block getInsts] {
+  foreach pattern $::env(TOP_CLOCK_ROOT_CELLS) {
+    if {[string match $pattern [$inst getName]]} {
+      lappend roots $inst
+      break
+    }
+  }
+}
+if {[llength $roots] < 7} {
+  utl::error FLW 965 "Clock root: [llength $roots] cells match TOP_CLOCK_ROOT_CELLS, at least the two muxes and seven gates expected."
+}
+foreach inst $roots {
+  set width [[$inst getMaster] getWidth]
+  set placed 0
+  foreach row [lrange $rows 0 9] {
+    lassign $row y row_start row_end orientation pitch
+    set target [expr {$row_start + (($centre - $width / 2 - $row_start) / $pitch) * $pitch}]
+    for {set step 0} {$step < 100 && !$placed} {incr step} {
+      foreach x [list [expr {$target + $step * $pitch}] [expr {$target - $step * $pitch}]] {
+        if {$x >= $row_start && $x + $width <= $row_end && [free_at $occupied $y $x [expr {$x + $width}]]} {
+          $inst setOrient $orientation
+          $inst setLocation $x $y
+          $inst setPlacementStatus FIRM
+          dict lappend occupied $y [list $x [expr {$x + $width}]]
+          set placed 1
+          break
+        }
+      }
+    }
+    if {$placed} {
+      break
+    }
+  }
+  if {!$placed} {
+    utl::error FLW 966 "Clock root: no free site near the centre for [$inst getName]."
+  }
+}
+puts "Clock root: [llength $roots] cells fixed at the centre of the spine"

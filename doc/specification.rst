@@ -492,6 +492,92 @@ M6. IR drop is judged at SS, 0.63 V, 100 C. The limit of 3% at 1.25 times the
 workload's power is 2.4% at 1.0 times, shared as 2.1% for the top and 0.3%
 for each partition.
 
+Top grid
+~~~~~~~~
+
+We size the top grid on the shift case, as the project's shift IR report
+(``make report-shift-ir-core``) measures it on the placed top at SS, 0.63 V.
+At 1.0 times the shift power the core draws 149.5 mW. The 32 coupling SRAMs
+take 128 mW of it (4 mW each), the partitions' cells 17.1 mW and the top
+4.4 mW. The top's share of 2.1% is 13.2 mV. We aim at 1.7% (10.7 mV), since
+the functional case has the same SRAM power and more cell power.
+
+Each bump is modelled as feed points on the M9 straps under its 16 um pad.
+The analysis joins a partition to the top grid at one node on each of its
+M6 pins, in the middle of the pin, so the whole partition current (57.6 mA in
+shift) enters the grid on the partition's centre line. The worst points lie
+on these lines near the north and south edges of the die, 40 um beyond the
+outer bump rows. The drop builds up as below, read as the worst node voltage
+on each layer (``write_pg_spice`` of the same analysis, solved in ngspice).
+
+======================  =================  =================
+worst node on           first grid, mV     this grid, mV
+                        (VDD / VSS)        (VDD / VSS)
+======================  =================  =================
+M9, from the bumps      10.3 / 10.5        6.3 / 5.5
+M8                      10.5 / 10.8        6.4 / 5.6
+M7                      12.2 / 11.7        7.0 / 6.1
+partition pin           15.8 / 15.1        7.0 / 6.4
+======================  =================  =================
+
+The first grid had 1.6 um M8 and M9 straps at an 8 um pair pitch and
+0.544 um M7 straps at 10.8 um. Two thirds of its drop lay in the M8 and M9
+mesh and a third between M8 and the pins. With M9 made ideal the VDD drop fell
+from 15.8 to 9.3 mV, with M8 ideal to 9.5 mV and with both to 8.5 mV, so the
+two layers weigh about the same.
+
+- M8 and M9 take the kit's widest strap, 2 um, 1.125 um apart, above the
+  1 um that the rules ask between long edges on these layers. Each net has
+  about a third of each layer.
+- Their pair pitch of 6.25 um divides the bump pitch, and each net's straps
+  sit a quarter pitch off its own bumps. Every pad then covers three straps of
+  its own net, so a bump has nine feed points in place of six.
+- M7 keeps its widest strap (0.544 um) and a pitch near 10.8 um. In the first
+  grid the nearest M7 strap of a net lay 1.5 to 3.9 um beside a partition
+  centre line, and the 0.288 um M6 pins (1.3 ohm/um) carried the partition
+  current to it, which cost up to 3.6 mV. Each centre line now carries a VSS
+  and VDD pair 0.096 um apart. The two partition columns are 270.702 um apart,
+  which sets the pitch to 10.828 um (25 pitches).
+- Halving the M7 pitch instead gave 1.28% (VDD) and 1.59% (VSS), with twice
+  the M7 tracks taken.
+
+The script takes the bump grid from the die and the pair lines from the
+partitions' placement, and ``scripts/bump_sources.py`` writes the feed points
+from a database built with it.
+
+M7 stays open for signals. The straps cover 10.0% of M7 as before, and block
+1,041 of its 8,272 tracks (12.6%) against 1,090 (13.2%) in the first grid,
+since a pair blocks fewer tracks than two single straps.
+
+==================  ============  ============  ========
+shift IR            first grid    this grid     limit
+==================  ============  ============  ========
+VDD at 1.0 times    2.508%        1.117%        2.1%
+VSS at 1.0 times    2.397%        1.022%        2.1%
+VDD at 1.25 times   3.127%        1.397%        2.625%
+VSS at 1.25 times   3.000%        1.278%        2.625%
+==================  ============  ============  ========
+
+Sign-off takes M8 and M9 at 0.4 ohm per square, against the extraction
+rules' 0.336 and 0.356 that the report uses. With sign-off's value the drop
+is 1.24% (VDD) and 1.10% (VSS).
+
+The functional case has no measured power yet, so we estimate it with the
+same analysis. Each partition takes 32 mW of SRAMs and 75.1 mW of cells, the
+slow-corner figure of its global-route report at default activity, and the
+top 3.6 mW of cells and 3 mW of SRAMs, 435 mW in all. This grid then drops
+20.7 mV (3.28%) on VDD and 19.0 mV (3.01%) on VSS, which misses the top's
+share. The drop follows the partition power at 0.193 mV per mW of each
+partition, so 2.1% holds up to 68 mW a partition, or 36 mW of cells beside
+the SRAMs. Sign-off measured 60.2 mW for a partition running the workload on
+its final layout (run p6), which by this slope gives about 11.7 mV (1.85%) on
+VDD. The top's own run is still to come.
+
+The middle-of-pin join concentrates the partition current. Spread evenly
+over the partition's 598 M7 landings, the same currents give 0.81% (VDD) and
+0.66% (VSS) in shift and 2.38% and 1.96% in the functional estimate, with the
+worst points in the die's corners.
+
 RTL freeze
 ----------
 

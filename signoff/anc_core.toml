@@ -83,66 +83,66 @@ workload = "test=workload"
 from_ns = "anneal_start_ns"
 to_ns = "anneal_end_ns"
 sources.VDD = [
-  ["M9", 37.000, 34.510], ["M9", 37.000, 40.510], ["M9", 37.000, 46.510], ["M9", 45.000, 34.510], ["M9", 45.000, 40.510], ["M9", 45.000, 46.510],
-  ["M9", 133.000, 34.510], ["M9", 133.000, 40.510], ["M9", 133.000, 46.510], ["M9", 141.000, 34.510], ["M9", 141.000, 40.510], ["M9", 141.000, 46.510],
-  ["M9", 237.000, 34.510], ["M9", 237.000, 40.510], ["M9", 237.000, 46.510], ["M9", 245.000, 34.510], ["M9", 245.000, 40.510], ["M9", 245.000, 46.510],
-  ["M9", 333.000, 34.510], ["M9", 333.000, 40.510], ["M9", 333.000, 46.510], ["M9", 341.000, 34.510], ["M9", 341.000, 40.510], ["M9", 341.000, 46.510],
-  ["M9", 437.000, 34.510], ["M9", 437.000, 40.510], ["M9", 437.000, 46.510], ["M9", 445.000, 34.510], ["M9", 445.000, 40.510], ["M9", 445.000, 46.510],
-  ["M9", 85.000, 84.510], ["M9", 85.000, 90.510], ["M9", 85.000, 96.510], ["M9", 93.000, 84.510], ["M9", 93.000, 90.510], ["M9", 93.000, 96.510],
-  ["M9", 189.000, 84.510], ["M9", 189.000, 90.510], ["M9", 189.000, 96.510], ["M9", 197.000, 84.510], ["M9", 197.000, 90.510], ["M9", 197.000, 96.510],
-  ["M9", 285.000, 84.510], ["M9", 285.000, 90.510], ["M9", 285.000, 96.510], ["M9", 293.000, 84.510], ["M9", 293.000, 90.510], ["M9", 293.000, 96.510],
-  ["M9", 389.000, 84.510], ["M9", 389.000, 90.510], ["M9", 389.000, 96.510], ["M9", 397.000, 84.510], ["M9", 397.000, 90.510], ["M9", 397.000, 96.510],
-  ["M9", 485.000, 84.510], ["M9", 485.000, 90.510], ["M9", 485.000, 96.510], ["M9", 493.000, 84.510], ["M9", 493.000, 90.510], ["M9", 493.000, 96.510],
-  ["M9", 37.000, 134.510], ["M9", 37.000, 140.510], ["M9", 37.000, 146.510], ["M9", 45.000, 134.510], ["M9", 45.000, 140.510], ["M9", 45.000, 146.510],
-  ["M9", 133.000, 134.510], ["M9", 133.000, 140.510], ["M9", 133.000, 146.510], ["M9", 141.000, 134.510], ["M9", 141.000, 140.510], ["M9", 141.000, 146.510],
-  ["M9", 237.000, 134.510], ["M9", 237.000, 140.510], ["M9", 237.000, 146.510], ["M9", 245.000, 134.510], ["M9", 245.000, 140.510], ["M9", 245.000, 146.510],
-  ["M9", 333.000, 134.510], ["M9", 333.000, 140.510], ["M9", 333.000, 146.510], ["M9", 341.000, 134.510], ["M9", 341.000, 140.510], ["M9", 341.000, 146.510],
-  ["M9", 437.000, 134.510], ["M9", 437.000, 140.510], ["M9", 437.000, 146.510], ["M9", 445.000, 134.510], ["M9", 445.000, 140.510], ["M9", 445.000, 146.510],
-  ["M9", 85.000, 184.510], ["M9", 85.000, 190.510], ["M9", 85.000, 196.510], ["M9", 93.000, 184.510], ["M9", 93.000, 190.510], ["M9", 93.000, 196.510],
-  ["M9", 189.000, 184.510], ["M9", 189.000, 190.510], ["M9", 189.000, 196.510], ["M9", 197.000, 184.510], ["M9", 197.000, 190.510], ["M9", 197.000, 196.510],
-  ["M9", 285.000, 184.510], ["M9", 285.000, 190.510], ["M9", 285.000, 196.510], ["M9", 293.000, 184.510], ["M9", 293.000, 190.510], ["M9", 293.000, 196.510],
-  ["M9", 389.000, 184.510], ["M9", 389.000, 190.510], ["M9", 389.000, 196.510], ["M9", 397.000, 184.510], ["M9", 397.000, 190.510], ["M9", 397.000, 196.510],
-  ["M9", 485.000, 184.510], ["M9", 485.000, 190.510], ["M9", 485.000, 196.510], ["M9", 493.000, 184.510], ["M9", 493.000, 190.510], ["M9", 493.000, 196.510],
-  ["M9", 37.000, 234.510], ["M9", 37.000, 240.510], ["M9", 37.000, 246.510], ["M9", 45.000, 234.510], ["M9", 45.000, 240.510], ["M9", 45.000, 246.510],
-  ["M9", 133.000, 234.510], ["M9", 133.000, 240.510], ["M9", 133.000, 246.510], ["M9", 141.000, 234.510], ["M9", 141.000, 240.510], ["M9", 141.000, 246.510],
-  ["M9", 237.000, 234.510], ["M9", 237.000, 240.510], ["M9", 237.000, 246.510], ["M9", 245.000, 234.510], ["M9", 245.000, 240.510], ["M9", 245.000, 246.510],
-  ["M9", 333.000, 234.510], ["M9", 333.000, 240.510], ["M9", 333.000, 246.510], ["M9", 341.000, 234.510], ["M9", 341.000, 240.510], ["M9", 341.000, 246.510],
-  ["M9", 437.000, 234.510], ["M9", 437.000, 240.510], ["M9", 437.000, 246.510], ["M9", 445.000, 234.510], ["M9", 445.000, 240.510], ["M9", 445.000, 246.510],
-  ["M9", 85.000, 284.510], ["M9", 85.000, 290.510], ["M9", 85.000, 296.510], ["M9", 93.000, 284.510], ["M9", 93.000, 290.510], ["M9", 93.000, 296.510],
-  ["M9", 189.000, 284.510], ["M9", 189.000, 290.510], ["M9", 189.000, 296.510], ["M9", 197.000, 284.510], ["M9", 197.000, 290.510], ["M9", 197.000, 296.510],
-  ["M9", 285.000, 284.510], ["M9", 285.000, 290.510], ["M9", 285.000, 296.510], ["M9", 293.000, 284.510], ["M9", 293.000, 290.510], ["M9", 293.000, 296.510],
-  ["M9", 389.000, 284.510], ["M9", 389.000, 290.510], ["M9", 389.000, 296.510], ["M9", 397.000, 284.510], ["M9", 397.000, 290.510], ["M9", 397.000, 296.510],
-  ["M9", 485.000, 284.510], ["M9", 485.000, 290.510], ["M9", 485.000, 296.510], ["M9", 493.000, 284.510], ["M9", 493.000, 290.510], ["M9", 493.000, 296.510],
+  ["M9", 31.896, 34.510], ["M9", 31.896, 40.510], ["M9", 31.896, 46.510], ["M9", 38.146, 34.510], ["M9", 38.146, 40.510], ["M9", 38.146, 46.510], ["M9", 44.396, 34.510], ["M9", 44.396, 40.510], ["M9", 44.396, 46.510],
+  ["M9", 131.896, 34.510], ["M9", 131.896, 40.510], ["M9", 131.896, 46.510], ["M9", 138.146, 34.510], ["M9", 138.146, 40.510], ["M9", 138.146, 46.510], ["M9", 144.396, 34.510], ["M9", 144.396, 40.510], ["M9", 144.396, 46.510],
+  ["M9", 231.896, 34.510], ["M9", 231.896, 40.510], ["M9", 231.896, 46.510], ["M9", 238.146, 34.510], ["M9", 238.146, 40.510], ["M9", 238.146, 46.510], ["M9", 244.396, 34.510], ["M9", 244.396, 40.510], ["M9", 244.396, 46.510],
+  ["M9", 331.896, 34.510], ["M9", 331.896, 40.510], ["M9", 331.896, 46.510], ["M9", 338.146, 34.510], ["M9", 338.146, 40.510], ["M9", 338.146, 46.510], ["M9", 344.396, 34.510], ["M9", 344.396, 40.510], ["M9", 344.396, 46.510],
+  ["M9", 431.896, 34.510], ["M9", 431.896, 40.510], ["M9", 431.896, 46.510], ["M9", 438.146, 34.510], ["M9", 438.146, 40.510], ["M9", 438.146, 46.510], ["M9", 444.396, 34.510], ["M9", 444.396, 40.510], ["M9", 444.396, 46.510],
+  ["M9", 81.896, 84.510], ["M9", 81.896, 90.510], ["M9", 81.896, 96.510], ["M9", 88.146, 84.510], ["M9", 88.146, 90.510], ["M9", 88.146, 96.510], ["M9", 94.396, 84.510], ["M9", 94.396, 90.510], ["M9", 94.396, 96.510],
+  ["M9", 181.896, 84.510], ["M9", 181.896, 90.510], ["M9", 181.896, 96.510], ["M9", 188.146, 84.510], ["M9", 188.146, 90.510], ["M9", 188.146, 96.510], ["M9", 194.396, 84.510], ["M9", 194.396, 90.510], ["M9", 194.396, 96.510],
+  ["M9", 281.896, 84.510], ["M9", 281.896, 90.510], ["M9", 281.896, 96.510], ["M9", 288.146, 84.510], ["M9", 288.146, 90.510], ["M9", 288.146, 96.510], ["M9", 294.396, 84.510], ["M9", 294.396, 90.510], ["M9", 294.396, 96.510],
+  ["M9", 381.896, 84.510], ["M9", 381.896, 90.510], ["M9", 381.896, 96.510], ["M9", 388.146, 84.510], ["M9", 388.146, 90.510], ["M9", 388.146, 96.510], ["M9", 394.396, 84.510], ["M9", 394.396, 90.510], ["M9", 394.396, 96.510],
+  ["M9", 481.896, 84.510], ["M9", 481.896, 90.510], ["M9", 481.896, 96.510], ["M9", 488.146, 84.510], ["M9", 488.146, 90.510], ["M9", 488.146, 96.510], ["M9", 494.396, 84.510], ["M9", 494.396, 90.510], ["M9", 494.396, 96.510],
+  ["M9", 31.896, 134.510], ["M9", 31.896, 140.510], ["M9", 31.896, 146.510], ["M9", 38.146, 134.510], ["M9", 38.146, 140.510], ["M9", 38.146, 146.510], ["M9", 44.396, 134.510], ["M9", 44.396, 140.510], ["M9", 44.396, 146.510],
+  ["M9", 131.896, 134.510], ["M9", 131.896, 140.510], ["M9", 131.896, 146.510], ["M9", 138.146, 134.510], ["M9", 138.146, 140.510], ["M9", 138.146, 146.510], ["M9", 144.396, 134.510], ["M9", 144.396, 140.510], ["M9", 144.396, 146.510],
+  ["M9", 231.896, 134.510], ["M9", 231.896, 140.510], ["M9", 231.896, 146.510], ["M9", 238.146, 134.510], ["M9", 238.146, 140.510], ["M9", 238.146, 146.510], ["M9", 244.396, 134.510], ["M9", 244.396, 140.510], ["M9", 244.396, 146.510],
+  ["M9", 331.896, 134.510], ["M9", 331.896, 140.510], ["M9", 331.896, 146.510], ["M9", 338.146, 134.510], ["M9", 338.146, 140.510], ["M9", 338.146, 146.510], ["M9", 344.396, 134.510], ["M9", 344.396, 140.510], ["M9", 344.396, 146.510],
+  ["M9", 431.896, 134.510], ["M9", 431.896, 140.510], ["M9", 431.896, 146.510], ["M9", 438.146, 134.510], ["M9", 438.146, 140.510], ["M9", 438.146, 146.510], ["M9", 444.396, 134.510], ["M9", 444.396, 140.510], ["M9", 444.396, 146.510],
+  ["M9", 81.896, 184.510], ["M9", 81.896, 190.510], ["M9", 81.896, 196.510], ["M9", 88.146, 184.510], ["M9", 88.146, 190.510], ["M9", 88.146, 196.510], ["M9", 94.396, 184.510], ["M9", 94.396, 190.510], ["M9", 94.396, 196.510],
+  ["M9", 181.896, 184.510], ["M9", 181.896, 190.510], ["M9", 181.896, 196.510], ["M9", 188.146, 184.510], ["M9", 188.146, 190.510], ["M9", 188.146, 196.510], ["M9", 194.396, 184.510], ["M9", 194.396, 190.510], ["M9", 194.396, 196.510],
+  ["M9", 281.896, 184.510], ["M9", 281.896, 190.510], ["M9", 281.896, 196.510], ["M9", 288.146, 184.510], ["M9", 288.146, 190.510], ["M9", 288.146, 196.510], ["M9", 294.396, 184.510], ["M9", 294.396, 190.510], ["M9", 294.396, 196.510],
+  ["M9", 381.896, 184.510], ["M9", 381.896, 190.510], ["M9", 381.896, 196.510], ["M9", 388.146, 184.510], ["M9", 388.146, 190.510], ["M9", 388.146, 196.510], ["M9", 394.396, 184.510], ["M9", 394.396, 190.510], ["M9", 394.396, 196.510],
+  ["M9", 481.896, 184.510], ["M9", 481.896, 190.510], ["M9", 481.896, 196.510], ["M9", 488.146, 184.510], ["M9", 488.146, 190.510], ["M9", 488.146, 196.510], ["M9", 494.396, 184.510], ["M9", 494.396, 190.510], ["M9", 494.396, 196.510],
+  ["M9", 31.896, 234.510], ["M9", 31.896, 240.510], ["M9", 31.896, 246.510], ["M9", 38.146, 234.510], ["M9", 38.146, 240.510], ["M9", 38.146, 246.510], ["M9", 44.396, 234.510], ["M9", 44.396, 240.510], ["M9", 44.396, 246.510],
+  ["M9", 131.896, 234.510], ["M9", 131.896, 240.510], ["M9", 131.896, 246.510], ["M9", 138.146, 234.510], ["M9", 138.146, 240.510], ["M9", 138.146, 246.510], ["M9", 144.396, 234.510], ["M9", 144.396, 240.510], ["M9", 144.396, 246.510],
+  ["M9", 231.896, 234.510], ["M9", 231.896, 240.510], ["M9", 231.896, 246.510], ["M9", 238.146, 234.510], ["M9", 238.146, 240.510], ["M9", 238.146, 246.510], ["M9", 244.396, 234.510], ["M9", 244.396, 240.510], ["M9", 244.396, 246.510],
+  ["M9", 331.896, 234.510], ["M9", 331.896, 240.510], ["M9", 331.896, 246.510], ["M9", 338.146, 234.510], ["M9", 338.146, 240.510], ["M9", 338.146, 246.510], ["M9", 344.396, 234.510], ["M9", 344.396, 240.510], ["M9", 344.396, 246.510],
+  ["M9", 431.896, 234.510], ["M9", 431.896, 240.510], ["M9", 431.896, 246.510], ["M9", 438.146, 234.510], ["M9", 438.146, 240.510], ["M9", 438.146, 246.510], ["M9", 444.396, 234.510], ["M9", 444.396, 240.510], ["M9", 444.396, 246.510],
+  ["M9", 81.896, 284.510], ["M9", 81.896, 290.510], ["M9", 81.896, 296.510], ["M9", 88.146, 284.510], ["M9", 88.146, 290.510], ["M9", 88.146, 296.510], ["M9", 94.396, 284.510], ["M9", 94.396, 290.510], ["M9", 94.396, 296.510],
+  ["M9", 181.896, 284.510], ["M9", 181.896, 290.510], ["M9", 181.896, 296.510], ["M9", 188.146, 284.510], ["M9", 188.146, 290.510], ["M9", 188.146, 296.510], ["M9", 194.396, 284.510], ["M9", 194.396, 290.510], ["M9", 194.396, 296.510],
+  ["M9", 281.896, 284.510], ["M9", 281.896, 290.510], ["M9", 281.896, 296.510], ["M9", 288.146, 284.510], ["M9", 288.146, 290.510], ["M9", 288.146, 296.510], ["M9", 294.396, 284.510], ["M9", 294.396, 290.510], ["M9", 294.396, 296.510],
+  ["M9", 381.896, 284.510], ["M9", 381.896, 290.510], ["M9", 381.896, 296.510], ["M9", 388.146, 284.510], ["M9", 388.146, 290.510], ["M9", 388.146, 296.510], ["M9", 394.396, 284.510], ["M9", 394.396, 290.510], ["M9", 394.396, 296.510],
+  ["M9", 481.896, 284.510], ["M9", 481.896, 290.510], ["M9", 481.896, 296.510], ["M9", 488.146, 284.510], ["M9", 488.146, 290.510], ["M9", 488.146, 296.510], ["M9", 494.396, 284.510], ["M9", 494.396, 290.510], ["M9", 494.396, 296.510],
 ]
 sources.VSS = [
-  ["M9", 89.000, 34.510], ["M9", 89.000, 40.510], ["M9", 89.000, 46.510], ["M9", 97.000, 34.510], ["M9", 97.000, 40.510], ["M9", 97.000, 46.510],
-  ["M9", 185.000, 34.510], ["M9", 185.000, 40.510], ["M9", 185.000, 46.510], ["M9", 193.000, 34.510], ["M9", 193.000, 40.510], ["M9", 193.000, 46.510],
-  ["M9", 289.000, 34.510], ["M9", 289.000, 40.510], ["M9", 289.000, 46.510], ["M9", 297.000, 34.510], ["M9", 297.000, 40.510], ["M9", 297.000, 46.510],
-  ["M9", 385.000, 34.510], ["M9", 385.000, 40.510], ["M9", 385.000, 46.510], ["M9", 393.000, 34.510], ["M9", 393.000, 40.510], ["M9", 393.000, 46.510],
-  ["M9", 489.000, 34.510], ["M9", 489.000, 40.510], ["M9", 489.000, 46.510], ["M9", 497.000, 34.510], ["M9", 497.000, 40.510], ["M9", 497.000, 46.510],
-  ["M9", 33.000, 84.510], ["M9", 33.000, 90.510], ["M9", 33.000, 96.510], ["M9", 41.000, 84.510], ["M9", 41.000, 90.510], ["M9", 41.000, 96.510],
-  ["M9", 137.000, 84.510], ["M9", 137.000, 90.510], ["M9", 137.000, 96.510], ["M9", 145.000, 84.510], ["M9", 145.000, 90.510], ["M9", 145.000, 96.510],
-  ["M9", 233.000, 84.510], ["M9", 233.000, 90.510], ["M9", 233.000, 96.510], ["M9", 241.000, 84.510], ["M9", 241.000, 90.510], ["M9", 241.000, 96.510],
-  ["M9", 337.000, 84.510], ["M9", 337.000, 90.510], ["M9", 337.000, 96.510], ["M9", 345.000, 84.510], ["M9", 345.000, 90.510], ["M9", 345.000, 96.510],
-  ["M9", 433.000, 84.510], ["M9", 433.000, 90.510], ["M9", 433.000, 96.510], ["M9", 441.000, 84.510], ["M9", 441.000, 90.510], ["M9", 441.000, 96.510],
-  ["M9", 89.000, 134.510], ["M9", 89.000, 140.510], ["M9", 89.000, 146.510], ["M9", 97.000, 134.510], ["M9", 97.000, 140.510], ["M9", 97.000, 146.510],
-  ["M9", 185.000, 134.510], ["M9", 185.000, 140.510], ["M9", 185.000, 146.510], ["M9", 193.000, 134.510], ["M9", 193.000, 140.510], ["M9", 193.000, 146.510],
-  ["M9", 289.000, 134.510], ["M9", 289.000, 140.510], ["M9", 289.000, 146.510], ["M9", 297.000, 134.510], ["M9", 297.000, 140.510], ["M9", 297.000, 146.510],
-  ["M9", 385.000, 134.510], ["M9", 385.000, 140.510], ["M9", 385.000, 146.510], ["M9", 393.000, 134.510], ["M9", 393.000, 140.510], ["M9", 393.000, 146.510],
-  ["M9", 489.000, 134.510], ["M9", 489.000, 140.510], ["M9", 489.000, 146.510], ["M9", 497.000, 134.510], ["M9", 497.000, 140.510], ["M9", 497.000, 146.510],
-  ["M9", 33.000, 184.510], ["M9", 33.000, 190.510], ["M9", 33.000, 196.510], ["M9", 41.000, 184.510], ["M9", 41.000, 190.510], ["M9", 41.000, 196.510],
-  ["M9", 137.000, 184.510], ["M9", 137.000, 190.510], ["M9", 137.000, 196.510], ["M9", 145.000, 184.510], ["M9", 145.000, 190.510], ["M9", 145.000, 196.510],
-  ["M9", 233.000, 184.510], ["M9", 233.000, 190.510], ["M9", 233.000, 196.510], ["M9", 241.000, 184.510], ["M9", 241.000, 190.510], ["M9", 241.000, 196.510],
-  ["M9", 337.000, 184.510], ["M9", 337.000, 190.510], ["M9", 337.000, 196.510], ["M9", 345.000, 184.510], ["M9", 345.000, 190.510], ["M9", 345.000, 196.510],
-  ["M9", 433.000, 184.510], ["M9", 433.000, 190.510], ["M9", 433.000, 196.510], ["M9", 441.000, 184.510], ["M9", 441.000, 190.510], ["M9", 441.000, 196.510],
-  ["M9", 89.000, 234.510], ["M9", 89.000, 240.510], ["M9", 89.000, 246.510], ["M9", 97.000, 234.510], ["M9", 97.000, 240.510], ["M9", 97.000, 246.510],
-  ["M9", 185.000, 234.510], ["M9", 185.000, 240.510], ["M9", 185.000, 246.510], ["M9", 193.000, 234.510], ["M9", 193.000, 240.510], ["M9", 193.000, 246.510],
-  ["M9", 289.000, 234.510], ["M9", 289.000, 240.510], ["M9", 289.000, 246.510], ["M9", 297.000, 234.510], ["M9", 297.000, 240.510], ["M9", 297.000, 246.510],
-  ["M9", 385.000, 234.510], ["M9", 385.000, 240.510], ["M9", 385.000, 246.510], ["M9", 393.000, 234.510], ["M9", 393.000, 240.510], ["M9", 393.000, 246.510],
-  ["M9", 489.000, 234.510], ["M9", 489.000, 240.510], ["M9", 489.000, 246.510], ["M9", 497.000, 234.510], ["M9", 497.000, 240.510], ["M9", 497.000, 246.510],
-  ["M9", 33.000, 284.510], ["M9", 33.000, 290.510], ["M9", 33.000, 296.510], ["M9", 41.000, 284.510], ["M9", 41.000, 290.510], ["M9", 41.000, 296.510],
-  ["M9", 137.000, 284.510], ["M9", 137.000, 290.510], ["M9", 137.000, 296.510], ["M9", 145.000, 284.510], ["M9", 145.000, 290.510], ["M9", 145.000, 296.510],
-  ["M9", 233.000, 284.510], ["M9", 233.000, 290.510], ["M9", 233.000, 296.510], ["M9", 241.000, 284.510], ["M9", 241.000, 290.510], ["M9", 241.000, 296.510],
-  ["M9", 337.000, 284.510], ["M9", 337.000, 290.510], ["M9", 337.000, 296.510], ["M9", 345.000, 284.510], ["M9", 345.000, 290.510], ["M9", 345.000, 296.510],
-  ["M9", 433.000, 284.510], ["M9", 433.000, 290.510], ["M9", 433.000, 296.510], ["M9", 441.000, 284.510], ["M9", 441.000, 290.510], ["M9", 441.000, 296.510],
+  ["M9", 85.021, 34.510], ["M9", 85.021, 40.510], ["M9", 85.021, 46.510], ["M9", 91.271, 34.510], ["M9", 91.271, 40.510], ["M9", 91.271, 46.510], ["M9", 97.521, 34.510], ["M9", 97.521, 40.510], ["M9", 97.521, 46.510],
+  ["M9", 185.021, 34.510], ["M9", 185.021, 40.510], ["M9", 185.021, 46.510], ["M9", 191.271, 34.510], ["M9", 191.271, 40.510], ["M9", 191.271, 46.510], ["M9", 197.521, 34.510], ["M9", 197.521, 40.510], ["M9", 197.521, 46.510],
+  ["M9", 285.021, 34.510], ["M9", 285.021, 40.510], ["M9", 285.021, 46.510], ["M9", 291.271, 34.510], ["M9", 291.271, 40.510], ["M9", 291.271, 46.510], ["M9", 297.521, 34.510], ["M9", 297.521, 40.510], ["M9", 297.521, 46.510],
+  ["M9", 385.021, 34.510], ["M9", 385.021, 40.510], ["M9", 385.021, 46.510], ["M9", 391.271, 34.510], ["M9", 391.271, 40.510], ["M9", 391.271, 46.510], ["M9", 397.521, 34.510], ["M9", 397.521, 40.510], ["M9", 397.521, 46.510],
+  ["M9", 485.021, 34.510], ["M9", 485.021, 40.510], ["M9", 485.021, 46.510], ["M9", 491.271, 34.510], ["M9", 491.271, 40.510], ["M9", 491.271, 46.510], ["M9", 497.521, 34.510], ["M9", 497.521, 40.510], ["M9", 497.521, 46.510],
+  ["M9", 35.021, 84.510], ["M9", 35.021, 90.510], ["M9", 35.021, 96.510], ["M9", 41.271, 84.510], ["M9", 41.271, 90.510], ["M9", 41.271, 96.510], ["M9", 47.521, 84.510], ["M9", 47.521, 90.510], ["M9", 47.521, 96.510],
+  ["M9", 135.021, 84.510], ["M9", 135.021, 90.510], ["M9", 135.021, 96.510], ["M9", 141.271, 84.510], ["M9", 141.271, 90.510], ["M9", 141.271, 96.510], ["M9", 147.521, 84.510], ["M9", 147.521, 90.510], ["M9", 147.521, 96.510],
+  ["M9", 235.021, 84.510], ["M9", 235.021, 90.510], ["M9", 235.021, 96.510], ["M9", 241.271, 84.510], ["M9", 241.271, 90.510], ["M9", 241.271, 96.510], ["M9", 247.521, 84.510], ["M9", 247.521, 90.510], ["M9", 247.521, 96.510],
+  ["M9", 335.021, 84.510], ["M9", 335.021, 90.510], ["M9", 335.021, 96.510], ["M9", 341.271, 84.510], ["M9", 341.271, 90.510], ["M9", 341.271, 96.510], ["M9", 347.521, 84.510], ["M9", 347.521, 90.510], ["M9", 347.521, 96.510],
+  ["M9", 435.021, 84.510], ["M9", 435.021, 90.510], ["M9", 435.021, 96.510], ["M9", 441.271, 84.510], ["M9", 441.271, 90.510], ["M9", 441.271, 96.510], ["M9", 447.521, 84.510], ["M9", 447.521, 90.510], ["M9", 447.521, 96.510],
+  ["M9", 85.021, 134.510], ["M9", 85.021, 140.510], ["M9", 85.021, 146.510], ["M9", 91.271, 134.510], ["M9", 91.271, 140.510], ["M9", 91.271, 146.510], ["M9", 97.521, 134.510], ["M9", 97.521, 140.510], ["M9", 97.521, 146.510],
+  ["M9", 185.021, 134.510], ["M9", 185.021, 140.510], ["M9", 185.021, 146.510], ["M9", 191.271, 134.510], ["M9", 191.271, 140.510], ["M9", 191.271, 146.510], ["M9", 197.521, 134.510], ["M9", 197.521, 140.510], ["M9", 197.521, 146.510],
+  ["M9", 285.021, 134.510], ["M9", 285.021, 140.510], ["M9", 285.021, 146.510], ["M9", 291.271, 134.510], ["M9", 291.271, 140.510], ["M9", 291.271, 146.510], ["M9", 297.521, 134.510], ["M9", 297.521, 140.510], ["M9", 297.521, 146.510],
+  ["M9", 385.021, 134.510], ["M9", 385.021, 140.510], ["M9", 385.021, 146.510], ["M9", 391.271, 134.510], ["M9", 391.271, 140.510], ["M9", 391.271, 146.510], ["M9", 397.521, 134.510], ["M9", 397.521, 140.510], ["M9", 397.521, 146.510],
+  ["M9", 485.021, 134.510], ["M9", 485.021, 140.510], ["M9", 485.021, 146.510], ["M9", 491.271, 134.510], ["M9", 491.271, 140.510], ["M9", 491.271, 146.510], ["M9", 497.521, 134.510], ["M9", 497.521, 140.510], ["M9", 497.521, 146.510],
+  ["M9", 35.021, 184.510], ["M9", 35.021, 190.510], ["M9", 35.021, 196.510], ["M9", 41.271, 184.510], ["M9", 41.271, 190.510], ["M9", 41.271, 196.510], ["M9", 47.521, 184.510], ["M9", 47.521, 190.510], ["M9", 47.521, 196.510],
+  ["M9", 135.021, 184.510], ["M9", 135.021, 190.510], ["M9", 135.021, 196.510], ["M9", 141.271, 184.510], ["M9", 141.271, 190.510], ["M9", 141.271, 196.510], ["M9", 147.521, 184.510], ["M9", 147.521, 190.510], ["M9", 147.521, 196.510],
+  ["M9", 235.021, 184.510], ["M9", 235.021, 190.510], ["M9", 235.021, 196.510], ["M9", 241.271, 184.510], ["M9", 241.271, 190.510], ["M9", 241.271, 196.510], ["M9", 247.521, 184.510], ["M9", 247.521, 190.510], ["M9", 247.521, 196.510],
+  ["M9", 335.021, 184.510], ["M9", 335.021, 190.510], ["M9", 335.021, 196.510], ["M9", 341.271, 184.510], ["M9", 341.271, 190.510], ["M9", 341.271, 196.510], ["M9", 347.521, 184.510], ["M9", 347.521, 190.510], ["M9", 347.521, 196.510],
+  ["M9", 435.021, 184.510], ["M9", 435.021, 190.510], ["M9", 435.021, 196.510], ["M9", 441.271, 184.510], ["M9", 441.271, 190.510], ["M9", 441.271, 196.510], ["M9", 447.521, 184.510], ["M9", 447.521, 190.510], ["M9", 447.521, 196.510],
+  ["M9", 85.021, 234.510], ["M9", 85.021, 240.510], ["M9", 85.021, 246.510], ["M9", 91.271, 234.510], ["M9", 91.271, 240.510], ["M9", 91.271, 246.510], ["M9", 97.521, 234.510], ["M9", 97.521, 240.510], ["M9", 97.521, 246.510],
+  ["M9", 185.021, 234.510], ["M9", 185.021, 240.510], ["M9", 185.021, 246.510], ["M9", 191.271, 234.510], ["M9", 191.271, 240.510], ["M9", 191.271, 246.510], ["M9", 197.521, 234.510], ["M9", 197.521, 240.510], ["M9", 197.521, 246.510],
+  ["M9", 285.021, 234.510], ["M9", 285.021, 240.510], ["M9", 285.021, 246.510], ["M9", 291.271, 234.510], ["M9", 291.271, 240.510], ["M9", 291.271, 246.510], ["M9", 297.521, 234.510], ["M9", 297.521, 240.510], ["M9", 297.521, 246.510],
+  ["M9", 385.021, 234.510], ["M9", 385.021, 240.510], ["M9", 385.021, 246.510], ["M9", 391.271, 234.510], ["M9", 391.271, 240.510], ["M9", 391.271, 246.510], ["M9", 397.521, 234.510], ["M9", 397.521, 240.510], ["M9", 397.521, 246.510],
+  ["M9", 485.021, 234.510], ["M9", 485.021, 240.510], ["M9", 485.021, 246.510], ["M9", 491.271, 234.510], ["M9", 491.271, 240.510], ["M9", 491.271, 246.510], ["M9", 497.521, 234.510], ["M9", 497.521, 240.510], ["M9", 497.521, 246.510],
+  ["M9", 35.021, 284.510], ["M9", 35.021, 290.510], ["M9", 35.021, 296.510], ["M9", 41.271, 284.510], ["M9", 41.271, 290.510], ["M9", 41.271, 296.510], ["M9", 47.521, 284.510], ["M9", 47.521, 290.510], ["M9", 47.521, 296.510],
+  ["M9", 135.021, 284.510], ["M9", 135.021, 290.510], ["M9", 135.021, 296.510], ["M9", 141.271, 284.510], ["M9", 141.271, 290.510], ["M9", 141.271, 296.510], ["M9", 147.521, 284.510], ["M9", 147.521, 290.510], ["M9", 147.521, 296.510],
+  ["M9", 235.021, 284.510], ["M9", 235.021, 290.510], ["M9", 235.021, 296.510], ["M9", 241.271, 284.510], ["M9", 241.271, 290.510], ["M9", 241.271, 296.510], ["M9", 247.521, 284.510], ["M9", 247.521, 290.510], ["M9", 247.521, 296.510],
+  ["M9", 335.021, 284.510], ["M9", 335.021, 290.510], ["M9", 335.021, 296.510], ["M9", 341.271, 284.510], ["M9", 341.271, 290.510], ["M9", 341.271, 296.510], ["M9", 347.521, 284.510], ["M9", 347.521, 290.510], ["M9", 347.521, 296.510],
+  ["M9", 435.021, 284.510], ["M9", 435.021, 290.510], ["M9", 435.021, 296.510], ["M9", 441.271, 284.510], ["M9", 441.271, 290.510], ["M9", 441.271, 296.510], ["M9", 447.521, 284.510], ["M9", 447.521, 290.510], ["M9", 447.521, 296.510],
 ]

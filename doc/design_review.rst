@@ -89,7 +89,8 @@ their plusargs (``test=NAME``).
      - Static IR left at the typical corner reads about 2.8% where SS gives
        more, against a requirement set at SS.
      - The power corner is SS at both levels. The shift IR script uses SS too.
-     - sign-off ``ir`` at both levels; shift IR script
+     - sign-off ``ir`` at both levels; ``make report-shift-ir-partition``
+       and ``-core``
    * - R10
      - medium
      - With alternating bumps at 50 um each rail has one bump per 5,185 um2,
@@ -98,7 +99,8 @@ their plusargs (``test=NAME``).
      - The IR share is 2.1% for the top and 0.3% for each partition. Each bump
        is modelled as source points on the M9 straps under its pad, and the M8
        and M9 straps are sized from this case.
-     - sign-off ``ir`` at both levels
+     - sign-off ``ir`` at both levels; the top grid's derivation in the
+       specification (section Power grid)
    * - R11
      - medium
      - The cell limits (52,000 and 24,000) are twice the estimates, so the size
@@ -140,4 +142,5 @@ their plusargs (``test=NAME``).
        outline is locked.
      - The lane-channel width is a floorplan variable, and the outline is sized
        for the final cell area with margin before it is locked.
-     - floorplan check script; the outline record at RTL freeze
+     - floorplan check script; the outline recorded at RTL freeze
+       (specification, section RTL freeze)

@@ -98,7 +98,7 @@ are the .rst files beside this one.
    * - p5
      - 84b1e65
      - partition
-     - global route (detailed route in progress)
+     - global route
      - +1.9
      - 0
      - +10.0
@@ -107,3 +107,39 @@ are the .rst files beside this one.
      - 61,666
      - 7,221
      - 51.6%
+   * - p6
+     - 84b1e65's flow, rebuilt at 6943b6f
+     - partition
+     - final (GDS)
+     - +6.7
+     - 0
+     - +0.7
+     - 0
+     - 0 after 7 router passes
+     - 61,666
+     - 7,221
+     - 51.6%
+   * - t3b
+     - 807d8c7
+     - top
+     - clock tree (stopped in hold repair)
+     - -
+     - -
+     - -34 at stage 2 before repair
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - t3c
+     - 430a59d
+     - top
+     - clock tree, before repair (stream insertion 337.3 ps)
+     - -
+     - -
+     - -97 worst, 1,871 endpoints before repair
+     - -
+     - -
+     - -
+     - -
+     - -

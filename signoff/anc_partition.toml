@@ -10,7 +10,7 @@ name = "fakeram7_256x32"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/anc_partition.func.sdc"]
+sdc = ["constraints/anc_partition.func.sdc", "constraints/anc_partition.func_signoff.sdc"]
 
 [[mode]]
 name = "shift"
@@ -30,6 +30,12 @@ gds = "build/anc_partition/results/asap7/anc_partition/base/6_final.gds"
 workload = "test=workload"
 from_ns = "anneal_start_ns"
 to_ns = "anneal_end_ns"
+
+# offset_term is the negated sum of the 12-bit offset and 4104, so its bits 14 and 15 are 1 from
+# the first clock on, and synthesis ties them off. Only their power-up value differs.
+[[retimed]]
+registers = ["g_group[0].u_lanes.g_pair[0].u_pair.offset_term[14]", "g_group[0].u_lanes.g_pair[0].u_pair.offset_term[15]"]
+reason = "bits 14 and 15 of offset_term are constant 1 after the first clock, and synthesis replaces the two registers by ties"
 
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]

@@ -119,6 +119,18 @@ are the .rst files beside this one.
      - 61,666
      - 7,221
      - 51.6%
+   * - t3a
+     - 6943b6f with the changes of 807d8c7
+     - top
+     - clock tree with the placed partition's views (about 2 ns of delay cells)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - t3b
      - 807d8c7
      - top
@@ -138,6 +150,18 @@ are the .rst files beside this one.
      - -
      - -
      - -97 worst, 1,871 endpoints before repair
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - g1
+     - 733e200
+     - top
+     - power grid on the placed top (shift IR 1.117% VDD, 1.022% VSS)
+     - -
+     - -
+     - -
      - -
      - -
      - -

@@ -22,22 +22,22 @@ finish. Figures name the run in `runs/README.rst` and its commit.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| iteration cycles | 8 or fewer | 7 | bench `workload`; partition sign-off p6 | met on RTL and on the partition's final netlist |
-| coverage | 90% of lines and branches | 100% of lines and branches at both levels | `signoff run`, p6 | met |
-| clock, partition | 1.176 ns at SS with OCV | sign-off: setup and hold met in func, shift and capture at SS, TT and FF, with the scan-input exception of `constraints/anc_partition.func_signoff.sdc`; flow's final report +6.7 ps setup, +0.7 ps hold | p6, see runs/006 | met at the partition |
+| iteration cycles | 8 or fewer | 7 | bench `workload` a200778; partition sign-off p6 4d0bfa8 | met on RTL and on the partition's final netlist |
+| coverage | 90% of lines and branches | 100% of lines and branches at both levels | partition sign-off p6, 4d0bfa8; top `--only coverage` 84b1e65 | met |
+| clock, partition | 1.176 ns at SS with OCV | sign-off: setup and hold met in func, shift and capture at SS, TT and FF, with the scan-input exception of `constraints/anc_partition.func_signoff.sdc`; flow's final report +6.7 ps setup, +0.7 ps hold | p6: flow of 84b1e65 rebuilt at 6943b6f, sign-off at 4d0bfa8; runs/006 | met at the partition |
 | clock, top | 1.176 ns at SS | +177 ps worst at placement with the placed partition's views; the tree stage stops in hold repair | t2 84b1e65, t3b 807d8c7 | open, runs/005 |
-| DRC, LVS, routing | clean | partition: DRC, LVS and routing checks pass, 0 router violations | p6 | met at the partition |
-| cells per partition | about 26,000 (limit 52,000) | 53,986 synthesized, 61,666 final | p6 | over the estimate, see runs/001 |
+| DRC, LVS, routing | clean | partition: DRC, LVS and routing checks pass, 0 router violations | p6, 4d0bfa8 | met at the partition |
+| cells per partition | about 26,000 (limit 52,000) | 53,986 synthesized, 61,666 final | p6, 6943b6f | over the estimate, see runs/001 |
 | cells in the top | about 12,000 (limit 24,000) | 16,400 synthesized, 21,271 placed | t1 f6155e6, t2 84b1e65 | over the estimate |
-| partition utilization | 53% on the final layout | 51.6% (cells grew 5.7% from placement, not the 15% allowed) | p6, `make report-utilization` | 1.4 points under the plan |
+| partition utilization | 53% on the final layout | 51.6% (cells grew 5.7% from placement, not the 15% allowed) | p6 6943b6f, `make report-utilization` | 1.4 points under the plan |
 | die | 1.6:1, channels at most 12 um | 529.47 x 331.02 um (1.5995:1), 12.04 um channel, 51.3 um spine | t2, 84b1e65 | met at placement |
-| scan chains | 32, balanced within 5% | 32 chains of 568 to 570 flops (0.4%); the partition's final netlist shifts through all 8 of its chains | t2; p6 `make scan-shift-partition` | met; whole core not yet on final netlists |
+| scan chains | 32, balanced within 5% | 32 chains of 568 to 570 flops (0.4%); the partition's final netlist shifts through all 8 of its chains | t2 84b1e65, `make scan-balance-core`; p6 4d0bfa8, `make scan-shift-partition` | met; whole core not yet on final netlists |
 | insertion delay at stream flops | 350 ps at SS | 337.3 ps latest, 1.2 ps spread, on the stream branch before repair, placement parasitics | t3c, 430a59d, `make report-clock` | met at placement only |
-| SLVT share | 32% of cells | partition 0.4% final, top 15.3% placed | p6, `make report-slvt` | met so far |
-| hold buffers | under 8% of cell area, func and shift | partition 2.71% final; top: hold repair of the tree stage stopped at 4,524 buffers | p6, t3b | met at the partition, open at the top |
-| static IR, functional | 3% at 1.25 x power, shared 2.1% top, 0.3% partition | partition 0.420% VDD, 0.357% VSS at 60.2 mW (sign-off) | p6 | missed at the partition |
-| static IR, shift | as above | partition 0.190% VDD, 0.170% VSS on the final layout with its SPEF; top 1.117% VDD, 1.022% VSS on the placed top with the new grid | p6; `make report-shift-ir-*` | met at the partition, top at placement |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL, 25 checks pass, electrical (slew at 8 pins) and ir fail; top not run | p6, `runs/signoff.csv` | open |
+| SLVT share | 32% of cells | partition 0.4% final, top 15.3% placed | p6 6943b6f, top t3b placement 807d8c7, `make report-slvt` | met so far |
+| hold buffers | under 8% of cell area, func and shift | partition 2.71% final; top: hold repair of the tree stage stopped at 4,524 buffers, about 15% of its cell area | p6 6943b6f, `make report-hold`; t3b 807d8c7 | met at the partition, missed at the top |
+| static IR, functional | 3% at 1.25 x power, shared 2.1% top, 0.3% partition | partition 0.420% VDD, 0.357% VSS at 60.2 mW (sign-off) | p6, 4d0bfa8 | missed at the partition |
+| static IR, shift | as above | partition 0.190% VDD, 0.170% VSS on the final layout with its SPEF; top 1.117% VDD, 1.022% VSS on the placed top with the new grid | p6 4d0bfa8 and g1 733e200, `make report-shift-ir-*` | met at the partition, top at placement |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL, 25 checks pass, electrical (slew at 8 pins) and ir fail; top not run | p6 4d0bfa8, `runs/signoff.csv` | open |
 
 
 ## Using the repository

@@ -12,7 +12,11 @@ SIGNOFF_JOBS ?=
 PARTITION_PLACED := $(PARTITION_RESULTS)/3_place.odb
 
 .PHONY: ci ci-model ci-function ci-flow ci-early ci-checks
-ci: ci-model ci-function ci-flow ci-early ci-checks
+# The bench and mutants run beside the partition's flow, which has its own eight threads
+ci:
+	$(MAKE) ci-model
+	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) ci-early ci-checks
 	@echo "CI PASS"
 
 ci-model:

@@ -30,7 +30,7 @@ HANDOFF_MODES = func shift capture
 handoff_need = @for file in $(1); do test -s $$file || { echo "HANDOFF FAIL: $$file is missing or empty" >&2; exit 1; }; done
 
 # Each openroad session runs in the platform's settings of its level, with its log under HANDOFF_WORK
-handoff_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+handoff_run = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(1)) \
 	WORK_HOME=$(abspath $(HANDOFF_WORK)) \
 	NUM_CORES=$(HANDOFF_THREADS) \

@@ -16,7 +16,7 @@ TOP_RTL ?= $(filter-out rtl/anc_partition.v,$(shell $(PYTHON) -c 'import json; p
 TOP_PARTITION_VIEWS ?= $(PARTITION_RESULTS)
 TOP_VIEWS = $(addprefix $(TOP_PARTITION_VIEWS)/,anc_partition.lef anc_partition_slow.lib anc_partition_fast.lib)
 
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
 	WORK_HOME=$(abspath $(TOP_WORK)) \
 	NUM_CORES=$(TOP_CORES) \

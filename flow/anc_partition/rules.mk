@@ -7,7 +7,7 @@ PARTITION_STAMPS := $(PARTITION_WORK)/stamps
 # The RTL list is the design description's own; a scratch list can be given on the command line
 PARTITION_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/anc_partition.json"))["files"]))')
 
-PARTITION_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+PARTITION_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(PARTITION_CONFIG)) \
 	WORK_HOME=$(abspath $(PARTITION_WORK)) \
 	NUM_CORES=$(NUM_CORES) \

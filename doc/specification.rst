@@ -578,6 +578,32 @@ over the partition's 598 M7 landings, the same currents give 0.81% (VDD) and
 0.66% (VSS) in shift and 2.38% and 1.96% in the functional estimate, with the
 worst points in the die's corners.
 
+Partition grid
+~~~~~~~~~~~~~~
+
+Sign-off's static analysis of the routed partition of run p6, at SS with the
+workload's activity (60.2 mW), read 0.420% on VDD and 0.357% on VSS against
+the partition's 0.3%. All 34 nodes over the limit lay at the west ends of
+rows that start beside an SRAM column's halo (x near 84, 148 and 213 um),
+under large clock buffers. Their current runs along the 0.018 um M1 and M2
+rails to the nearest M5 strap, which the 5.4 um pitch and the halo put up to
+5.4 um away.
+
+The grid was rebuilt on sign-off's copy of that layout with its signal wires
+removed, and analysed with sign-off's own scripts, sources and instance
+powers (an experiment outside the flow):
+
+==============================  ===========  ===========
+partition grid                  VDD          VSS
+==============================  ===========  ===========
+M5 straps at 5.4 um (run p6)    0.420%       0.357%
+M5 straps at 2.7 um             0.18%        0.24%
+==============================  ===========  ===========
+
+The first row reproduces sign-off's own figures. The flow now lays the M5
+straps at 2.7 um; M6, which holds the partition's supply pins, keeps 5.4 um.
+A strap pair then covers 0.312 um of each 2.7 um of M5 (11.6%, was 5.8%).
+
 RTL freeze
 ----------
 

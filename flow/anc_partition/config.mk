@@ -74,6 +74,11 @@ export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(PARTITION_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = 8
 
+# Repair with estimated wires left 8 pins of run p6 within the kit's 320 ps, and routing took
+# them to 327 ps. Repair after placement and after global routing aims 10% inside the limits.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+
 # CLOCK TREE
 # The SRAMs leave the clock net before the tree and join its register leaves after it. Timing is
 # repaired after that, once the SDC has been read again, since the port budgets count from the

@@ -314,7 +314,15 @@ puts "Stream hold: $chained delay cells in front of the second stage"
 estimate_parasitics -placement
 
 # TIMING REPAIR
+# The kit's delay cells (HB1xp67 to HB4xp67) carry more delay for their area than any buffer, but
+# the platform bars them with every other xp cell. They are freed for hold repair here only.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+if {[llength $delay_cells] == 0} {
+  utl::error FLW 998 "No delay cells HB*xp67 in the libraries."
+}
+unset_dont_use $delay_cells
 repair_timing_helper
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 

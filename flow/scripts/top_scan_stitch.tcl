@@ -148,10 +148,40 @@ foreach side {west east} side_flops [list $west_flops $east_flops] {
   lappend quarters $north $north_flops $south $south_flops
 }
 
+# CLOCK BRANCHES
+# A flop's branch is the net on its clock pin: a gate's output, or the top's clock ahead of the
+# gates. The tree builder balances gated branches against each other only coarsely, so a shift
+# path from one branch to another needs hold repair. Within a quarter the flops are ordered by
+# branch, the branches by their mean x, and each branch by x, so a segment's slice holds whole
+# branches wherever it can and crosses from one to the next only at their ends.
+proc branch {flop} {
+  return [[[[lindex $flop 2] findITerm CLK] getNet] getName]
+}
+
+proc by_branch {flops} {
+  set members [dict create]
+  foreach flop $flops {
+    dict lappend members [branch $flop] $flop
+  }
+  set keys {}
+  dict for {name group} $members {
+    set sum 0
+    foreach flop $group {
+      incr sum [lindex $flop 0]
+    }
+    lappend keys [list $name [expr {$sum / [llength $group]}]]
+  }
+  set ordered {}
+  foreach key [lsort -integer -index 1 $keys] {
+    lappend ordered {*}[lsort -integer -index 0 [dict get $members [lindex $key 0]]]
+  }
+  return $ordered
+}
+
 set slices [dict create]
 foreach {quarter_segments quarter_flops} $quarters {
   set by_pin [lsort -integer -index 1 [lmap i $quarter_segments {list $i [lindex [center [dict get $pins $i]] 0]}]]
-  set quarter_flops [lsort -integer -index 0 $quarter_flops]
+  set quarter_flops [by_branch $quarter_flops]
   set start 0
   foreach entry $by_pin {
     set i [lindex $entry 0]
@@ -202,11 +232,34 @@ proc matches {name patterns} {
 regexp {_ASAP7_75t_\w+$} [[[lindex $flops 0 2] getMaster] getName] vt
 set buffer_master [$db findMaster "BUFx2$vt"]
 
+# A slice is walked one branch at a time, the branch farthest from the partition pin first, so
+# the segment changes branch as few times as its slice holds branches.
+proc walk_branches {members pin_x pin_y column_width} {
+  set groups [dict create]
+  foreach member $members {
+    dict lappend groups [branch $member] $member
+  }
+  set keys {}
+  dict for {name group} $groups {
+    set sum 0
+    foreach member $group {
+      set sum [expr {$sum + abs([lindex $member 0] - $pin_x) + abs([lindex $member 1] - $pin_y)}]
+    }
+    lappend keys [list $name [expr {$sum / double([llength $group])}]]
+  }
+  set walked {}
+  foreach key [lsort -real -decreasing -index 1 $keys] {
+    lappend walked {*}[walk [dict get $groups [lindex $key 0]] $pin_x $pin_y $column_width]
+  }
+  return $walked
+}
+
 # STITCH
+set crossings 0
 foreach i $segments {
   set pin [dict get $pins $i]
   lassign [center $pin] pin_x pin_y
-  set ordered [walk [dict get $slices $i] $pin_x $pin_y $column_width]
+  set ordered [walk_branches [dict get $slices $i] $pin_x $pin_y $column_width]
   for {set j [expr {[llength $ordered] - 1}]} {$j >= 0} {incr j -1} {
     if {![matches [[lindex $ordered $j 2] getName] $first_stages]} {
       break
@@ -248,6 +301,15 @@ foreach i $segments {
   $buffer setLocation [$last_box xMin] [$last_box yMin]
   $buffer setPlacementStatus PLACED
 
-  puts [format "Top segment %d: %d flops, %s/%s" $i [llength $ordered] \
+  set changes 0
+  for {set j 1} {$j < [llength $ordered]} {incr j} {
+    if {[branch [lindex $ordered $j]] ne [branch [lindex $ordered [expr {$j - 1}]]]} {
+      incr changes
+    }
+  }
+  incr crossings $changes
+  puts [format "Top segment %d: %d flops, %d branch changes, %s/%s" $i [llength $ordered] $changes \
     [[$pin getInst] getName] [[$pin getMTerm] getName]]
 }
+puts "Top segments: $crossings shift paths from one clock branch to another"
+

@@ -366,7 +366,14 @@ top overwrites it. Every chain is P/8 + T/32 flops long (P and T being the
 flop counts of a partition and of the top), so chains balance within 5% when
 each level balances its own.
 
-Chains are stitched in placement order after global placement. ASAP7's
+Chains are stitched in placement order after global placement. At the top a
+segment takes its flops one clock branch at a time (the output of one clock
+gate, or the top's clock ahead of the gates), each branch in placement order,
+since the tree builder balances gated branches against each other only
+coarsely and every shift path between two branches needs hold repair. The 32
+segments of run t4 change branch 70 times in all. Stitched in plain placement
+order (run t3b), 1,084 scan inputs in the gated branches failed hold before
+repair. ASAP7's
 SDFHx1 has only QN, so a chain inverts where it passes one. The scan ports
 stand in the RTL: the partition's scan_out is tied low and the top passes
 each chain through the partitions, so the layout and RTL ports agree.

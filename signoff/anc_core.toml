@@ -33,6 +33,14 @@ lef = "$partition/anc_partition.lef"
 gds = "$partition/6_final.gds"
 lib = { slow = "$partition/anc_partition_slow.lib", typical = "$partition/anc_partition_typ.lib", fast = "$partition/anc_partition_fast.lib" }
 
+# STREAM PORT REGISTERS
+# The stream's first and last stages take a clock branch of their own, at most 350 ps from clk at
+# SS as the neighbouring cores' stream registers are; the rest of the top is balanced with the
+# partitions' internal latency, about twice that (Clocks in the specification).
+[[timing.offset]]
+name = ["u_stream/stage1*", "u_stream/stage4*"]
+reason = "the stream port registers are clocked apart from the top's other registers, on their own branch at most 350 ps from clk, to meet the neighbouring cores"
+
 # REGISTER PORT CROSSING
 [[crossing]]
 scheme = "synchroniser"

@@ -69,7 +69,10 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export TOP_SOUTH_REACH = 40.0
 
-export PLACE_DENSITY = 0.50
+# The top's logic sits in the spine. At 0.50 its densest 10 um bins held 53% of cells after
+# placement and 80% after the tree (the clock root, with the tree's buffers and the hold cells), and
+# detailed routing took about an hour a pass on four threads (run t4). The placer spreads to 0.35.
+export PLACE_DENSITY = 0.35
 
 # One segment for each scan_in port, stitched in placement order between the port and the
 # partition chain that the RTL connects to it

@@ -106,6 +106,10 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 # FINISHING
 export POST_FINAL_REPORT_TCL = $(PARTITION_SCRIPTS)/partition_final_timing.tcl
 
+# The ECO between fill and final report gives SLVT twins to the combinational cells of every path
+# within this many ps of missing setup, and to the drivers of nets over the slew limit
+export PARTITION_ECO_SETUP_MARGIN = 5
+
 # ABSTRACT
 # The top's views, one corner to a session: slow (WC), fast (BC) and typ (TC)
 export ABSTRACT_LIB_FILES = $($(ABSTRACT_KIT_CORNER)_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

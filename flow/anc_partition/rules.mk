@@ -36,6 +36,7 @@ PARTITION_ROUTE_INPUTS = $(PARTITION_STAMPS)/grt.sum \
 	flow/scripts/partition_decap.tcl
 
 PARTITION_FINAL_INPUTS = $(PARTITION_STAMPS)/route.sum \
+	flow/scripts/partition_eco.tcl \
 	flow/scripts/partition_final_timing.tcl
 
 # CONTENT STAMPS
@@ -104,8 +105,11 @@ $(PARTITION_STAMPS)/route.done: $(PARTITION_STAMPS)/route.sum $(PARTITION_STAMPS
 	$(PARTITION_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# The flow's finishing steps with the ECO on the routed database between fill and final report
 $(PARTITION_STAMPS)/final.done: $(PARTITION_STAMPS)/final.sum $(PARTITION_STAMPS)/route.done
-	$(PARTITION_ORFS) do-finish
+	$(PARTITION_ORFS) do-6_1_fill do-6_1_fill.sdc
+	$(PARTITION_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/partition_eco.tcl) RUN_LOG_NAME_STEM=6_eco
+	$(PARTITION_ORFS) do-6_final.sdc do-6_report elapsed
 	$(PARTITION_ORFS) do-gds
 	touch $@
 

@@ -37,6 +37,7 @@ PARTITION_ROUTE_INPUTS = $(PARTITION_STAMPS)/grt.sum \
 
 PARTITION_FINAL_INPUTS = $(PARTITION_STAMPS)/route.sum \
 	flow/scripts/partition_eco.tcl \
+	flow/scripts/partition_eco_apply.tcl \
 	flow/scripts/partition_final_timing.tcl
 
 # CONTENT STAMPS
@@ -109,6 +110,7 @@ $(PARTITION_STAMPS)/route.done: $(PARTITION_STAMPS)/route.sum $(PARTITION_STAMPS
 $(PARTITION_STAMPS)/final.done: $(PARTITION_STAMPS)/final.sum $(PARTITION_STAMPS)/route.done
 	$(PARTITION_ORFS) do-6_1_fill do-6_1_fill.sdc
 	$(PARTITION_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/partition_eco.tcl) RUN_LOG_NAME_STEM=6_eco
+	$(PARTITION_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/partition_eco_apply.tcl) RUN_LOG_NAME_STEM=6_eco_apply
 	$(PARTITION_ORFS) do-6_final.sdc do-6_report elapsed
 	$(PARTITION_ORFS) do-gds
 	touch $@

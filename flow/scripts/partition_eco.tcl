@@ -1,7 +1,9 @@
 # ECO on the routed partition, between the flow's fill and its final report: threshold-voltage
 # swaps on the paths that miss setup with extracted parasitics. An LVT cell and its SLVT twin have
 # the same footprint and pins, so the routing stays as it is and only the GDS is written again.
-# Reads and writes 6_1_fill.odb in place.
+# This session only chooses the swaps and writes them to 6_eco_swaps.txt; extraction rewrites the
+# wires' encoding, which left short M2 segments that the GDS writer dropped, so the database that
+# goes on is read afresh by partition_eco_apply.tcl, which makes the swaps.
 source $::env(PLATFORM_TCL)
 
 define_corners {*}$::env(CORNERS)
@@ -131,4 +133,8 @@ if {[sta::worst_slack_cmd min] < 0} {
 }
 puts "ECO after: [slacks], [llength $swapped] cells swapped"
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+set file [open $::env(OBJECTS_DIR)/6_eco_swaps.txt w]
+foreach line $swapped {
+  puts $file $line
+}
+close $file

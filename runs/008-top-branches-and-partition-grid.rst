@@ -80,3 +80,31 @@ views were written from 6_final one corner to a session::
     Abstract from 6_final at typ: setup 225.7 ps, hold 10.3 ps
 
 The LEF is the same as p6's, byte for byte.
+
+Sign-off of p7 before the ECO (``signoff run``, full): 25 checks passed.
+IR drop passed at 0.251% (VDD, at sram_clock_buffer3) and 0.248% (VSS), so
+its pending row went. Slack failed on setup at SS in func by -2.889 ps (3 of
+8,784 endpoints, the path above), and electrical was open on one pin at SS,
+_078309_/B at 339 ps of slew against 320 ps. Detailed routing took 1 h 50 min
+on ten threads, with 25.4 GB at its peak.
+
+p7 ECO
+------
+
+Commit c395ef7. A scripted stage between the flow's fill and its final
+report (``flow/scripts/partition_eco.tcl``) extracts the routed partition,
+reads the parasitics for each corner, and gives SLVT twins to the
+combinational cells on every path within 5 ps of missing setup, and to the
+drivers of nets over the slew limit. An LVT cell and its SLVT twin share
+footprint and pins, so no wire changes and only the GDS is written again::
+
+    ECO before: setup -2.9 ps (TNS -7.6), hold 2.9 ps
+    ECO round 0: 5 endpoints under the margin, 50 cells swapped, setup 5.2 ps (TNS 0.0), hold 2.9 ps
+    ECO slew: 1 pins over the limit before
+    ECO slew: 0 pins over the limit after
+    ECO after: setup 5.2 ps (TNS 0.0), hold 2.9 ps, 51 cells swapped
+
+The flow's final report after it: setup +5.2 ps, hold +2.9 ps, 62,176
+cells, 51.7% utilization. The views written from it are byte for byte those
+written before the ECO, so the top's run t6, started on the earlier views,
+stands.

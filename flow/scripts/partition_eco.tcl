@@ -1,9 +1,9 @@
 # ECO on the routed partition, between the flow's fill and its final report: threshold-voltage
 # swaps on the paths that miss setup with extracted parasitics. An LVT cell and its SLVT twin have
 # the same footprint and pins, so the routing stays as it is and only the GDS is written again.
-# This session only chooses the swaps and writes them to 6_eco_swaps.txt; extraction rewrites the
-# wires' encoding, which left short M2 segments that the GDS writer dropped, so the database that
-# goes on is read afresh by partition_eco_apply.tcl, which makes the swaps.
+# This session only chooses the swaps and writes them to 6_eco_swaps.txt. A database written from
+# the session that had extracted it held short M2 segments in its DEF that the GDS writer dropped
+# (four shapes missing in LVS), so partition_eco_apply.tcl makes the swaps on a fresh read.
 source $::env(PLATFORM_TCL)
 
 define_corners {*}$::env(CORNERS)

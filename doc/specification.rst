@@ -314,6 +314,25 @@ Functional clock gates use the same ``anc_clock_gate`` wrapper around
 ICGx1_ASAP7_75t_R, with scan_en on the test enable. Each lane's field
 register has one, since the shared adders update a pair over two cycles.
 
+Clock trees
+~~~~~~~~~~~
+
+The muxes and the group gates sit at the spine's centre. The tree builder
+balances the top's registers with the partitions' registers, whose own tree
+takes about 417 ps from the partition's clk pin, so the top's registers see
+the clock about 765 ps after the clk port at SS. The stream's first and last
+stages (260 registers) must see it within 350 ps, as the neighbouring cores'
+do, so they take a branch of their own: a copy of gate 4 beside the clock
+mux, three SLVT buffers every 100 um along the spine and four leaf buffers a
+column. Stage 1 to 2 crosses from that branch to the late tree and carries
+chains of delay cells against hold.
+
+The port budgets count from the mean clock arrival of all the top's
+registers, as sign-off takes it. The stream registers lie about 390 ps ahead
+of that mean, so the stream outputs carry hold buffers up to it, and
+``signoff/anc_core.toml`` lists the stream registers under
+``[[timing.offset]]`` as clocked apart.
+
 Modes
 ~~~~~
 

@@ -108,3 +108,51 @@ The flow's final report after it: setup +5.2 ps, hold +2.9 ps, 62,176
 cells, 51.7% utilization. The views written from it are byte for byte those
 written before the ECO, so the top's run t6, started on the earlier views,
 stands.
+
+The first version wrote the database from the session that had extracted it.
+Its DEF then held short M2 segments that the GDS writer joined with a warning
+(five times) and partly dropped, and sign-off's LVS found four wire shapes of
+the database missing from the GDS (item gds/wires), all at scan flops'
+inputs. The stage now runs in two sessions (commit 3196e3e): the first
+chooses the swaps and writes them to a list, the second reads the fill
+database afresh and makes them. The GDS merge then gave no warning, and LVS
+passed.
+
+Own checks on the final partition: utilization 51.7%, SLVT 1.1% (607
+cells), hold cells 3.15%, shift simulation through all 8 chains (SCAN PASS),
+shift IR 0.117% (VDD) and 0.113% (VSS) at 1.0 times the shift power.
+
+t6: the top on p7's views
+-------------------------
+
+Commit 3196e3e's flow with p7's views (the same before and after its ECO),
+on eight threads, from synthesis. Placement at density 0.35; the segments
+change clock branch 71 times. The tree stage::
+
+    Stream hold: 390 delay cells in front of the second stage
+    [INFO RSZ-0046] Found 750 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 504 hold buffers.
+    worst slack min 14.92
+
+``make report-clock`` on that database: stream insertion 339.5 ps at SS
+(limit 350 ps), spread 1.1 ps; register port spread 1.5 ps. Hold cells
+5.87% of the top's cell area (1,544 cells). Global routing had no overflow.
+
+Detailed routing went from 6,429 violations after the first pass to 802,
+436 and then 12, where it stayed. The 12 lie on the die's west and east
+edges on M6: stream pins in[13], in[14], in[33] to in[35] and the same
+outputs, which the pin placer put on the spine's M6 supply straps (shorts
+and spacing with VDD and VSS). The router cannot move a pin. The flow now
+places the horizontal pins on M4 only (no top strap runs on M4); run t6
+keeps its pins on M6.
+
+Partition sign-off
+------------------
+
+``signoff run --record`` on the final partition of p7 (commit 3196e3e, the
+ECO in two sessions, signoff/pending empty)::
+
+    SIGNOFF PASS anc_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Figures: setup slack +5.163 ps, hold +2.883 ps, power 60.248 mW, cell area
+7,129 um2, wire 476,150 um; written to runs/signoff.csv.

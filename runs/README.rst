@@ -167,3 +167,39 @@ are the .rst files beside this one.
      - -
      - -
      - -
+   * - t4
+     - c64f845
+     - top
+     - clock tree (p6 views; routing stopped in the second pass)
+     - +30.4 at global route
+     - 0
+     - +6.6 at global route
+     - 0
+     - 6,974 after the first pass
+     - 23,633 at global route
+     - -
+     - -
+   * - t5
+     - c395ef7 (density 0.35 before its commit)
+     - top
+     - clock tree (p6 views)
+     - -
+     - -
+     - +15 (margin)
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - p7
+     - c395ef7, ECO stage 3196e3e
+     - partition
+     - final, after the ECO
+     - +5.2
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 62,176
+     - 7,262
+     - 51.7%

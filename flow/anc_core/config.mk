@@ -65,7 +65,9 @@ export TOP_CLOCK_ROOT_CELLS = u_core_clock_mux/* u_register_clock_mux/* partitio
 	u_top_gate/u_cell u_register_gate/u_cell
 
 export PRE_IO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_pins.tcl
-export IO_PLACER_H = M4 M6
+# The stream's pins on the west and east edges keep to M4: on M6 the pin placer put five of each
+# side on the spine's M6 supply straps, which the router cannot clear (run t6)
+export IO_PLACER_H = M4
 export IO_PLACER_V = M5 M7
 export TOP_SOUTH_REACH = 40.0
 

@@ -11,33 +11,34 @@ staggered clocks.
 
 ![Routed partition: the SRAM band on the south side as four mirrored pairs with their lane channels, the strip on the north side, under the M5 and M6 grid](runs/anc_partition_final.png)
 
-*The partition's final layout (run p6), M5 and M6 with the cells.*
+*The partition's final layout (run p7), M5 straps at 2.7 um and M6 with the cells.*
 
 ## Targets and results
 
-Nothing is signed off yet. The partition is routed to GDS and its full
-`signoff run` fails only on slew at 8 pins and on static IR drop, both listed
-in `signoff/pending`. The top is placed, and its clock-tree stage does not yet
-finish. Figures name the run in `runs/README.rst` and its commit.
+The partition is signed off: its full `signoff run` on the final layout of
+run p7 (commit 3196e3e) ends in SIGNOFF PASS, with 27 checks passed and its
+figures in `runs/signoff.csv`. The top is not: its tree stage now finishes
+(runs t4 to t6, runs/008), and its routing, GDS and sign-off are the open work. Figures name the run in
+`runs/README.rst` and its commit.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| iteration cycles | 8 or fewer | 7 | bench `workload` a200778; partition sign-off p6 4d0bfa8 | met on RTL and on the partition's final netlist |
-| coverage | 90% of lines and branches | 100% of lines and branches at both levels | partition sign-off p6, 4d0bfa8; top `--only coverage` 84b1e65 | met |
-| clock, partition | 1.176 ns at SS with OCV | sign-off: setup and hold met in func, shift and capture at SS, TT and FF, with the scan-input exception of `constraints/anc_partition.func_signoff.sdc`; flow's final report +6.7 ps setup, +0.7 ps hold | p6: flow of 84b1e65 rebuilt at 6943b6f, sign-off at 4d0bfa8; runs/006 | met at the partition |
-| clock, top | 1.176 ns at SS | +177 ps worst at placement with the placed partition's views; the tree stage stops in hold repair | t2 84b1e65, t3b 807d8c7 | open, runs/005 |
-| DRC, LVS, routing | clean | partition: DRC, LVS and routing checks pass, 0 router violations | p6, 4d0bfa8 | met at the partition |
-| cells per partition | about 26,000 (limit 52,000) | 53,986 synthesized, 61,666 final | p6, 6943b6f | over the estimate, see runs/001 |
+| iteration cycles | 8 or fewer | 7 | bench `workload` a200778; partition sign-off p7 3196e3e | met on RTL and on the partition's final netlist |
+| coverage | 90% of lines and branches | 100% of lines and branches at both levels | partition sign-off p7, 3196e3e; top `--only coverage` 84b1e65 | met |
+| clock, partition | 1.176 ns at SS with OCV | sign-off: setup and hold met in func, shift and capture at SS, TT and FF (54 of 54 items); flow's final report +5.2 ps setup, +2.9 ps hold after the ECO (was -2.9 ps) | p7, 3196e3e; runs/008 | met at the partition |
+| clock, top | 1.176 ns at SS | +30.4 ps setup, +6.6 ps hold at global route with p6's views (t4); the tree stage of t6 ends at +15 ps hold (its margin), no setup miss | t4 c64f845, t6 3196e3e | open until the routed top is timed, runs/008 |
+| DRC, LVS, routing | clean | partition: DRC, LVS and routing checks pass, 0 router violations | p7, 3196e3e | met at the partition |
+| cells per partition | about 26,000 (limit 52,000) | 53,986 synthesized, 62,176 final | p7, c395ef7 | over the estimate, see runs/001 |
 | cells in the top | about 12,000 (limit 24,000) | 16,400 synthesized, 21,271 placed | t1 f6155e6, t2 84b1e65 | over the estimate |
-| partition utilization | 53% on the final layout | 51.6% (cells grew 5.7% from placement, not the 15% allowed) | p6 6943b6f, `make report-utilization` | 1.4 points under the plan |
+| partition utilization | 53% on the final layout | 51.7% | p7 3196e3e, `make report-utilization` | 1.3 points under the plan |
 | die | 1.6:1, channels at most 12 um | 529.47 x 331.02 um (1.5995:1), 12.04 um channel, 51.3 um spine | t2, 84b1e65 | met at placement |
-| scan chains | 32, balanced within 5% | 32 chains of 568 to 570 flops (0.4%); the partition's final netlist shifts through all 8 of its chains | t2 84b1e65, `make scan-balance-core`; p6 4d0bfa8, `make scan-shift-partition` | met; whole core not yet on final netlists |
-| insertion delay at stream flops | 350 ps at SS | 337.3 ps latest, 1.2 ps spread, on the stream branch before repair, placement parasitics | t3c, 430a59d, `make report-clock` | met at placement only |
-| SLVT share | 32% of cells | partition 0.4% final, top 15.3% placed | p6 6943b6f, top t3b placement 807d8c7, `make report-slvt` | met so far |
-| hold buffers | under 8% of cell area, func and shift | partition 2.71% final; top: hold repair of the tree stage stopped at 4,524 buffers, about 15% of its cell area | p6 6943b6f, `make report-hold`; t3b 807d8c7 | met at the partition, missed at the top |
-| static IR, functional | 3% at 1.25 x power, shared 2.1% top, 0.3% partition | partition 0.420% VDD, 0.357% VSS at 60.2 mW (sign-off) | p6, 4d0bfa8 | missed at the partition |
-| static IR, shift | as above | partition 0.190% VDD, 0.170% VSS on the final layout with its SPEF; top 1.117% VDD, 1.022% VSS on the placed top with the new grid | p6 4d0bfa8 and g1 733e200, `make report-shift-ir-*` | met at the partition, top at placement |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL, 25 checks pass, electrical (slew at 8 pins) and ir fail; top not run | p6 4d0bfa8, `runs/signoff.csv` | open |
+| scan chains | 32, balanced within 5% | 32 chains of 568 to 570 flops (0.4%), top segments stitched one clock branch at a time; the partition's final netlist shifts through all 8 of its chains | t6 3196e3e, `make scan-balance-core`; p7 3196e3e, `make scan-shift-partition` | met; whole core not yet on final netlists |
+| insertion delay at stream flops | 350 ps at SS | 339.5 ps latest, 1.1 ps spread, after the tree stage's repair, placement parasitics | t6, 3196e3e, `make report-clock` | met before routing |
+| SLVT share | 32% of cells | partition 1.1% final, top 14.0% after the tree stage, core 2.0% | p7 3196e3e, t6 3196e3e, `make report-slvt` | met so far |
+| hold buffers | under 8% of cell area, func and shift | partition 3.15% final; top 5.87% after the tree stage (504 hold buffers and 390 stream delay cells among 1,544 hold cells) | p7 3196e3e, t6 3196e3e, `make report-hold` | met at the partition, met so far at the top |
+| static IR, functional | 3% at 1.25 x power, shared 2.1% top, 0.3% partition | partition 0.251% VDD, 0.248% VSS (sign-off, p7 before its ECO); top estimated at about 1.85%, not measured | p7 c395ef7; specification, section Power grid | met at the partition |
+| static IR, shift | as above | partition 0.117% VDD, 0.113% VSS at 1.0 x on the final layout; top 1.117% VDD, 1.022% VSS on the placed top of g1 | p7 3196e3e and g1 733e200, `make report-shift-ir-*` | met at the partition, top at placement |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 27 checks passed (DRC, LVS, slack in every mode and corner, electrical, IR, clocks, power 60.2 mW, bench, coverage, mutants among them); top not run | p7 3196e3e, `runs/signoff.csv` | met at the partition, open at the top |
 
 
 ## Using the repository
@@ -68,20 +69,30 @@ cover them). Run records are in `runs/`.
   reference model and cases; full-size RTL of both levels, frozen
   (`signoff/rtl_freeze.sha256`); the self-checking testbench; constraints by
   mode; the partition's flow to GDS with its views written one corner to a
-  session; the top's flow through placement with the clock root at the
-  spine's centre, the stream branch and the new top grid; the own checks
+  session and its ECO stage; the top's flow through the clock tree and global
+  routing with the clock root at the spine's centre, the stream branch, the
+  segments stitched by clock branch and the new top grid; the own checks
   (scan shift and balance, four-state reset simulation, floorplan and placed
   design, utilization, SLVT and hold shares, insertion delay, flat timing,
   shift IR) and CI.
-- Open at the partition: 8 pins over the kit's slew limit by up to 7 ps and a
-  functional IR drop of 0.42% against 0.3% (`signoff/pending`). The fixes are
-  an ECO on the routed database for the first and a denser grid in the lane
-  channels for the second.
-- Open at the top: the clock-tree stage stops in hold repair at 4,524 buffers,
-  mostly scan paths between gated branches of the top's tree that the tree
-  builder's delay cells leave up to 140 ps apart (runs/005). Routing, GDS,
-  sign-off, flat timing and the core's scan shift simulation on final
-  netlists follow it, as does `make handoff`.
+- The partition (run p7): the M5 straps at 2.7 um brought its functional IR
+  drop to 0.251% (limit 0.3%), and an ECO stage on the routed database
+  (`flow/scripts/partition_eco.tcl` and `partition_eco_apply.tcl`) gives
+  SLVT twins to 50 cells on the paths that missed setup and to the driver of
+  the one net over the slew limit, with no wire changed (runs/008).
+- Open at the top: detailed routing of run t6 on p7's views, then GDS,
+  sign-off in func, shift and capture, flat timing, the core's scan shift
+  simulation on final netlists and `make handoff`. The tree stage finishes
+  now that the segments are stitched one clock branch at a time and the
+  kit's delay cells serve hold repair. Detailed routing of the top is slow:
+  about half an hour a pass on eight threads, with 6,429 violations after the
+  first.
+- The stream's port budgets count from the mean clock arrival of all the
+  top's registers, as sign-off reads them, while the stream registers have
+  their own branch about 390 ps earlier (`[[timing.offset]]` in
+  `signoff/anc_core.toml`). About 400 hold buffers on the stream outputs come
+  from that; whether sign-off's port checks accept the offset registers is
+  not yet seen.
 - The partition is about twice the planned cell count at 128 variables. We
   kept 128 variables per partition (runs/001-first-synthesis.rst), so the
   partition outline is 257.6 x 138.8 um instead of the first cut of 230 x 125.

@@ -80,13 +80,14 @@ cover them). Run records are in `runs/`.
   (`flow/scripts/partition_eco.tcl` and `partition_eco_apply.tcl`) gives
   SLVT twins to 50 cells on the paths that missed setup and to the driver of
   the one net over the slew limit, with no wire changed (runs/008).
-- Open at the top: detailed routing of run t6 on p7's views, then GDS,
-  sign-off in func, shift and capture, flat timing, the core's scan shift
-  simulation on final netlists and `make handoff`. The tree stage finishes
-  now that the segments are stitched one clock branch at a time and the
-  kit's delay cells serve hold repair. Detailed routing of the top is slow:
-  about half an hour a pass on eight threads, with 6,429 violations after the
-  first.
+- Open at the top: run t6 on p7's views routed down to 12 violations,
+  all stream pins that the pin placer put on the spine's M6 supply straps
+  (the flow now keeps those pins on M4). Its GDS, sign-off in func, shift and
+  capture, flat timing, the core's scan shift simulation on final netlists
+  and `make handoff` follow. The tree stage finishes now that the segments
+  are stitched one clock branch at a time and the kit's delay cells serve
+  hold repair. Detailed routing of the top takes about half an hour a pass
+  on eight threads in its first passes.
 - The stream's port budgets count from the mean clock arrival of all the
   top's registers, as sign-off reads them, while the stream registers have
   their own branch about 390 ps earlier (`[[timing.offset]]` in

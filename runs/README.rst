@@ -203,3 +203,15 @@ are the .rst files beside this one.
      - 62,176
      - 7,262
      - 51.7%
+   * - t6
+     - 3196e3e (p7's views)
+     - top
+     - final (12 router violations left)
+     - +24.7
+     - 0
+     - -11.5
+     - 0
+     - 12
+     - 23,677
+     - 2,830
+     - -

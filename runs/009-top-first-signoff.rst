@@ -1,0 +1,57 @@
+Top: first routed database and first full sign-off
+===================================================
+
+Run t6 (commit 3196e3e's flow, p7's views, eight threads) routed the top and
+wrote its GDS with the four partitions' GDS merged in. Detailed routing ended
+after 64 passes at 12 violations, all of them stream pins on the spine's M6
+supply straps (runs/008). The flow's final report::
+
+    setup +24.7 ps, hold -11.5 ps (TNS -89.2 ps), 23,677 cells, 2,830 um2 of cells
+
+Own checks on the final top
+---------------------------
+
+==========================  ===========================================================
+check                       result
+==========================  ===========================================================
+``make report-clock``       stream insertion 311.5 ps at SS (limit 350), spread 2.3 ps;
+                            register port spread 2.0 ps (SPEF of the final top)
+``make report-hold``        top 5.99% of cell area (1,595 cells), partition 3.15%
+``make report-slvt``        top 13.9%, partition 1.1%, core 2.0% (limit 32%)
+``make report-flat``        slow: setup +5.1 ps, hold -11.5 ps (TNS -89.2 ps);
+                            fast: setup +422.5 ps, hold -5.2 ps (TNS -28.2 ps): FAIL
+``make scan-shift-core``    32 chains shifted on the final netlists of both levels with
+                            the staggered clocks, 600 random bits a chain: SCAN PASS
+``make handoff``            HANDOFF PASS, 13 files in the manifest
+==========================  ===========================================================
+
+The flat hold misses are the stream's stage 1 to 2 paths: the delay chains in
+front of stage 2 were sized from the slow corner's slack with placement
+parasitics, and the routed wires took 11.5 ps of it back.
+
+Sign-off
+--------
+
+``signoff run --record signoff/anc_core.toml`` on t6, in func, shift and
+capture. Passed: lock, size, design, parasitics, corners, placement, grid,
+macros, bench, gatesim, coverage, constrained, exceptions, power, sdc, ir
+(1.72% on VDD and 1.75% on VSS at 254 mW, limit 2.1%), mutants. Failed, each
+with its cause as far as read:
+
+==============  ==================================================================  =========================================
+check           what failed                                                         cause
+==============  ==================================================================  =========================================
+structure       25 unread inputs (reg_addr bits among them)                         not listed under [[allow]]; not yet read
+electrical      slew at 49 pins at SS, up to 455 ps (limit 320)                     the top's repair has no slew margin and
+                                                                                    no ECO after routing
+slack           func hold -11.5 ps at SS (19 endpoints), stream stage 1 to 2;       stream delay chains sized before routing;
+                shift and capture hold -109.6 ps at SS (26 endpoints),              the flow repairs hold in func only, and
+                rst_n to the reset synchronizers                                    rst_n is a scan_clk input in test modes
+equiv, rtl      32 partition scan_in pins differ from the synthesised netlist       the top's segments are stitched after
+                and from the RTL                                                    synthesis; [[inserted]] names only ports
+crossings       u_register_port/request reaches u_part2/scan_in[6]                  a segment ends on a reg_clk flop
+clocks          clock slew 61.6 ps at TT at u_schedule_memory/bypass[7] (limit 60)  one leaf of the tree
+routing         4 shorts and 8 spacing errors on M6 at stream pins                  pins on supply straps (runs/008)
+==============  ==================================================================  =========================================
+
+Each of these is a row in signoff/pending with its figure.

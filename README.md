@@ -17,8 +17,10 @@ staggered clocks.
 
 The partition is signed off: its full `signoff run` on the final layout of
 run p7 (commit 3196e3e) ends in SIGNOFF PASS, with 27 checks passed and its
-figures in `runs/signoff.csv`. The top is not: its tree stage now finishes
-(runs t4 to t6, runs/008), and its routing, GDS and sign-off are the open work. Figures name the run in
+figures in `runs/signoff.csv`. The top is not: run t6 is routed to GDS with
+12 router violations left, and its first full `signoff run` (recorded, in
+func, shift and capture) fails on the items listed in `signoff/pending` and
+runs/009. Figures name the run in
 `runs/README.rst` and its commit.
 
 | target | specification | measured | run, commit | state |
@@ -26,19 +28,19 @@ figures in `runs/signoff.csv`. The top is not: its tree stage now finishes
 | iteration cycles | 8 or fewer | 7 | bench `workload` a200778; partition sign-off p7 3196e3e | met on RTL and on the partition's final netlist |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels | partition sign-off p7, 3196e3e; top `--only coverage` 84b1e65 | met |
 | clock, partition | 1.176 ns at SS with OCV | sign-off: setup and hold met in func, shift and capture at SS, TT and FF (54 of 54 items); flow's final report +5.2 ps setup, +2.9 ps hold after the ECO (was -2.9 ps) | p7, 3196e3e; runs/008 | met at the partition |
-| clock, top | 1.176 ns at SS | +30.4 ps setup, +6.6 ps hold at global route with p6's views (t4); the tree stage of t6 ends at +15 ps hold (its margin), no setup miss | t4 c64f845, t6 3196e3e | open until the routed top is timed, runs/008 |
-| DRC, LVS, routing | clean | partition: DRC, LVS and routing checks pass, 0 router violations | p7, 3196e3e | met at the partition |
+| clock, top | 1.176 ns at SS | sign-off on t6: setup met in every mode and corner; hold misses -11.5 ps in func (stream stage 1 to 2) and -109.6 ps in shift and capture (rst_n to the reset synchronizers); flat timing across both levels: setup +5.1 ps, hold -11.5 ps at SS | t6, 3196e3e; runs/009 | open |
+| DRC, LVS, routing | clean | partition: DRC, LVS and routing checks pass, 0 router violations; top: 12 router violations, 4 shorts of stream pins to the supply straps, which LVS also finds | p7, t6, 3196e3e | met at the partition, open at the top |
 | cells per partition | about 26,000 (limit 52,000) | 53,986 synthesized, 62,176 final | p7, c395ef7 | over the estimate, see runs/001 |
-| cells in the top | about 12,000 (limit 24,000) | 16,400 synthesized, 21,271 placed | t1 f6155e6, t2 84b1e65 | over the estimate |
+| cells in the top | about 12,000 (limit 24,000) | 16,400 synthesized, 23,677 final | t1 f6155e6, t6 3196e3e | over the estimate |
 | partition utilization | 53% on the final layout | 51.7% | p7 3196e3e, `make report-utilization` | 1.3 points under the plan |
 | die | 1.6:1, channels at most 12 um | 529.47 x 331.02 um (1.5995:1), 12.04 um channel, 51.3 um spine | t2, 84b1e65 | met at placement |
-| scan chains | 32, balanced within 5% | 32 chains of 568 to 570 flops (0.4%), top segments stitched one clock branch at a time; the partition's final netlist shifts through all 8 of its chains | t6 3196e3e, `make scan-balance-core`; p7 3196e3e, `make scan-shift-partition` | met; whole core not yet on final netlists |
-| insertion delay at stream flops | 350 ps at SS | 339.5 ps latest, 1.1 ps spread, after the tree stage's repair, placement parasitics | t6, 3196e3e, `make report-clock` | met before routing |
-| SLVT share | 32% of cells | partition 1.1% final, top 14.0% after the tree stage, core 2.0% | p7 3196e3e, t6 3196e3e, `make report-slvt` | met so far |
-| hold buffers | under 8% of cell area, func and shift | partition 3.15% final; top 5.87% after the tree stage (504 hold buffers and 390 stream delay cells among 1,544 hold cells) | p7 3196e3e, t6 3196e3e, `make report-hold` | met at the partition, met so far at the top |
-| static IR, functional | 3% at 1.25 x power, shared 2.1% top, 0.3% partition | partition 0.251% VDD, 0.248% VSS (sign-off, p7 before its ECO); top estimated at about 1.85%, not measured | p7 c395ef7; specification, section Power grid | met at the partition |
+| scan chains | 32, balanced within 5% | 32 chains of 568 to 570 flops (0.4%), top segments stitched one clock branch at a time; the final netlists of both levels shift through all 32 chains with the staggered clocks | t6 3196e3e, `make scan-balance-core`, `make scan-shift-core` | met |
+| insertion delay at stream flops | 350 ps at SS | 311.5 ps latest, 2.3 ps spread, on the final top with its SPEF | t6, 3196e3e, `make report-clock` | met |
+| SLVT share | 32% of cells | partition 1.1%, top 13.9%, core 2.0%, all final | p7 and t6, 3196e3e, `make report-slvt` | met |
+| hold buffers | under 8% of cell area, func and shift | partition 3.15%, top 5.99% (1,595 hold cells), both final | p7 and t6, 3196e3e, `make report-hold` | met |
+| static IR, functional | 3% at 1.25 x power, shared 2.1% top, 0.3% partition | partition 0.251% VDD, 0.248% VSS; top 1.72% VDD, 1.75% VSS at 254 mW from the bumps (sign-off) | p7 c395ef7, t6 3196e3e | met |
 | static IR, shift | as above | partition 0.117% VDD, 0.113% VSS at 1.0 x on the final layout; top 1.117% VDD, 1.022% VSS on the placed top of g1 | p7 3196e3e and g1 733e200, `make report-shift-ir-*` | met at the partition, top at placement |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 27 checks passed (DRC, LVS, slack in every mode and corner, electrical, IR, clocks, power 60.2 mW, bench, coverage, mutants among them); top not run | p7 3196e3e, `runs/signoff.csv` | met at the partition, open at the top |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 27 checks passed (DRC, LVS, slack in every mode and corner, electrical, IR, clocks, power 60.2 mW, bench, coverage, mutants among them); top: SIGNOFF FAIL on structure, electrical, slack, equiv, rtl, crossings, clocks, routing and LVS (runs/009) | p7 and t6, 3196e3e, `runs/signoff.csv` | met at the partition, open at the top |
 
 
 ## Using the repository
@@ -80,20 +82,21 @@ cover them). Run records are in `runs/`.
   (`flow/scripts/partition_eco.tcl` and `partition_eco_apply.tcl`) gives
   SLVT twins to 50 cells on the paths that missed setup and to the driver of
   the one net over the slew limit, with no wire changed (runs/008).
-- Open at the top: run t6 on p7's views routed down to 12 violations,
-  all stream pins that the pin placer put on the spine's M6 supply straps
-  (the flow now keeps those pins on M4). Its GDS, sign-off in func, shift and
-  capture, flat timing, the core's scan shift simulation on final netlists
-  and `make handoff` follow. The tree stage finishes now that the segments
-  are stitched one clock branch at a time and the kit's delay cells serve
-  hold repair. Detailed routing of the top takes about half an hour a pass
-  on eight threads in its first passes.
+- Open at the top (runs/009): run t6 is routed and has its GDS, its scan
+  shift simulation on final netlists passes and `make handoff` passes. Its
+  sign-off fails on: stream pins on the spine's M6 straps (shorts; the flow
+  now places them on M4), 49 pins over the slew limit (the top needs the
+  partition's slew margin and an ECO after routing), hold at the stream's
+  stage 2 (-11.5 ps) and at the reset synchronizers in the test modes
+  (-109.6 ps), a segment ending on a reg_clk flop (crossings), the partitions'
+  scan_in pins that stitching changes after synthesis (equiv, rtl), 25 unread
+  inputs, and one clock pin at 61.6 ps of slew against 60. Each has a row in
+  `signoff/pending`.
 - The stream's port budgets count from the mean clock arrival of all the
   top's registers, as sign-off reads them, while the stream registers have
   their own branch about 390 ps earlier (`[[timing.offset]]` in
   `signoff/anc_core.toml`). About 400 hold buffers on the stream outputs come
-  from that; whether sign-off's port checks accept the offset registers is
-  not yet seen.
+  from that. Sign-off's clocks check passed the port registers on t6.
 - The partition is about twice the planned cell count at 128 variables. We
   kept 128 variables per partition (runs/001-first-synthesis.rst), so the
   partition outline is 257.6 x 138.8 um instead of the first cut of 230 x 125.

@@ -55,3 +55,11 @@ routing         4 shorts and 8 spacing errors on M6 at stream pins              
 ==============  ==================================================================  =========================================
 
 Each of these is a row in signoff/pending with its figure.
+
+After the run
+-------------
+
+The stitch now also ends every segment on a core clock flop. Run on t6's
+database before global placement, in a scratch session, it ended 0 of the 32
+segments off the core clock; the script of t6 ended 1 there (the register
+port's request flop). No flow run has used it yet.

@@ -260,13 +260,17 @@ foreach i $segments {
   set pin [dict get $pins $i]
   lassign [center $pin] pin_x pin_y
   set ordered [walk_branches [dict get $slices $i] $pin_x $pin_y $column_width]
+  # The last flop drives the partition's scan_in, which the partition times on the core clock: a
+  # reg_clk flop there made a crossing from the register port into the partition (run t6)
   for {set j [expr {[llength $ordered] - 1}]} {$j >= 0} {incr j -1} {
-    if {![matches [[lindex $ordered $j 2] getName] $first_stages]} {
+    set last [lindex $ordered $j 2]
+    if {![matches [$last getName] $first_stages]
+        && [dict get $roots [[$last findITerm CLK] getNet]] eq $core_clock} {
       break
     }
   }
   if {$j < 0} {
-    utl::error FLW 983 "Segment $i holds only synchronizer first stages."
+    utl::error FLW 983 "Segment $i has no core clock flop, other than a synchronizer's first stage, to end on."
   }
   set ordered [concat [lreplace $ordered $j $j] [list [lindex $ordered $j]]]
   for {set j 0} {$j < [llength $ordered]} {incr j} {

@@ -63,3 +63,8 @@ The stitch now also ends every segment on a core clock flop. Run on t6's
 database before global placement, in a scratch session, it ended 0 of the 32
 segments off the core clock; the script of t6 ended 1 there (the register
 port's request flop). No flow run has used it yet.
+
+The 25 unread inputs are reg_addr bits 1:0 and 31:9, which the interface
+document has the register port ignore. They are now listed under [[allow]]
+in ``signoff/anc_core.toml``; ``signoff run --only structure`` on t6 then
+passed its items (only the stale pending row failed, and it was removed).

@@ -41,6 +41,14 @@ lib = { slow = "$partition/anc_partition_slow.lib", typical = "$partition/anc_pa
 name = ["u_stream/stage1*", "u_stream/stage4*"]
 reason = "the stream port registers are clocked apart from the top's other registers, on their own branch at most 350 ps from clk, to meet the neighbouring cores"
 
+# UNREAD INPUTS
+# The register map decodes word addresses in reg_addr[8:2]; the interface document (section
+# Register port) has bits 1:0 ignored and addresses wrapping at 0x200.
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_addr[9]", "reg_addr[10]", "reg_addr[11]", "reg_addr[12]", "reg_addr[13]", "reg_addr[14]", "reg_addr[15]", "reg_addr[16]", "reg_addr[17]", "reg_addr[18]", "reg_addr[19]", "reg_addr[20]", "reg_addr[21]", "reg_addr[22]", "reg_addr[23]", "reg_addr[24]", "reg_addr[25]", "reg_addr[26]", "reg_addr[27]", "reg_addr[28]", "reg_addr[29]", "reg_addr[30]", "reg_addr[31]"]
+reason = "reg_addr bits 1:0 and 31:9 are ignored by the register port, as the interface document specifies"
+
 # REGISTER PORT CROSSING
 [[crossing]]
 scheme = "synchroniser"

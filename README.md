@@ -89,8 +89,10 @@ cover them). Run records are in `runs/`.
   partition's slew margin and an ECO after routing), hold at the stream's
   stage 2 (-11.5 ps) and at the reset synchronizers in the test modes
   (-109.6 ps), a segment ending on a reg_clk flop (crossings), the partitions'
-  scan_in pins that stitching changes after synthesis (equiv, rtl), 25 unread
-  inputs, and one clock pin at 61.6 ps of slew against 60. Each has a row in
+  scan_in pins that stitching changes after synthesis (equiv, rtl), and one
+  clock pin at 61.6 ps of slew against 60. The 25 unread inputs that it
+  also found are reg_addr bits that the interface ignores, now listed under
+  `[[allow]]`. Each has a row in
   `signoff/pending`.
 - The stream's port budgets count from the mean clock arrival of all the
   top's registers, as sign-off reads them, while the stream registers have

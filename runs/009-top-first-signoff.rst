@@ -68,3 +68,19 @@ The 25 unread inputs are reg_addr bits 1:0 and 31:9, which the interface
 document has the register port ignore. They are now listed under [[allow]]
 in ``signoff/anc_core.toml``; ``signoff run --only structure`` on t6 then
 passed its items (only the stale pending row failed, and it was removed).
+
+Naming the partitions' scan inputs under [[inserted]] (``u_part*/scan_in*``)
+was refused by sign-off: its ports key takes only the top's own ports ("matches
+no port of the final netlist"), so the equiv and rtl rows stay. Stitching the
+top's segments into the netlist that sign-off reads as synthesised (stage
+"synthesis") is the way left, and has not been tried.
+
+Next run of the top (t7), each fix from a finding above:
+
+- stream pins on M4 (committed), segments ending on core clock flops
+  (committed);
+- the partition's slew margin for the top's repair, and an ECO stage after
+  routing for slew and for the stream's stage-2 hold;
+- hold repair of the test modes' rst_n paths, which the flow's constraints
+  leave untimed for hold;
+- the one clock leaf over 60 ps at TT.

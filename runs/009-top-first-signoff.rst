@@ -33,10 +33,16 @@ Sign-off
 --------
 
 ``signoff run --record signoff/anc_core.toml`` on t6, in func, shift and
-capture. Passed: lock, size, design, parasitics, corners, placement, grid,
+capture, 1 h 8 min on eleven cores::
+
+    SIGNOFF FAIL anc_core (not signed off): 19 passed; failed: equiv, rtl, structure, crossings, routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures went to runs/signoff.csv (setup +24.7 ps, hold -109.6 ps, power
+254.0 mW). Passed: lock, size, design, parasitics, corners, placement, grid,
 macros, bench, gatesim, coverage, constrained, exceptions, power, sdc, ir
-(1.72% on VDD and 1.75% on VSS at 254 mW, limit 2.1%), mutants. Failed, each
-with its cause as far as read:
+(1.72% on VDD and 1.75% on VSS at 254 mW, limit 2.1%), mutants, levels. The
+clocks check passed the port registers, with the stream registers listed
+under [[timing.offset]]. Failed, each with its cause as far as read:
 
 ==============  ==================================================================  =========================================
 check           what failed                                                         cause
@@ -52,6 +58,9 @@ equiv, rtl      32 partition scan_in pins differ from the synthesised netlist   
 crossings       u_register_port/request reaches u_part2/scan_in[6]                  a segment ends on a reg_clk flop
 clocks          clock slew 61.6 ps at TT at u_schedule_memory/bypass[7] (limit 60)  one leaf of the tree
 routing         4 shorts and 8 spacing errors on M6 at stream pins                  pins on supply straps (runs/008)
+lvs             VDD and VSS shorted to stream_in/out_data[13] and [14]              the same pins
+drc             4 M6 bends and 8 M6 spacing errors (M6.AUX.3, M6.S.1) at the        the same pins
+                stream pins, on 361 of the die's 1,802 windows
 ==============  ==================================================================  =========================================
 
 Each of these is a row in signoff/pending with its figure.

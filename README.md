@@ -29,7 +29,7 @@ runs/009. Figures name the run in
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels | partition sign-off p7, 3196e3e; top `--only coverage` 84b1e65 | met |
 | clock, partition | 1.176 ns at SS with OCV | sign-off: setup and hold met in func, shift and capture at SS, TT and FF (54 of 54 items); flow's final report +5.2 ps setup, +2.9 ps hold after the ECO (was -2.9 ps) | p7, 3196e3e; runs/008 | met at the partition |
 | clock, top | 1.176 ns at SS | sign-off on t6: setup met in every mode and corner; hold misses -11.5 ps in func (stream stage 1 to 2) and -109.6 ps in shift and capture (rst_n to the reset synchronizers); flat timing across both levels: setup +5.1 ps, hold -11.5 ps at SS | t6, 3196e3e; runs/009 | open |
-| DRC, LVS, routing | clean | partition: DRC, LVS and routing checks pass, 0 router violations; top: 12 router violations, 4 shorts of stream pins to the supply straps, which LVS also finds | p7, t6, 3196e3e | met at the partition, open at the top |
+| DRC, LVS, routing | clean | partition: DRC, LVS and routing checks pass, 0 router violations; top: 12 router violations, 4 shorts of stream pins to the supply straps, which LVS and DRC also find | p7, t6, 3196e3e | met at the partition, open at the top |
 | cells per partition | about 26,000 (limit 52,000) | 53,986 synthesized, 62,176 final | p7, c395ef7 | over the estimate, see runs/001 |
 | cells in the top | about 12,000 (limit 24,000) | 16,400 synthesized, 23,677 final | t1 f6155e6, t6 3196e3e | over the estimate |
 | partition utilization | 53% on the final layout | 51.7% | p7 3196e3e, `make report-utilization` | 1.3 points under the plan |
@@ -40,7 +40,7 @@ runs/009. Figures name the run in
 | hold buffers | under 8% of cell area, func and shift | partition 3.15%, top 5.99% (1,595 hold cells), both final | p7 and t6, 3196e3e, `make report-hold` | met |
 | static IR, functional | 3% at 1.25 x power, shared 2.1% top, 0.3% partition | partition 0.251% VDD, 0.248% VSS; top 1.72% VDD, 1.75% VSS at 254 mW from the bumps (sign-off) | p7 c395ef7, t6 3196e3e | met |
 | static IR, shift | as above | partition 0.117% VDD, 0.113% VSS at 1.0 x on the final layout; top 1.117% VDD, 1.022% VSS on the placed top of g1 | p7 3196e3e and g1 733e200, `make report-shift-ir-*` | met at the partition, top at placement |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 27 checks passed (DRC, LVS, slack in every mode and corner, electrical, IR, clocks, power 60.2 mW, bench, coverage, mutants among them); top: SIGNOFF FAIL on structure, electrical, slack, equiv, rtl, crossings, clocks, routing and LVS (runs/009) | p7 and t6, 3196e3e, `runs/signoff.csv` | met at the partition, open at the top |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 27 checks passed (DRC, LVS, slack in every mode and corner, electrical, IR, clocks, power 60.2 mW, bench, coverage, mutants among them); top: SIGNOFF FAIL, 19 checks passed (IR, power, bench, coverage, mutants, gatesim among them), 10 failed: structure, electrical, slack, equiv, rtl, crossings, clocks, routing, DRC and LVS (runs/009) | p7 and t6, 3196e3e, `runs/signoff.csv` | met at the partition, open at the top |
 
 
 ## Using the repository

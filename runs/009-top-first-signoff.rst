@@ -93,3 +93,9 @@ Next run of the top (t7), each fix from a finding above:
 - hold repair of the test modes' rst_n paths, which the flow's constraints
   leave untimed for hold;
 - the one clock leaf over 60 ps at TT.
+
+``make report-shift-ir-core`` on the final top ran the core's shift
+simulation (900 random bits a chain, SCAN PASS, 27 min) but was stopped by the
+50-minute limit of the job that ran it before the IR analysis reported, so
+the top's shift IR on its final layout is not measured; the figure in the
+README is still the placed top's of run g1.

@@ -99,3 +99,7 @@ simulation (900 random bits a chain, SCAN PASS, 27 min) but was stopped by the
 50-minute limit of the job that ran it before the IR analysis reported, so
 the top's shift IR on its final layout is not measured; the figure in the
 README is still the placed top's of run g1.
+
+``runs/anc_core_final.png`` is t6's final database drawn by
+``flow/scripts/top_picture.tcl``: the four partitions as blocks, the spine
+and the centre channel filled with cells, and the two spine SRAMs.

@@ -84,11 +84,15 @@ modes = ["shift", "capture"]
 reason = "test_mode bypasses the reset synchronizers, and the resets are timed as scan_clk inputs"
 
 # SCAN
+# The segments end on the partitions' scan_in pins, which the RTL ties to the scan_in ports. A
+# partition reads scan_in only at its first scan flops' scan inputs, which scan_en = 0 deselects,
+# and its own RTL reads none; so functional mode compares the partitions' inputs with those pins
+# held, and the registers that now drive them are compared as registers.
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_part*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's chain segments are stitched after global placement, between scan_in and the partitions"
+reason = "the top's chain segments are stitched after global placement, between scan_in and the partitions, whose scan_in pins functional mode leaves unread"
 
 # POWER
 # Supply enters only through bumps on a 50 um grid over the block, VDD and VSS alternating. Each

@@ -73,8 +73,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # rst_n and reg_rst_n are asynchronous and reach only their two-flop synchronizers in this mode.
 # One core cycle keeps the wire to the first stage short.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
-# Asynchronous inputs: no hold relation to any clock
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    # Asynchronous inputs: no hold relation to any clock
+    set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+}
 
 # TEST
 set test_clock [at_mean_arrival clk]
@@ -92,6 +94,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set_input_delay {*}$scan_clock -min 0 [get_ports {scan_en scan_in*}]
     set_output_delay {*}$scan_clock -max 1250 [get_ports scan_out*]
     set_output_delay {*}$scan_clock -min 0 [get_ports scan_out*]
+    # In the test modes the resets bypass their synchronizers and are scan_clk inputs, as the
+    # shift and capture constraints time them, so the flow repairs their hold here. Paths from
+    # them into the functional clocks stay untimed for hold, the clock groups being exclusive.
+    # The maximum delay above counts the input delay in, so that delay is 0 here: with the
+    # shift budget of 1250 ps, the resets' paths missed setup by 1.1 ns and hold repair stalled.
+    set_input_delay {*}$scan_clock 0 [get_ports {rst_n reg_rst_n}]
     # test_mode is static in every mode, and sign-off holds it by case analysis
     set_false_path -from [get_ports test_mode]
 }

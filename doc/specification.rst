@@ -325,7 +325,13 @@ stages (260 registers) must see it within 350 ps, as the neighbouring cores'
 do, so they take a branch of their own: a copy of gate 4 beside the clock
 mux, three SLVT buffers every 100 um along the spine and four leaf buffers a
 column. Stage 1 to 2 crosses from that branch to the late tree and carries
-chains of delay cells against hold.
+chains of delay cells against hold, sized 45 ps beyond the placement
+estimate's need, since routing took 26 ps of it back in run t6.
+
+The two spine SRAMs stay off the tree while it is built. Each then takes a
+buffer of its own beside the leaf buffer of its nearest register, on that
+buffer's input: hung on the leaf itself, the SRAM's pin and its 40 um of wire
+took the leaf to 61.6 ps of slew at TT (run t6), over the 60 ps limit.
 
 The port budgets count from the mean clock arrival of all the top's
 registers, as sign-off takes it. The stream registers lie about 390 ps ahead

@@ -76,6 +76,11 @@ export TOP_SOUTH_REACH = 40.0
 # detailed routing took about an hour a pass on four threads (run t4). The placer spreads to 0.35.
 export PLACE_DENSITY = 0.35
 
+# Repair aims inside the slew and capacitance limits: the routed top (run t6) read up to 60%
+# more slew on long nets than the estimates after global routing
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 10
+
 # One segment for each scan_in port, stitched in placement order between the port and the
 # partition chain that the RTL connects to it
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_scan_stitch.tcl
@@ -87,6 +92,8 @@ export TOP_SCAN_SYNC_FIRST = *_sync/first*
 # unless told otherwise. The SRAMs' clock pins stay off the tree until it is built.
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_clock_prepare.tcl
 export TOP_PARTITION_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export TOP_SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export TOP_MAX_WIRE_LENGTH = 100
 
 # The stream's first and last stages get a branch of their own from a copy of the top's group
 # gate, built after the tree. SLVT cells, a handful, keep it inside the 350 ps insertion limit.
@@ -107,6 +114,7 @@ export HOLD_SLACK_MARGIN = 15
 export TOP_HOLD_DELAY_CELL = HB4xp67_ASAP7_75t_L
 export TOP_HOLD_DELAY_PS = 60
 export TOP_STREAM_FIRST_STAGE = u_stream/stage1*
+export TOP_STREAM_HOLD_MARGIN = 45
 
 # Delay after the register clock mux, up to this many buffers, balances its flops against the
 # core flops in test mode
@@ -118,6 +126,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_route_layers.tcl
 
 # FINAL
 export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_final_rc.tcl
+
+# The ECO after routing repairs slew and hold from extracted parasitics, with these margins in
+# percent and ps
+export TOP_ECO_SLEW_MARGIN = 10
+export TOP_ECO_HOLD_MARGIN = 5
 
 # The partition's own layout goes into the top's GDS; the SRAMs stay empty cells, as the kit has them
 export ADDITIONAL_GDS = $(TOP_PARTITION_VIEWS)/6_final.gds

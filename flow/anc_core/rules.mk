@@ -46,7 +46,9 @@ TOP_GLOBAL_ROUTE_INPUTS = $(TOP_STAMPS)/cts.sum \
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.sum
 
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.sum \
-	flow/scripts/top_final_rc.tcl
+	flow/scripts/top_final_rc.tcl \
+	flow/scripts/top_eco_extract.tcl \
+	flow/scripts/top_eco.tcl
 
 # CONTENT STAMPS
 # A stage's .sum changes only when the content of its inputs does: the files named above, the
@@ -110,8 +112,12 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum $(TOP_STAMPS)/grt.done
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# The flow's finishing steps with the ECO on the routed database between fill and final report
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sum $(TOP_STAMPS)/route.done
-	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/top_eco_extract.tcl) RUN_LOG_NAME_STEM=6_eco_extract
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/top_eco.tcl) RUN_LOG_NAME_STEM=6_eco
+	$(TOP_ORFS) do-6_final.sdc do-6_report elapsed
 	$(TOP_ORFS) do-gds
 	touch $@
 

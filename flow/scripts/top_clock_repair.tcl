@@ -67,8 +67,24 @@ foreach entry $::top_sram_clocks {
   if {$best eq ""} {
     utl::error FLW 992 "No flop of $root_name for the clock pin of $inst_name."
   }
-  $iterm connect $best
-  puts [format "Clock pin of %s on %s, %.1f um from its flop" $inst_name [$best getName] \
+  # Hung on the leaf itself, the SRAM's pin and its 40 um of wire took the leaf to 61.6 ps of
+  # slew at TT, over the 60 ps limit (run t6). A buffer beside the leaf's own, on the same input,
+  # drives the pin alone.
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  if {![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    utl::error FLW 993 "The leaf [$best getName] for $inst_name is driven by [$leaf_buffer getName], not a buffer."
+  }
+  set leaf_input [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_SRAM_CLOCK_BUFFER)] \
+    [string map {/ _} $inst_name]_clock_buffer]
+  $buffer setLocation {*}[$leaf_buffer getLocation]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block [string map {/ _} $inst_name]_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $leaf_input
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  puts [format "Clock pin of %s driven beside %s, %.1f um from its flop" $inst_name [$leaf_buffer getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
@@ -267,6 +283,8 @@ puts "Test mode skew: $count buffers after [$driver getName]"
 # inputs needs that much delay besides the wire. Hold repair moved one buffer at a time there and
 # stalled, so a chain of the kit's delay cells goes in front of each input, as many as the
 # slow corner's hold slack asks for. The platform bars the delay cells with every other xp cell.
+# Routing took 26 ps of the placement estimate back there (run t6), so the chains aim wider than
+# the repair's margin.
 estimate_parasitics -placement
 set chained 0
 set chains {}
@@ -286,7 +304,7 @@ foreach name $::top_stream_flops {
     if {![string is double -strict $slack] || $slack < -$::env(TOP_HOLD_DELAY_PS) * 12} {
       utl::error FLW 997 "Hold slack $slack ps at [get_full_name $pin] is beyond a chain of delay cells."
     }
-    lappend chains [get_full_name $pin] [expr {int(ceil(($::env(HOLD_SLACK_MARGIN) - $slack) / $::env(TOP_HOLD_DELAY_PS)))}]
+    lappend chains [get_full_name $pin] [expr {int(ceil(($::env(TOP_STREAM_HOLD_MARGIN) - $slack) / $::env(TOP_HOLD_DELAY_PS)))}]
   }
 }
 
@@ -311,6 +329,16 @@ foreach {name needed} $chains {
 global_connect
 detailed_placement
 puts "Stream hold: $chained delay cells in front of the second stage"
+estimate_parasitics -placement
+
+# LONG WIRES
+# The spine's nets to the partitions and the ports run up to 250 um. The estimates before
+# routing put a BUFx2 on 165 um of wire at 282 ps of slew, and the routed top at 455 ps against
+# the limit of 320 (run t6). A wire of 100 um behind that buffer stays near 190 ps, so longer
+# nets are split, within the margins that the flow gives repair elsewhere.
+repair_design -max_wire_length $::env(TOP_MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN) \
+  -cap_margin $::env(CAP_MARGIN) -verbose
+detailed_placement
 estimate_parasitics -placement
 
 # TIMING REPAIR

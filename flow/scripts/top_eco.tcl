@@ -33,6 +33,13 @@ proc state {} {
 }
 puts "ECO before: [state]"
 
+# The router's own pass over the whole die, about an hour at the top, follows any change, so the
+# ECO acts only where sign-off would fail, and then with margins
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && [slew_violations] == 0} {
+  puts "ECO: setup, hold and slew met; 6_1_fill.odb stays as routed"
+  exit
+}
+
 # Cells as routed
 set before [dict create]
 foreach inst [$block getInsts] {

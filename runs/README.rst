@@ -215,3 +215,15 @@ are the .rst files beside this one.
      - 23,677
      - 2,830
      - -
+   * - t7
+     - 2521637 (p7's views)
+     - top
+     - final
+     - +75.2
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 25,279
+     - 3,147
+     - -

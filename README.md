@@ -112,8 +112,8 @@ cover them). Run records are in `runs/`.
   kept 128 variables per partition (runs/001-first-synthesis.rst), so the
   partition outline is 257.6 x 138.8 um instead of the first cut of 230 x 125.
 - Mutants: both levels' full sign-off runs pass their mutant bars (p7: 26 of
-  30 and 20 of 20; t7: 28 of 30 and 19 of 20). The survivors, each listed in
-  `tb/pending`, have no better test yet:
+  30 and 20 of 20; t7: 28 of 30 and 19 of 20). The survivors, which sign-off
+  lists in its mutants report, have no better test yet:
   single bits of one lane's threshold-compare carry logic, a bit of an SRAM
   wrapper's scan bypass register at each level, one lane clock gate's clock
   inverted, and the reset value of one partition's flip register. Directed

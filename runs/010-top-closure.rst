@@ -128,12 +128,19 @@ nothing repaired their hold against scan_clk. The ECO now adds that check.
 ECO on t7
 ---------
 
-Run on a copy of t7's work folder with the stage's own commands while
-sign-off read t7, the ECO read hold -1.3 ps at the fast corner against
-scan_clk and put in two hold buffers (hold +7.2 ps), which changed four nets.
-Its detailed routing, in a fresh session, routed the whole die again: 435
-violations after the first pass and 412 after the second and third, against
-t7's own 442 and then 4. That result did not replace t7's database.
+The final stage ran again with the ECO of commit b21f060, on a copy of t7's
+work folder and with the stage's own commands, while sign-off read t7. The
+ECO read hold -1.3 ps at the fast corner against scan_clk and put in two
+hold buffers (hold +7.2 ps by its estimate), which changed four nets. Its
+detailed routing, in a fresh session, routed the whole die again: 435, 412,
+412, 2, 1, 1 and 0 violations in seven passes, about 1 h 40 min on twelve
+threads beside sign-off. The final report then read::
+
+    setup +74.9 ps, hold +4.6 ps, 25,281 cells, 3,147 um2 of cells
+
+The results were copied back into the build folder and the final stage's
+stamp written from the same inputs, so ``make top-final`` finds nothing to
+do. This is the database that the second sign-off below reads.
 
 The better place for the check is the flow's constraints, where the repair
 after the tree and after global routing would see it; that means a run from

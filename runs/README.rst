@@ -227,3 +227,15 @@ are the .rst files beside this one.
      - 25,279
      - 3,147
      - -
+   * - t7 with its ECO
+     - b21f060 (final stage only)
+     - top
+     - final, after the ECO
+     - +74.9
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 25,281
+     - 3,147
+     - -

@@ -142,6 +142,29 @@ The results were copied back into the build folder and the final stage's
 stamp written from the same inputs, so ``make top-final`` finds nothing to
 do. This is the database that the second sign-off below reads.
 
+The own checks ran again on this database, all PASS: stream insertion
+305.1 ps (spread 6.5 ps, register port 1.7 ps), hold cells 4.98% (1,520),
+SLVT 12.9%, flat timing +5.1 ps setup and +9.1 ps hold at SS and +1.4 ps
+hold at FF, scan shift through all 32 chains, chains of 568 to 570 flops,
+shift IR 1.408% on VDD and 1.289% on VSS at 1.25 times (189.2 mW), and the
+hand-off.
+
 The better place for the check is the flow's constraints, where the repair
 after the tree and after global routing would see it; that means a run from
 synthesis, which this round had no time for.
+
+Second sign-off
+---------------
+
+``signoff run --record signoff/anc_core.toml`` on t7 after its ECO, with
+``signoff/pending`` emptied (its one row, the hold above, had nothing left
+to fail under it in a first attempt at this run, which was stopped for
+that), in func, shift and capture, 1 h 7 min::
+
+    SIGNOFF PASS anc_core: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures went to runs/signoff.csv: setup +176.8 ps, hold +7.6 ps, power
+254.4 mW; IR drop 1.72% on VDD and 1.75% on VSS (limit 2.1%); mutants 28 of
+30 and 19 of 20 caught; coverage 100%. The DRC deck ran on 361 of the die's
+1,802 windows, as sign-off draws them, and its 18 rules that stock blocks
+break too are not judged.

@@ -17,34 +17,30 @@ staggered clocks.
 
 The partition is signed off: its full `signoff run` on the final layout of
 run p7 (commit 3196e3e) ends in SIGNOFF PASS, with 27 checks passed and its
-figures in `runs/signoff.csv`. The top is not yet: run t7 is routed to GDS
-with 0 router violations, and its full `signoff run` (recorded, in func,
-shift and capture) passes 22 checks; its one open item is hold in shift and
-capture at two register port inputs, 4.2 ps short at FF (`signoff/pending`,
-runs/010). The other checks that it lists as failed failed only on pending
-rows of run t6 under which nothing fails any more; those rows were removed,
-and crossings, clocks and electrical then passed when run again (routing,
-DRC and LVS were not run again). Figures name the run in `runs/README.rst`
-and its commit.
+figures in `runs/signoff.csv`. The top is signed off too: run t7, routed
+to GDS with 0 router violations, with the ECO stage after routing of commit
+b21f060, ends its full `signoff run` (recorded, in func, shift and capture)
+in SIGNOFF PASS with 29 checks passed (runs/010). `signoff/pending` is
+empty. Figures name the run in `runs/README.rst` and its commit.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
 | iteration cycles | 8 or fewer | 7 | bench `workload` a200778; partition sign-off p7 3196e3e | met on RTL and on the partition's final netlist |
-| coverage | 90% of lines and branches | 100% of lines and branches at both levels | partition sign-off p7, 3196e3e; top `--only coverage` 84b1e65 | met |
+| coverage | 90% of lines and branches | 100% of lines and branches at both levels | partition sign-off p7, 3196e3e; top sign-off of t7 with its ECO, b21f060 | met |
 | clock, partition | 1.176 ns at SS with OCV | sign-off: setup and hold met in func, shift and capture at SS, TT and FF (54 of 54 items); flow's final report +5.2 ps setup, +2.9 ps hold after the ECO (was -2.9 ps) | p7, 3196e3e; runs/008 | met at the partition |
-| clock, top | 1.176 ns at SS | sign-off on t7: setup met in every mode and corner (+176.4 ps), hold met in func; in shift and capture, hold misses by 4.2 ps at FF and 1.5 ps at TT at reg_wdata[28] and [22]; flat timing across both levels: setup +5.1 ps, hold +9.4 ps at SS, +1.5 ps hold at FF | t7, 2521637 flow; runs/010 | open (two endpoints in the test modes) |
-| DRC, LVS, routing | clean | partition: DRC, LVS and routing checks pass, 0 router violations; top: 0 router violations; sign-off finds no DRC, LVS or routing error (the deck ran on 361 of 1,802 windows) | p7 3196e3e, t7 2521637 | met |
+| clock, top | 1.176 ns at SS | sign-off: setup and hold met in func, shift and capture at SS, TT and FF (54 of 54 items; setup +176.8 ps, hold +7.6 ps); flat timing across both levels: setup +5.1 ps, hold +9.1 ps at SS, hold +1.4 ps at FF | t7 with its ECO, b21f060; runs/010 | met |
+| DRC, LVS, routing | clean | partition: DRC, LVS and routing checks pass, 0 router violations; top: 0 router violations, sign-off's DRC, LVS and routing checks pass (the deck ran on 361 of 1,802 windows) | p7 3196e3e, t7 with its ECO b21f060 | met |
 | cells per partition | about 26,000 (limit 52,000) | 53,986 synthesized, 62,176 final | p7, c395ef7 | over the estimate, see runs/001 |
-| cells in the top | about 12,000 (limit 24,000) | 15,888 synthesized, 25,279 final (20,553 without taps) | t7, 2521637 | over the estimate |
+| cells in the top | about 12,000 (limit 24,000) | 15,888 synthesized, 25,281 final (20,555 without taps) | t7 with its ECO, b21f060 | over the estimate |
 | partition utilization | 53% on the final layout | 51.7% | p7 3196e3e, `make report-utilization` | 1.3 points under the plan |
 | die | 1.6:1, channels at most 12 um | 529.47 x 331.02 um (1.5995:1), 12.04 um channel, 51.3 um spine | t2, 84b1e65 | met at placement |
-| scan chains | 32, balanced within 5% | 32 chains of 568 to 570 flops (0.4%), top segments stitched one clock branch at a time and ended on core clock flops; the final netlists of both levels shift through all 32 chains with the staggered clocks | t7 2521637, `make scan-balance-core`, `make scan-shift-core` | met |
-| insertion delay at stream flops | 350 ps at SS | 305.2 ps latest, 6.5 ps spread, on the final top with its SPEF | t7, 2521637, `make report-clock` | met |
-| SLVT share | 32% of cells | partition 1.1%, top 12.9%, core 2.0%, all final | p7 3196e3e and t7 2521637, `make report-slvt` | met |
-| hold buffers | under 8% of cell area, func and shift | partition 3.15%, top 4.97% (1,518 hold cells), both final | p7 3196e3e and t7 2521637, `make report-hold` | met |
-| static IR, functional | 3% at 1.25 x power, shared 2.1% top, 0.3% partition | partition 0.251% VDD, 0.248% VSS; top 1.72% VDD, 1.75% VSS at 254.4 mW from the bumps (sign-off) | p7 c395ef7, t7 2521637 | met |
-| static IR, shift | as above | partition 0.117% VDD, 0.113% VSS at 1.0 x on the final layout; top 1.127% VDD, 1.030% VSS at 1.0 x and 1.408% and 1.289% at 1.25 x (189.2 mW) on the final layout | p7 3196e3e and t7 2521637, `make report-shift-ir-*` | met |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 27 checks passed (DRC, LVS, slack in every mode and corner, electrical, IR, clocks, power 60.2 mW, bench, coverage, mutants among them); top: SIGNOFF FAIL on t7, 22 checks passed (equiv, rtl, structure, IR, power, bench, coverage, mutants, gatesim among them); slack open (the row above); crossings, routing, DRC, LVS, clocks and electrical failed only on t6's pending rows, since removed (runs/010) | p7 3196e3e, t7 2521637, `runs/signoff.csv` | met at the partition, open at the top |
+| scan chains | 32, balanced within 5% | 32 chains of 568 to 570 flops (0.4%), top segments stitched one clock branch at a time and ended on core clock flops; the final netlists of both levels shift through all 32 chains with the staggered clocks | t7 with its ECO, b21f060, `make scan-balance-core`, `make scan-shift-core` | met |
+| insertion delay at stream flops | 350 ps at SS | 305.1 ps latest, 6.5 ps spread, on the final top with its SPEF | t7 with its ECO, b21f060, `make report-clock` | met |
+| SLVT share | 32% of cells | partition 1.1%, top 12.9%, core 2.0%, all final | p7 3196e3e and t7 with its ECO b21f060, `make report-slvt` | met |
+| hold buffers | under 8% of cell area, func and shift | partition 3.15%, top 4.98% (1,520 hold cells), both final | p7 3196e3e and t7 with its ECO b21f060, `make report-hold` | met |
+| static IR, functional | 3% at 1.25 x power, shared 2.1% top, 0.3% partition | partition 0.251% VDD, 0.248% VSS; top 1.72% VDD, 1.75% VSS at 254.4 mW from the bumps (sign-off) | p7 c395ef7, t7 with its ECO b21f060 | met |
+| static IR, shift | as above | partition 0.117% VDD, 0.113% VSS at 1.0 x on the final layout; top 1.127% VDD, 1.030% VSS at 1.0 x and 1.408% and 1.289% at 1.25 x (189.2 mW) on the final layout | p7 3196e3e and t7 with its ECO b21f060, `make report-shift-ir-*` | met |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 27 checks passed (DRC, LVS, slack in every mode and corner, electrical, IR, clocks, power 60.2 mW, bench, coverage, mutants among them); top: SIGNOFF PASS, 29 checks passed (runs/010) | p7 3196e3e, t7 with its ECO b21f060, `runs/signoff.csv` | met |
 
 
 ## Using the repository
@@ -86,19 +82,19 @@ cover them). Run records are in `runs/`.
   (`flow/scripts/partition_eco.tcl` and `partition_eco_apply.tcl`) gives
   SLVT twins to 50 cells on the paths that missed setup and to the driver of
   the one net over the slew limit, with no wire changed (runs/008).
-- The top (run t7, runs/010): routed with 0 router violations and its GDS
-  written. Each failure of t6's sign-off (runs/009) was traced to its cause
-  and changed in the flow: the stream pins on M4, segments that end on core
-  clock flops, the resets timed on scan_clk in the flow's constraints, wider
-  delay chains at the stream's stage 2, a clock buffer for each spine SRAM,
-  long wires split at 100 um with 25% slew margin, and the partitions'
-  scan_in pins held in sign-off's functional comparison. The own checks all
-  pass on the final top (runs/010). Open: hold in shift and capture at
-  reg_wdata[28] and [22], 4.2 ps short at FF, because the flow's constraints
-  time the register port's inputs on reg_clk only. The ECO stage after
-  routing (`flow/scripts/top_eco.tcl`) now checks those inputs against
-  scan_clk too; on t7 it put in two hold buffers, and its detailed routing
-  had not converged when this was written.
+- The top (run t7 and its ECO, runs/010): routed with 0 router violations
+  and signed off. Each failure of t6's sign-off (runs/009) was traced to its
+  cause and changed in the flow: the stream pins on M4, segments that end on
+  core clock flops, the resets timed on scan_clk in the flow's constraints,
+  wider delay chains at the stream's stage 2, a clock buffer for each spine
+  SRAM, long wires split at 100 um with 25% slew margin, and the partitions'
+  scan_in pins held in sign-off's functional comparison. The first sign-off
+  of t7 left hold in shift and capture at reg_wdata[28] and [22] (4.2 ps at
+  FF): the flow's constraints time the register port's inputs on reg_clk
+  only. The ECO stage after routing (`flow/scripts/top_eco.tcl`) checks them
+  against scan_clk too and put in two hold buffers. The check belongs in the
+  flow's constraints, so that repair before routing sees it; that needs a run
+  from synthesis and is not done.
 - The stream's port budgets count from the mean clock arrival of all the
   top's registers, as sign-off reads them, while the stream registers have
   their own branch about 390 ps earlier (`[[timing.offset]]` in

@@ -100,8 +100,8 @@ cover them). Run records are in `runs/`.
   their own branch about 390 ps earlier (`[[timing.offset]]` in
   `signoff/anc_core.toml`). About 400 hold buffers on the stream outputs come
   from that. Sign-off's clocks check passed the port registers on t6 and t7.
-- CI: `.ci/run` passes from a clean clone with an empty HOME in 32 minutes
-  (commit 682d6bc), above the aim of about 20; the partition's synthesis and
+- CI: `.ci/run` passes from a clean clone with an empty HOME in 33 minutes
+  (commit 827f0e7), above the aim of about 20; the partition's synthesis and
   placement take most of it.
 - The top's final layout (run t7) is drawn in `runs/anc_core_final.png`.
 - The partition is about twice the planned cell count at 128 variables. We

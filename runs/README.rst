@@ -215,6 +215,30 @@ are the .rst files beside this one.
      - 23,677
      - 2,830
      - -
+   * - t6 ECO trial
+     - work tree before 530f271, on t6's routed database
+     - top
+     - ECO, stopped in detailed routing
+     - +24.7 before
+     - -
+     - -11.5 before
+     - -
+     - 1,552 after the first pass
+     - -
+     - -
+     - -
+   * - t7, first attempt
+     - work tree before 2521637 (resets with 1,250 ps input delay)
+     - top
+     - clock tree, stopped in global routing
+     - -1,105.9
+     - -51,569.6
+     - -28.6
+     - -
+     - -
+     - -
+     - -
+     - -
    * - t7
      - 2521637 (p7's views)
      - top

@@ -103,7 +103,7 @@ cover them). Run records are in `runs/`.
 - CI: `.ci/run` passes from a clean clone with an empty HOME in 33 minutes
   (commit 827f0e7), above the aim of about 20; the partition's synthesis and
   placement take most of it.
-- The top's final layout (run t7) is drawn in `runs/anc_core_final.png`.
+- The top's final layout (run t7 after its ECO) is drawn in `runs/anc_core_final.png`.
 - The partition is about twice the planned cell count at 128 variables. We
   kept 128 variables per partition (runs/001-first-synthesis.rst), so the
   partition outline is 257.6 x 138.8 um instead of the first cut of 230 x 125.
@@ -115,3 +115,9 @@ cover them). Run records are in `runs/`.
   inverted, and the reset value of one partition's flip register. Directed
   cases that put dE exactly on a threshold in every lane are the tests still
   to write.
+- Open: the scan_clk hold check on the top's inputs sits in the ECO stage,
+  not yet in the flow's constraints (a run from synthesis); `make signoff`
+  has not been run end to end from a clean checkout; CI takes 33 minutes
+  against the aim of about 20; flat hold at FF has only +1.4 ps; sign-off's
+  DRC ran on 361 of the top's 1,802 windows; the seven surviving mutants
+  above have no better test; both levels are over their planned cell counts.

@@ -15,7 +15,7 @@ PARTITION_PLACED := $(PARTITION_RESULTS)/3_place.odb
 # The bench and mutants run beside the partition's flow, which has its own eight threads
 ci:
 	$(MAKE) ci-model
-	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) -j2 ci-function ci-flow NUM_CORES=8
 	$(MAKE) ci-early ci-checks
 	@echo "CI PASS"
 
@@ -45,17 +45,26 @@ ci-checks: ci-flow xcheck rtl-freeze-check
 include flow/report.mk
 
 # SIGN-OFF
-# Every level from its sources to GDS, the partition first, whose views the top reads, then
-# signoff at each level and the project's own checks. Hours long; not part of CI.
-.PHONY: signoff
+# Every level from its sources to GDS, the partition first, whose views the top reads; the
+# partition's sign-off runs beside the top's flow. Then the top's sign-off and the project's own
+# checks. Each sign-off run writes its figures to runs/signoff.csv. Hours long; not part of CI.
+SIGNOFF_RECORD ?= --record
+SIGNOFF_PARTITION_JOBS := -j 4
+
+.PHONY: signoff signoff-partition signoff-core
 signoff:
 	$(MAKE) partition-final
 	$(MAKE) partition-abstract
-	$(MAKE) top-final
-	$(SIGNOFF) run signoff/anc_partition.toml --out $(BUILD)/signoff/anc_partition
-	$(SIGNOFF) run signoff/anc_core.toml --out $(BUILD)/signoff/anc_core
+	$(MAKE) -j2 signoff-partition top-final
+	$(MAKE) signoff-core
 	$(MAKE) scan-checks xcheck-netlist report
 	$(MAKE) handoff handoff-fail
+
+signoff-partition: $(PARTITION_STAMPS)/final.done
+	$(SIGNOFF) run $(SIGNOFF_PARTITION_JOBS) signoff/anc_partition.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/anc_partition
+
+signoff-core: $(TOP_STAMPS)/final.done
+	$(SIGNOFF) run signoff/anc_core.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/anc_core
 
 # RTL FREEZE
 # The frozen RTL's digests, written by rtl-freeze. After the freeze a change to the design goes in

@@ -100,6 +100,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     # The maximum delay above counts the input delay in, so that delay is 0 here: with the
     # shift budget of 1250 ps, the resets' paths missed setup by 1.1 ns and hold repair stalled.
     set_input_delay {*}$scan_clock 0 [get_ports {rst_n reg_rst_n}]
+    # Sign-off's shift and capture modes time every input against scan_clk at its mean arrival.
+    # In test mode the register port's and the stream's flops are clocked by scan_clk, the port's
+    # up to 60 ps after that mean (t7: reg_wdata hold -4.2 ps at FF), so every input also gets a
+    # scan_clk hold budget of 0 here, and repair after the tree and after global routing sees it.
+    set_input_delay {*}$scan_clock -min 0 -add_delay [all_inputs -no_clocks]
     # test_mode is static in every mode, and sign-off holds it by case analysis
     set_false_path -from [get_ports test_mode]
 }

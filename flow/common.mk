@@ -1,8 +1,9 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-# One ORFS run at a time gets eight threads, whatever the machine has
-NUM_CORES := 8
+# Every ORFS run gets twelve threads, whatever the machine has, so that a run repeats exactly.
+# CI gives its one placement eight, beside the bench.
+NUM_CORES := 12
 
 PYTHON ?= python3
 OPENROAD ?= openroad

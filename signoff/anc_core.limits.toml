@@ -68,3 +68,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_iteration_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 175300

@@ -24,3 +24,7 @@ name = ["clk"]
 modes = ["shift", "capture"]
 period_ns = 2.5
 uncertainty_ns = [0.008, 0.075]
+
+[[goal]]
+figure = "die_area_um2"
+max = 36200

@@ -4,8 +4,8 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/anc_core/base
 TOP_LOGS := $(TOP_WORK)/logs/asap7/anc_core/base
 TOP_STAMPS := $(TOP_WORK)/stamps
 
-# One top run at a time, on four threads
-TOP_CORES := 4
+# The top's runs take the same pinned thread count as the partition's
+TOP_CORES := $(NUM_CORES)
 
 # The top's own RTL from the design description. The partition comes from its Liberty view as a
 # black box, so its own source is left out. A scratch list can be given on the command line.

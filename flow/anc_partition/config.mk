@@ -62,6 +62,14 @@ export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = $(PARTITION_SCRIPTS)/partition_tapcell.tcl
 export PDN_TCL = $(PARTITION_SCRIPTS)/partition_pdn.tcl
 
+# Repair margins, read from the floorplan's repair on (hold clamped to 0 there). With 0 for setup
+# and 10 ps for hold, p7 routed to -2.9 ps setup (odd_phase to a lane's odd_accept, mended by the
+# ECO to +5.2 ps) and +2.9 ps hold, and flat timing across both levels read +1.4 ps of hold
+# at FF. The SLVT share (1.1%, limit 32%) and the hold-cell share (3.15%,
+# limit 8%) leave room for 20 ps of each.
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 20
+
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
@@ -89,9 +97,6 @@ export PARTITION_SDC = $(PARTITION_ROOT)/constraints/anc_partition.func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
-# Flat timing across the levels reads hold in a block a few picoseconds worse than the block
-# alone. The floorplan's repair reads this too, clamped to 0.
-export HOLD_SLACK_MARGIN = 10
 
 # GLOBAL ROUTE
 # The platform's layer adjustment of 0.25 left every layer under 35% used on the placed trial
@@ -108,7 +113,7 @@ export POST_FINAL_REPORT_TCL = $(PARTITION_SCRIPTS)/partition_final_timing.tcl
 
 # The ECO between fill and final report gives SLVT twins to the combinational cells of every path
 # within this many ps of missing setup, and to the drivers of nets over the slew limit
-export PARTITION_ECO_SETUP_MARGIN = 5
+export PARTITION_ECO_SETUP_MARGIN = 15
 
 # ABSTRACT
 # The top's views, one corner to a session: slow (WC), fast (BC) and typ (TC)

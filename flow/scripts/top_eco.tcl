@@ -11,13 +11,8 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(OBJECTS_DIR)/6_eco.spef
 }
 
-# TEST MODE INPUTS
-# Sign-off's shift and capture modes time every input against scan_clk at its mean arrival. The
-# flow's constraints time the register port's and the stream's inputs on their functional
-# clocks only, and in test mode the register port's flops are clocked up to 60 ps after that
-# mean (t7: reg_wdata hold -4.2 ps at FF), so the ECO checks their hold against scan_clk too.
-source /opt/signoff/sdc.tcl
-set_input_delay {*}[at_mean_arrival scan_clk] -min 0 -add_delay [all_inputs -no_clocks]
+# The flow's constraints (6_1_fill.sdc) carry sign-off's test-mode hold budget on every input,
+# against scan_clk at its mean arrival, so the ECO judges it with the rest.
 
 set block [ord::get_db_block]
 

@@ -1,10 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and read only the requirements and the plan. They worked concrete cases
-through it and reported faults with a failing case. A second reading of the
-plan added R13 to R15. Each fix is in the specification, and each finding
+Faults were found in the plan before design work, each with a failing case
+worked through the requirements and the plan. R13 to R15 came from a second
+reading. Each fix is in the specification, and each finding
 names the testbench run or flow check that covers it. Bench runs are named by
 their plusargs (``test=NAME``).
 

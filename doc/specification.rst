@@ -513,6 +513,34 @@ placed run (6,420 um2 of cells with scan) gives channels of 30.97 um, a core
 of 257.63 x 138.78 um and a die of about 532 x 332 um with a 51 um spine.
 These figures are estimates until the routed layout gives the real growth.
 
+Size
+----
+
+The plan counted about 26,000 cells a partition, 12,000 in the top and
+116,000 placed cells in the core. The first synthesis in the flow (flat, with
+ABC, scan flops included) gave 53,994 cells a partition and 15,888 in the
+top, so the planned size is corrected to the figures below. The placed
+figures add the growth seen from the netlist to the routed layout of the
+first routed runs (p7 and t7): taps, the clock trees, hold cells and repair.
+
+=========  ===========  ===========  ========================
+level      synthesis    placed       locked cells setting
+=========  ===========  ===========  ========================
+partition  54,000       62,000       52,000
+top        16,000       25,000       24,000
+core       232,000      274,000      (four partitions, top)
+=========  ===========  ===========  ========================
+
+Sign-off's size check allows 1.5 times the locked setting in the synthesized
+netlist, so both levels stand within it at these sizes.
+
+About 68% of a partition is its 128 lanes, at roughly 215 cells a lane.
+``VARS_PER_PART`` stays at 128 because every one of the 34 SRAMs holds
+coupling data only at 128. At 96, columns 96 to 127 of each bank would hold
+no variable, 8 of the SRAMs would stand idle and the problem would shrink to
+384 variables. Nothing in the design is padded or cut to meet the first
+estimate.
+
 Power grid
 ----------
 

@@ -57,7 +57,7 @@ signoff:
 	$(MAKE) partition-abstract
 	$(MAKE) -j2 signoff-partition top-final
 	$(MAKE) signoff-core
-	$(MAKE) scan-checks xcheck-netlist report
+	$(MAKE) partition-check top-check scan-checks xcheck-netlist report
 	$(MAKE) handoff handoff-fail
 
 signoff-partition: $(PARTITION_STAMPS)/final.done

@@ -131,10 +131,60 @@ top-route: $(TOP_STAMPS)/route.done
 top-final: $(TOP_STAMPS)/final.done
 
 # CHECKS
-.PHONY: top-early top-picture
+.PHONY: top-early top-check top-check-fail top-check-standin top-picture
 top-early: $(TOP_STAMPS)/place.done
 	$(SIGNOFF) run signoff/anc_core.toml --early $(TOP_RESULTS)/3_place.odb \
 		--out $(BUILD)/signoff-top-early
+
+# The floorplan check on the placed top, then on copies of it with one fault each (or on settings
+# with one), where it must fail with exit status 1 and name the rule that the fault breaks
+TOP_CHECK_OUT = $(BUILD)/top-check
+TOP_CHECK_CASES = tests/cases/floorplan_check
+
+top_check = $(OPENROAD) -python -exit scripts/check_floorplan.py $(1) --settings $(2)
+
+define top_check_fails
+	$(call top_check,$(1),$(2)) > $(TOP_CHECK_OUT)/$(3).check; test $$? -eq 1
+	grep '^FAIL $(4):' $(TOP_CHECK_OUT)/$(3).check
+endef
+
+define top_bad_case
+	PLACED_ODB=$(1) BAD_ODB=$(TOP_CHECK_OUT)/$(2).odb BAD_CASE=$(2) \
+		$(OPENROAD) -exit -no_splash $(TOP_CHECK_CASES)/top_cases.tcl > $(TOP_CHECK_OUT)/$(2).log
+	$(call top_check_fails,$(TOP_CHECK_OUT)/$(2).odb,$(TOP_CONFIG),$(2),$(3))
+endef
+
+define top_check_cases
+	mkdir -p $(TOP_CHECK_OUT)
+	$(call top_bad_case,$(1),wide_channel,column channel)
+	$(call top_bad_case,$(1),tall_die,die aspect)
+	$(call top_bad_case,$(1),moved_partition,partition corners)
+	$(call top_bad_case,$(1),flipped_partition,partition orientation)
+	$(call top_bad_case,$(1),low_north_row,spine)
+	$(call top_bad_case,$(1),pin_side,pin sides)
+	$(call top_bad_case,$(1),pin_m8,routing layers)
+	$(call top_bad_case,$(1),cell_in_keepout,macro keep-outs)
+	$(call top_bad_case,$(1),flipped_sram,macro orientation)
+	$(call top_bad_case,$(1),swapped_chain,scan chains)
+	$(call top_check_fails,$(1),$(TOP_CHECK_CASES)/top_routing_m8.mk,top_routing_m8,routing layers)
+	$(call top_check_fails,$(1),$(TOP_CHECK_CASES)/top_density.mk,top_density,utilization)
+endef
+
+top-check: $(TOP_STAMPS)/place.done
+	$(call top_check,$(TOP_RESULTS)/3_place.odb,$(TOP_CONFIG))
+
+top-check-fail: $(TOP_STAMPS)/place.done
+	$(call top_check_cases,$(TOP_RESULTS)/3_place.odb)
+
+# The same on a generated stand-in for the placed top, which needs no flow run
+TOP_STANDIN = $(TOP_CHECK_OUT)/standin
+
+top-check-standin:
+	mkdir -p $(TOP_STANDIN)
+	STANDIN_DIR=$(abspath $(TOP_STANDIN)) $(OPENROAD) -exit -no_splash $(TOP_CHECK_CASES)/top_standin.tcl \
+		> $(TOP_CHECK_OUT)/standin.log
+	$(call top_check,$(TOP_STANDIN)/anc_core_standin.odb,$(TOP_CONFIG))
+	$(call top_check_cases,$(TOP_STANDIN)/anc_core_standin.odb)
 
 top-picture: $(TOP_STAMPS)/place.done
 	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_PNG=$(abspath $(TOP_WORK)/anc_core_place.png) \

@@ -62,13 +62,12 @@ export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = $(PARTITION_SCRIPTS)/partition_tapcell.tcl
 export PDN_TCL = $(PARTITION_SCRIPTS)/partition_pdn.tcl
 
-# Repair margins, read from the floorplan's repair on (hold clamped to 0 there). With 0 for setup
-# and 10 ps for hold, p7 routed to -2.9 ps setup (odd_phase to a lane's odd_accept, mended by the
-# ECO to +5.2 ps) and +2.9 ps hold, and flat timing across both levels read +1.4 ps of hold
-# at FF. The SLVT share (1.1%, limit 32%) and the hold-cell share (3.15%,
-# limit 8%) leave room for 20 ps of each.
+# Repair margins, read from the floorplan's repair on (hold clamped to 0 there). With 0 for setup,
+# p7 routed to -2.9 ps (odd_phase to a lane's odd_accept, mended by the ECO to +5.2 ps). A hold
+# margin of 20 ps made the tree stage's repair add buffers by the thousand with no change in TNS
+# (stuck at the port inputs of the late-clocked issue registers), where 10 ps converged.
 export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

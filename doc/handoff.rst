@@ -4,32 +4,39 @@ Nueces-ANC hand-off
 The annealing chip carries 16 copies of ``anc_core``. Each copy is one
 hardened block that holds four copies of the hardened partition
 ``anc_partition`` and 34 SRAM macros in all. The chip team places and
-connects the copies from the views below without opening the block.
-``make handoff`` collects these views from the final results of both levels
-into ``build/handoff/anc_core/``.
+connects the copies from the views below without opening the block, as the
+integration notes (*Nueces-ANC integration notes*) describe. ``make
+handoff`` collects the views from the final results of both levels into
+``build/handoff/anc_core/``.
+
+This document is the plan of the views and of the figures that go with
+them. The run of record builds both levels from a clean checkout to their
+final databases and runs sign-off on them. Its figures go into the tables
+below, where every cell marked "to come" is filled from that run.
 
 Views
 -----
 
-===========================  ==========================================================================
-file                         contents
-===========================  ==========================================================================
-``gds/anc_core.gds``         the top's final layout, with the partition's layout merged into the
-                             ``anc_partition`` cell of its four instances
-``lef/anc_core.lef``         the abstract: outline, signal and supply pins, and every layer that the
-                             core uses blocked over its whole area
-``lib/anc_core_slow.lib``    timing model at SS, 0.63 V, 100 C
-``lib/anc_core_fast.lib``    timing model at FF, 0.77 V, 0 C
-``lib/anc_core_typ.lib``     timing model at TT, 0.70 V, 25 C
-``netlist/anc_core.v``       the top's final netlist, with the partitions as instances of
-                             ``anc_partition``
-``netlist/anc_partition.v``  the partition's final netlist
-``spef/anc_core.spef``       the top's extracted parasitics
-``spef/anc_partition.spef``  the partition's extracted parasitics, for each of its four instances
-``sdc/anc_core.*.sdc``       the block's constraints in func, shift and capture, as they are
-``anc_core.pins.rst``        the pin order
-``manifest.sha256``          the sha256 of every other file, for ``sha256sum -c``
-===========================  ==========================================================================
+================================  ======================================================================
+file                              contents
+================================  ======================================================================
+``gds/anc_core.gds``              the top's final layout, with the partition's layout merged into the
+                                  ``anc_partition`` cell of its four instances
+``lef/anc_core.lef``              the abstract: outline, signal and supply pins, and every layer that
+                                  the core uses blocked over its whole area
+``lib/anc_core_slow.lib``         timing model at SS, 0.63 V, 100 C
+``lib/anc_core_fast.lib``         timing model at FF, 0.77 V, 0 C
+``lib/anc_core_typ.lib``          timing model at TT, 0.70 V, 25 C
+``netlist/anc_core.v``            the top's final netlist, with the partitions as instances of
+                                  ``anc_partition``
+``netlist/anc_partition.v``       the partition's final netlist
+``spef/anc_core.spef``            the top's extracted parasitics
+``spef/anc_partition.spef``       the partition's extracted parasitics, for each of its four instances
+``sdc/anc_core_CORNER.MODE.sdc``  the constraints of func, shift and capture at slow, fast and typ, nine
+                                  files that read without the sign-off command
+``anc_core.pins.rst``             the pin order
+``manifest.sha256``               the sha256 of every other file, for ``sha256sum -c``
+================================  ======================================================================
 
 The Liberty views carry timing only, with no power or leakage tables.
 
@@ -59,61 +66,201 @@ missing input.
   level serves all three corners.
 - Liberty: ``flow/scripts/handoff_timing.tcl`` runs ``write_timing_model``
   in one openroad session per corner. With several corners loaded in one
-  session the fast view takes the slow corner's clock to output. Each session
-  loads the kit's libraries of its corner, the partition's view of the same
-  corner and the SRAM view, and reads the final SPEF and a copy of the func
-  constraints without ``set_driving_cell``, because the timing model would
-  count the clock port's driving cell into every arc.
+  session the fast view takes the slow corner's clock to output. Each
+  session loads the kit's libraries of its corner, the partition's view of
+  the same corner and the SRAM view, and reads the final SPEF and a copy of
+  the func constraints without ``set_driving_cell``, because the timing
+  model would count the clock port's driving cell into every arc. The arcs
+  carry no derate (``write_timing_model`` gave the same arcs with and
+  without the 5% derates on a scratch design), so a chip session that reads
+  the hand-off SDC applies its derates to them once.
+- SDC: the block's constraints count each port budget from the mean clock
+  arrival at the top's registers, which sign-off's ``at_mean_arrival``
+  finds on the layout as a reference register. ``flow/scripts/handoff_sdc.tcl``
+  reads each mode's constraints on the final database with its SPEF, as
+  sign-off reads them, and writes them again with that arrival as a number:
+  an input delay adds it and an output delay subtracts it, against the
+  clock's edge at the core's clock port. Timed as one Liberty cell, the core
+  has that port as its clock pin and its internal latency inside the arcs,
+  so these delays time the same paths. A -max delay counts from the
+  reference register's late arrival and a -min delay from its early
+  arrival, as sign-off times the reference pin. The branches that only the
+  flow reads are left out, and the SRAM derates apply only where the SRAM
+  cells are loaded. The arrival differs at every corner, so each mode and
+  corner has a session and a file of its own. The session stops if the SPEF
+  names a net or instance that the database lacks.
+  ``flow/scripts/handoff_sdc_compare.tcl`` then reads each generated file on
+  the same database, without the sign-off command, and fails unless every
+  port's setup and hold slack is that of the source within 0.05 ps.
+- SDC check: ``make handoff-sdc-check`` reads each mode's generated file in
+  sta against the slow Liberty view as the one cell of a netlist, with the
+  kit's cells and nothing else (``flow/scripts/handoff_sdc_check.tcl``). It
+  fails on any warning or error while reading, such as an unknown command or
+  an object that matches nothing, on an input that has no input delay, no
+  case value and no timed path, on an output that is an unconstrained
+  endpoint, and on a port that the constraints time on the layout, as the
+  comparison's slack table records, but not against the view. It also notes
+  the largest difference between a port's slack against the view and on the
+  layout.
+- Chain check: ``make handoff-chain`` times two copies on the problem chain
+  (``flow/scripts/handoff_chain.tcl``), the stream links drawn from the pin
+  table at the pitch of the integration notes, setup with the slow view and
+  hold with the fast view, each with the func SDC of its corner. It fails on
+  negative slack.
 
-``make handoff-fail`` runs the checks on bad inputs, on which each must fail:
-the merged GDS with the partition's cell emptied
-(``tests/cases/handoff/empty_block.py``), and extraction of the partition's
-placed database. The settings at the head of ``flow/handoff.mk`` name the
-level, so the same steps can run on another level or database.
+``make handoff-fail`` runs the checks on bad inputs, on which each must fail
+(``tests/cases/handoff/``):
 
-Using the views
----------------
+=================================  ===========================================================
+bad input                          must fail in
+=================================  ===========================================================
+merged GDS with the partition's    ``scripts/handoff/check_gds.py``
+cell emptied
+the partition's placed database    extraction: no detailed routing
+the top's placed database with     ``handoff_sdc.tcl``: SPEF names that the database lacks
+the final SPEF
+func SDC with a stream input       ``handoff_sdc_compare.tcl``: slack differs from the source
+delay 10 ps late
+func SDC with the source's         SDC check: reading stops on an unknown command
+``at_mean_arrival`` call
+func SDC with the SRAM derate      SDC check: warning, the cell matches nothing
+unguarded
+func SDC without the stream        SDC check: unconstrained endpoints
+output delays
+a copy pitch of 1,550 um           chain check: setup at SS
+=================================  ===========================================================
 
-- Each copy is placed from the LEF and streamed in from the GDS. The stream
-  enters on the west edge and leaves on the east edge, so a copy flipped
-  about the x axis (MX) keeps its stream on those edges, and one flipped
-  about the y axis has them swapped.
-- ``anc_core.pins.rst`` is generated from the final database by
-  ``flow/scripts/handoff_physical.tcl``, as its first line says. It has one
-  row per pin with the port's direction, bus width, side, layer and centre,
-  listed by side and along each side by position, and a short table of the
-  supply pins. The chip team lines up one copy's ``stream_out_*`` with the
-  next copy's ``stream_in_*`` from it and routes the south-edge ports.
-- The timing views are written from the func constraints as the flow reads
-  them, with test_mode free, so they hold arcs against clk, reg_clk and
-  scan_clk (as seen on the placed top). Shift and capture are timed on the
-  netlists with their own SDC files.
-- Chip-level setup is timed with the slow view and hold with the fast view.
-  The block is not signed off at the typical corner. Every view uses the
-  SRAMs' typical model, so timing through the bias and schedule SRAMs and
-  through the partitions' coupling SRAMs is an estimate at every corner.
-- Flat timing of a copy reads both netlists, ``anc_core.spef`` for the top
-  and ``anc_partition.spef`` once for each of ``u_part0`` to ``u_part3``.
-- The SDC files are the block's own sign-off constraints. They source the
-  sign-off command's SDC procedures (``at_mean_arrival``), so they are read
-  as they are only where that command is installed. The port budgets are
-  given in the *Nueces-ANC specification* (section Port budgets).
+The settings at the head of ``flow/handoff.mk`` name the level, so the same
+steps can run on another level or database.
 
-Not carried yet
----------------
+Figures of the run of record
+----------------------------
 
-- The core's views have not been built. The top has no final database yet,
-  so none of the files above exists for ``anc_core``. We ran the steps on
-  placed databases in place of final ones, the partition's ``3_place.odb``
-  as a level of its own and the top's ``3_4_place_resized.odb`` with the
-  partition's abstract, each with a hand-made GDS and SPEF and a netlist
-  written from the database. This exercised the scripts but gives no figure
-  for the core. Extraction from a
-  routed database has not run yet, since no level had one.
-- Static IR has not been measured in either mode at either level.
-- There is no hold figure for func, shift or capture yet, since the sign-off
-  command has not run on a final database.
+Each table gives the make target that produces its figures. Sign-off's
+figures are also recorded in ``runs/signoff.csv``.
+
+Timing
+~~~~~~
+
+Worst slack in ps, with extracted parasitics and 5% OCV. The partition and
+the top come from sign-off, which times every mode at every corner on each
+level's flat layout (``make signoff-partition``, ``make signoff-core``; both
+run in ``make signoff``). Flat timing across both levels comes from ``make
+report-flat``, which reads both final netlists and SPEF files with the func
+constraints at SS and FF only, so its shift, capture and TT cells have no
+target yet.
+
+=========  =======  ========  ========  ========  ========  =======  =======  =======
+level      mode     target    setup SS  setup TT  setup FF  hold SS  hold TT  hold FF
+=========  =======  ========  ========  ========  ========  =======  =======  =======
+partition  func     sign-off  to come   to come   to come   to come  to come  to come
+partition  shift    sign-off  to come   to come   to come   to come  to come  to come
+partition  capture  sign-off  to come   to come   to come   to come  to come  to come
+top        func     sign-off  to come   to come   to come   to come  to come  to come
+top        shift    sign-off  to come   to come   to come   to come  to come  to come
+top        capture  sign-off  to come   to come   to come   to come  to come  to come
+flat       func     report    to come   none      to come   to come  none     to come
+flat       shift    none      none      none      none      none     none     none
+flat       capture  none      none      none      none      none     none     none
+=========  =======  ========  ========  ========  ========  =======  =======  =======
+
+The chip-level figures come from the hand-off's own checks:
+
+==============================================  =======  ========================
+figure                                          value    target
+==============================================  =======  ========================
+copy-to-copy setup at SS, 550 um pitch          to come  ``make handoff-chain``
+copy-to-copy hold at FF, 550 um pitch           to come  ``make handoff-chain``
+length of the copy-to-copy links                to come  ``make handoff-chain``
+insertion delay at the stream registers, SS     to come  ``make report-clock``
+mean arrival of clk at the top's registers,     to come  ``make handoff-sdc``
+SS, FF and TT
+==============================================  =======  ========================
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+Worst static drop as a share of 0.63 V at SS, 100 C. The specification's
+limit is 3% per rail at 1.25 times the workload power, shared as 2.1% for
+the top and 0.3% for each partition at 1.0 times, and the drops of the two
+levels add.
+
+========  ====  ======  =========  =======  =======  =======
+workload  rail  factor  partition  top      sum      limit
+========  ====  ======  =========  =======  =======  =======
+anneal    VDD   1.0     to come    to come  to come  2.4%
+anneal    VDD   1.25    to come    to come  to come  3.0%
+anneal    VSS   1.0     to come    to come  to come  2.4%
+anneal    VSS   1.25    to come    to come  to come  3.0%
+shift     VDD   1.0     to come    to come  to come  2.4%
+shift     VDD   1.25    to come    to come  to come  3.0%
+shift     VSS   1.0     to come    to come  to come  2.4%
+shift     VSS   1.25    to come    to come  to come  3.0%
+========  ====  ======  =========  =======  =======  =======
+
+- Anneal: the activity of the bench's ``workload`` test, a high-temperature
+  anneal that accepts a flip in every iteration, between its
+  ``anneal_start_ns`` and ``anneal_end_ns`` marks, with 4 mW for every
+  256x128 SRAM and 1.5 mW for every 256x32. Sign-off's IR check measures it
+  at 1.0 times on each level (``make signoff-partition``, ``make
+  signoff-core``). The 1.25 times row is 1.25 times that figure, since a
+  static drop scales with the currents.
+- Shift: the activity of the staggered shift simulation on the final
+  netlists, in the window after the longest chain has filled, so that every
+  flop shifts random data. ``make report-shift-ir-partition`` and ``make
+  report-shift-ir-core`` give both factors.
+
+Hold cells
+~~~~~~~~~~
+
+Hold cells as a share of standard-cell area, limit under 8% in func and in
+shift (``make report-hold``). One flow constraint file repairs hold for both
+modes together and the database does not record the mode that a buffer was
+added for, so the total stands for both, and the split by the pins that the
+cells drive is a guide.
+
+=========  =========  ==========================  ==========================
+level      total      leading to functional pins  leading to scan inputs
+=========  =========  ==========================  ==========================
+partition  to come    to come                     to come
+top        to come    to come                     to come
+=========  =========  ==========================  ==========================
+
+Power
+~~~~~
+
+Power in mW at SS with the SRAM figures above.
+
+========  =========  ==================  =========================
+workload  partition  core, from bumps    target
+========  =========  ==================  =========================
+anneal    to come    to come             ``make signoff-partition``, ``make signoff-core``
+shift     to come    to come             ``make report-shift-ir-partition``, ``make report-shift-ir-core``
+========  =========  ==================  =========================
+
+Limits of the views
+-------------------
+
 - The kit has no layout for its fakeram macros, so the GDS holds them as
   empty cells named after the macros.
-- The core is not signed off. The open misses are listed in
-  ``signoff/pending``.
+- Every view uses the SRAMs' typical model, so timing through the bias and
+  schedule SRAMs and through the partitions' coupling SRAMs is an estimate
+  at every corner.
+- The Liberty views are written from the func constraints as the flow reads
+  them, with test_mode free, so they hold arcs against clk, reg_clk and
+  scan_clk alike, and no arc depends on a mode. A chip-level timing of one
+  mode reads that mode's SDC, whose case analysis holds the test pins but
+  cannot reach the clock muxes inside the cell. In func the SDC still
+  declares scan_clk, so a chip session must keep scan_clk apart from clk and
+  reg_clk at the core's pins, as the flow's logically exclusive clock groups
+  do. On the scratch design below the func check read the setup slack of
+  reg_addr[31] 2.5 ns lower against the view than on the layout, through an
+  arc against scan_clk. ``make handoff-chain`` therefore judges only paths
+  that clk launches and captures.
+- Flat timing across both levels has a target for func at SS and FF only.
+- The constraint generator, its comparison, both chip-level checks and
+  ``make handoff-fail-sdc`` have been run on a small routed design of our
+  own with the core's ports (a 110 x 70 um stand-in, kept outside the
+  repository), where every generated file timed all 432 ports as its source
+  at every corner and each bad input failed as listed. They have not run on
+  the core, which has no final database until the run of record ends.

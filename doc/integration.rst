@@ -2,56 +2,190 @@ Nueces-ANC integration notes
 ============================
 
 These notes are for the chip team that places 16 cores on the problem chain.
-The ports and registers are in the interface document (*Nueces-ANC
-interface*), and the plan behind the figures here is in the specification.
+Each core is one hardened block, ``anc_core``, placed from its abstract and
+timed from its Liberty views without opening it. The ports and registers are
+in the interface document (*Nueces-ANC interface*), the plan behind the
+figures here is in the specification (*Nueces-ANC specification*), and each
+view and figure of the hand-off is described in the hand-off document
+(*Nueces-ANC hand-off*).
+
+Figures marked "(run of record: figure to come)" are measured on the final
+database of the run of record, which is not finished.
 
 Views
 -----
 
 ``make handoff`` collects the core's views from the final layouts into
 ``build/handoff/anc_core/`` with a ``manifest.sha256``: GDS with the
-partitions merged, LEF, the pin table, Liberty for the slow, fast and typical
-corners (each written in a session with one corner loaded), both levels'
-netlists and SPEF, and the three mode SDC files. The hand-off document
-(*Nueces-ANC hand-off*) describes each file. ``make signoff`` builds the
-views after both levels and their checks.
+partitions merged, LEF, the pin table, Liberty at SS, FF and TT, both
+levels' netlists and SPEF, and the SDC of each mode at each corner. The SDC
+files read without the sign-off command, since the mean clock arrival that
+the port budgets count from is written into them as a number.
+
+Outline and bumps
+-----------------
+
+The core is a rectangle of 529.416 x 331.02 um with its origin at the
+lower-left corner. The outline follows from the partition's outline, which
+is the same in run t7 and in the run of record (258.714 x 139.860 um); the
+pin table of the final database states it in its first lines.
+
+The supply enters only through bumps on a 50 um pitch, VDD and VSS
+alternating, onto the core's M9 straps. The core's IR figures are computed
+with each bump as feed points on the M9 straps under a 16 um pad, at the
+bump's height and 6 um above and below it (``scripts/bump_sources.py``). The
+chip must place a bump of the core's net at every one of these positions.
+The grid is centred on the outline (W x H):
+
+=====================  ==========================  ==========
+quantity               formula                     value
+=====================  ==========================  ==========
+columns C              floor(W / 50)               10
+rows R                 floor(H / 50)               6
+first column x0        (W - 50 (C - 1)) / 2        39.708 um
+first row y0           (H - 50 (R - 1)) / 2        40.510 um
+bump of row r, col c   (x0 + 50 c, y0 + 50 r)      r = 0 to 5, c = 0 to 9
+net                    VDD where r + c is even,    30 bumps each
+                       VSS where it is odd
+=====================  ==========================  ==========
+
+So the bump nearest the origin is VDD at (39.708, 40.510) um, and the
+farthest is VSS at (489.708, 290.510) um. The M8 and M9 straps are laid from
+the same grid, each net's straps a quarter of their 6.25 um pair pitch off
+its own bumps, so that every pad covers three straps of its net.
 
 Placing copies
 --------------
 
-- The stream enters on the west edge and leaves on the east edge in the spine,
-  in the same order on both edges, so cores abut or chain with straight wires
-  from one core's ``stream_out_*`` to the next core's ``stream_in_*``. The
-  budget is 470 ps on each side of the boundary at SS, counted from the mean
-  clock arrival at the stream port registers.
-- The insertion delay at the stream port registers must be at most 350 ps at
-  SS so that neighbouring cores meet each other's budget. The first and last
-  stream stages have a clock branch of their own for this, which is not
-  balanced with the rest of the core's tree (``make report-clock`` measures
-  it).
-- Every other port (clocks, resets, test, scan and the register port) is on
-  the south edge near the centre.
-- clk is the only clock that the stream uses. reg_clk is asynchronous and
-  scan_clk is used only in test_mode.
-- Both resets are asynchronous at the port and synchronized inside. rst_n must
-  be held for at least 8 clk cycles with clk running.
+Every copy's bumps land on the chip's 50 um grid when the lower-left corner
+of its placed outline, (X, Y) from the grid's origin, satisfies:
+
+- X + 39.708 um and Y + 40.510 um are whole multiples of 50 um, that is
+  X = 10.292 um + 50 i and Y = 9.490 um + 50 j.
+
+Since the grid is centred on the outline, this holds in every orientation.
+Neither 529.416 nor 331.02 um is a whole number of pitches, so abutted copies
+would put the bumps of all but one copy off the grid, and copies leave a gap. We
+place them at a pitch of 550 um along the chain, which leaves a gap of
+20.584 um, and 350 um between rows, a gap of 18.98 um. The gaps carry
+the copy-to-copy stream wires and all of the chip's own routing, since the
+abstract blocks every layer over the outline (see Power and routing).
+
+The chip's bump map must give each bump the net of its position in the
+copy. A copy whose bump of row 0, column 0 lands on chip grid point (i, j)
+fits one chip-wide checkerboard with VDD where i + j is even only if i + j + f
+is even, with f = 1 for MX or MY and 0 for R0 or R180. At the 550 um pitch
+(11 grid steps) neighbouring copies in R0 differ in phase, so the chip
+either follows each copy's own pattern in its bump map, turns every other
+copy MX (which reverses that copy's stream pin order, see below), or uses a
+pitch of 600 um (a gap of 70.584 um).
+
+================  ===================  =================  ===================  ======================
+orientation       stream in, out       south-edge ports   bump positions       bump nets
+================  ===================  =================  ===================  ======================
+R0                west, east           south              the grid above       as above
+MX                west, east, order    north              the same             VDD and VSS exchanged
+                  along the edge
+                  reversed
+MY                east, west           south, order       the same             VDD and VSS exchanged
+                                       reversed
+R180              east, west, order    north              the same             as R0
+                  reversed
+================  ===================  =================  ===================  ======================
+
+A flip moves the straps with the bumps, so the core's own IR figures hold
+in every orientation as long as each bump carries the net of its place in
+the copy. The exchange of nets under MX and MY follows from the even number
+of columns and rows. A row turned MY runs its stream from east to west, so a
+chain can return along the next row.
+
+Problem stream
+--------------
+
+- The stream enters on the west edge and leaves on the east edge within the
+  spine, on M4. The pin table (``anc_core.pins.rst``) gives the centre of
+  every pin. The pin placer orders each edge on its own, so a link runs the
+  gap plus the height difference of its two pins. The links of two R0
+  copies at the 550 um pitch are (run of record: figure to come) um long.
+- The budget is 470 ps on each side of the boundary at SS. The constraints
+  and sign-off count it from the mean clock arrival of all the top's
+  registers, which ``at_mean_arrival`` finds on the layout. The stream port
+  registers have a clock branch of their own about 390 ps ahead of that
+  mean (``signoff/anc_core.toml`` lists them under ``[[timing.offset]]``), so
+  the stream outputs carry hold buffers up to the mean. The hand-off SDC
+  files give the mean as a number at each corner, at SS (run of record:
+  figure to come) ps.
+- The insertion delay at the stream port registers is at most 350 ps at SS,
+  (run of record: figure to come) ps on the final layout (``make
+  report-clock``). It counts from a clock edge at the core's clk pin with no
+  source latency, the pin driven by BUFx4_ASAP7_75t_R as in the constraints,
+  with the 5% late derate. The chip must bring clk to each copy's pin with
+  at least that drive, and with its own skew between neighbouring copies
+  inside the margins below.
+- ``make handoff-chain`` times two R0 copies at the 550 um pitch from the
+  hand-off Liberty views and the func SDC of their corner, with both clk
+  pins on one clock edge and the links on M4 with the kit's resistance and
+  capacitance. Setup at SS: (run of record: figure to come) ps. Hold at FF:
+  (run of record: figure to come) ps. The downstream copy's clk may lag the
+  upstream copy's by up to the hold slack and lead it by up to the setup
+  slack.
+- clk is the only clock that the stream uses. A copy in reset still
+  forwards the stream, exactly 4 cycles later.
 - After power-up the loader sends one valid word with last set before the
   first frame, and each core's CORE register is written before frames for it
   are sent.
 
-Power
------
+Other ports
+-----------
 
-The core is fed from bumps on a 50 um grid, VDD and VSS alternating, onto M9.
-M8 and M9 carry only supply, so the chip's routing above the core is limited
-to those layers' free tracks. The IR budget inside the core is 2.1% at the top
-and 0.3% in each partition at 1.25 times the workload power; the chip's own
-grid above the bumps is not part of it.
+- The clocks, resets and test pins sit on the south edge in the south
+  channel at the centre. The scan and register ports sit on the south edge on
+  both sides of it. Under MX or R180 they face north.
+- reg_clk is asynchronous to clk and scan_clk is used only in test_mode.
+  All copies can share each clock. The core's clock muxes are inside its
+  Liberty views, which hold arcs against all three clocks, so a chip-level
+  timing in func keeps scan_clk apart from clk and reg_clk, for example as
+  logically exclusive clock groups.
+- rst_n and reg_rst_n are asynchronous at the pin and synchronized inside
+  each copy, so one chip reset net can feed every copy with no timing to
+  clk. The constraints bound only the core's own wire from the pin to the
+  first synchronizer stage. rst_n must be held for at least 8 clk cycles
+  with clk running, and reg_rst_n for at least 4 reg_clk cycles. Copies can
+  leave reset one cycle apart, which the stream does not see.
+- In test_mode the resets bypass the synchronizers and are timed as scan_clk
+  inputs with the 1.25 ns scan budget, so in shift and capture the chip's
+  test control drives them on scan_clk.
 
 Test
 ----
 
-There are 32 scan chains, scan_in[i] to scan_out[i]. In shift (test_mode 1,
-scan_en 1) the tester gives five scan_clk cycles per chain bit and stops at the
-end of a rotation of five, because the core's five clock groups shift in turn.
-scan_out is held at 0 outside test_mode.
+There are 32 scan chains in each copy, scan_in[i] to scan_out[i]. In shift
+(test_mode 1, scan_en 1) the tester gives five scan_clk cycles per chain bit
+and stops at the end of a rotation of five, because the core's five clock
+groups shift in turn. Every copy's rotation counter holds its first state
+while scan_en is low, so copies that share scan_clk, scan_en and test_mode
+shift in step. scan_out is held at 0 outside test_mode.
+
+The chains of two copies must not be joined directly. A copy's scan_out[i]
+is the last flop of a partition chain, which shifts in one of the first four
+cycles of a rotation, while the next copy takes scan_in[i] into its top
+segment in the fifth. In the same rotation the downstream copy would then
+take the bit that has just moved into that last flop, and the bit that it
+held would be lost. The chip connects each copy's 32 chains to its test
+access in parallel, or joins them through a stage of its own whose timing
+its test design sets.
+
+Power and routing
+-----------------
+
+The abstract blocks every layer that the core uses over its whole outline
+(``write_abstract_lef -bloat_occupied_layers``). M1 to M7 carry the core's
+signals and M8 and M9 its supply mesh, 2 um straps at a 6.25 um pair pitch,
+so the chip routes nothing over a copy. Its signals run in the gaps
+between copies, and its only connection to a copy's supply is the bumps
+onto the M9 straps, which are the supply pins in the LEF.
+
+The specification's limit is 3% static IR drop per rail at 1.25 times the
+workload power, 2.4% at 1.0 times, shared as 2.1% for the top and 0.3% for
+each partition. It covers the core from the bumps down. The drop in the
+chip's package and bumps is not part of it.

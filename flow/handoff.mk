@@ -36,7 +36,8 @@ handoff_run = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(HANDOFF_THREADS) \
 	run RUN_SCRIPT=$(abspath flow/scripts/$(2)) RUN_LOG_NAME_STEM=$(3) $(4)
 
-.PHONY: handoff handoff-views handoff-gds handoff-physical handoff-spef handoff-liberty handoff-netlist handoff-sdc
+.PHONY: handoff handoff-views handoff-gds handoff-physical handoff-spef handoff-liberty handoff-netlist handoff-sdc \
+	handoff-sdc-check handoff-chain
 handoff:
 	$(if $(filter $(BUILD)/handoff/%,$(HANDOFF_OUT)),,$(error HANDOFF_OUT must lie under $(BUILD)/handoff))
 	rm -rf $(HANDOFF_OUT)
@@ -47,7 +48,8 @@ handoff:
 
 # One openroad session at a time, within HANDOFF_THREADS
 .NOTPARALLEL: handoff-views
-handoff-views: handoff-gds handoff-physical handoff-spef handoff-liberty handoff-netlist handoff-sdc
+handoff-views: handoff-gds handoff-physical handoff-spef handoff-liberty handoff-netlist handoff-sdc \
+	handoff-sdc-check $(if $(filter anc_core,$(HANDOFF_DESIGN)),handoff-chain)
 
 # GDS
 # ORFS merges the block's GDS into the top's; without it the block stays an empty cell
@@ -119,10 +121,97 @@ handoff-netlist:
 	$(if $(HANDOFF_BLOCK),$(call handoff_netlist,$(HANDOFF_BLOCK),$(HANDOFF_BLOCK_NETLIST)))
 
 # CONSTRAINTS
-handoff-sdc:
-	$(call handoff_need,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CONSTRAINTS).$(mode).sdc))
-	mkdir -p $(HANDOFF_OUT)/sdc
-	cp $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CONSTRAINTS).$(mode).sdc) $(HANDOFF_OUT)/sdc/
+# Each mode's constraints with sign-off's mean clock arrivals written in as numbers, so that they
+# read without the sign-off command. The arrival differs at every corner, so there is one file
+# per mode and corner, each written in a session of its own and then compared, port by port,
+# with its source in another.
+HANDOFF_CORNERS = slow fast typ
+HANDOFF_SDC_WORK = $(HANDOFF_WORK)/sdc
+handoff_kit_corner = $(if $(filter slow,$(1)),WC,$(if $(filter fast,$(1)),BC,TC))
+handoff_sdc_file = $(HANDOFF_OUT)/sdc/$(HANDOFF_DESIGN)_$(2).$(1).sdc
+
+# Arguments: mode, corner, database, slack table
+handoff_sdc_settings = VIEW_DESIGN=$(HANDOFF_DESIGN) VIEW_MODE=$(1) VIEW_CORNER=$(2) \
+	VIEW_KIT_CORNER=$(call handoff_kit_corner,$(2)) \
+	VIEW_ODB=$(abspath $(3)) \
+	VIEW_SPEF=$(abspath $(HANDOFF_OUT)/spef/$(HANDOFF_DESIGN).spef) \
+	VIEW_LIBRARIES="$(abspath $(HANDOFF_MACRO_LIBS) $(call handoff_block_lib,$(2)))" \
+	VIEW_WORK=$(abspath $(HANDOFF_SDC_WORK)) \
+	VIEW_SLACKS=$(abspath $(4))
+handoff_slacks = $(HANDOFF_SDC_WORK)/$(1)_$(2).slacks
+
+# Arguments: mode, corner, generated file, database, slack table, log stem
+handoff_sdc_generate = $(call handoff_run,$(HANDOFF_CONFIG),handoff_sdc.tcl,$(6), \
+	$(call handoff_sdc_settings,$(1),$(2),$(4),$(5)) \
+	VIEW_SOURCE_SDC=$(HANDOFF_CONSTRAINTS).$(1).sdc VIEW_SDC=$(abspath $(3)))
+
+# Arguments: mode, corner, generated file, log stem
+handoff_sdc_compare = $(call handoff_run,$(HANDOFF_CONFIG),handoff_sdc_compare.tcl,$(4), \
+	$(call handoff_sdc_settings,$(1),$(2),$(HANDOFF_ODB),$(call handoff_slacks,$(1),$(2))) VIEW_SDC=$(abspath $(3)))
+
+define handoff_sdc_mode
+	$(call handoff_sdc_generate,$(1),$(2),$(call handoff_sdc_file,$(1),$(2)),$(HANDOFF_ODB),$(call handoff_slacks,$(1),$(2)),sdc_$(1)_$(2))
+	$(call handoff_sdc_compare,$(1),$(2),$(call handoff_sdc_file,$(1),$(2)),sdc_compare_$(1)_$(2))
+
+endef
+
+handoff-sdc: handoff-spef
+	$(call handoff_need,$(HANDOFF_ODB) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CONSTRAINTS).$(mode).sdc) \
+		$(HANDOFF_MACRO_LIBS) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_block_lib,$(corner))))
+	mkdir -p $(HANDOFF_OUT)/sdc $(HANDOFF_SDC_WORK)
+	$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_mode,$(mode),$(corner))))
+
+# CHIP-LEVEL CHECKS
+# Both run in sta on the core's Liberty view, as a chip session sees the core. The constraints of
+# every mode must read against the view of one corner with no warning and no port unconstrained.
+HANDOFF_STA ?= sta
+HANDOFF_SUPPLIES ?= VDD VSS
+HANDOFF_CHECK_CORNER ?= slow
+HANDOFF_CHECK_WORK = $(HANDOFF_WORK)/check
+
+# The log keeps each session's lines, and the session's own status stands. Arguments: script,
+# settings, log.
+handoff_sta = $(2) $(HANDOFF_STA) -exit -no_splash -threads $(HANDOFF_THREADS) flow/scripts/$(1) > $(3).log; \
+	status=$$?; cat $(3).log; exit $$status
+
+# Arguments: mode, SDC file, log
+handoff_sdc_check = $(call handoff_sta,handoff_sdc_check.tcl,CHECK_DESIGN=$(HANDOFF_DESIGN) \
+	CHECK_CORNER=$(HANDOFF_CHECK_CORNER) CHECK_MODE=$(1) CHECK_SDC=$(2) CHECK_WORK=$(HANDOFF_CHECK_WORK) \
+	CHECK_SUPPLIES="$(HANDOFF_SUPPLIES)" CHECK_SLACKS=$(call handoff_slacks,$(1),$(HANDOFF_CHECK_CORNER)) \
+	CHECK_LIB=$(HANDOFF_OUT)/lib/$(HANDOFF_DESIGN)_$(HANDOFF_CHECK_CORNER).lib,$(3))
+
+define handoff_sdc_check_mode
+	$(call handoff_sdc_check,$(1),$(call handoff_sdc_file,$(1),$(HANDOFF_CHECK_CORNER)),$(HANDOFF_CHECK_WORK)/$(1))
+
+endef
+
+handoff-sdc-check:
+	$(call handoff_need,$(HANDOFF_OUT)/lib/$(HANDOFF_DESIGN)_$(HANDOFF_CHECK_CORNER).lib \
+		$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_file,$(mode),$(HANDOFF_CHECK_CORNER))))
+	mkdir -p $(HANDOFF_CHECK_WORK)
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_check_mode,$(mode)))
+
+# Two copies on the problem chain, one's stream_out_* wired to the next one's stream_in_*, at the
+# pitch that the integration notes give (section Placing copies): setup at the slow corner, hold
+# at the fast corner. The links run on the stream pins' layer.
+HANDOFF_CHAIN_PITCH ?= 550
+HANDOFF_CHAIN_LAYER ?= M4
+HANDOFF_CHAIN_CLOCK ?= clk
+HANDOFF_CHAIN_WORK = $(HANDOFF_WORK)/chain
+
+# Arguments: corner, log
+handoff_chain = $(call handoff_sta,handoff_chain.tcl,CHAIN_DESIGN=$(HANDOFF_DESIGN) CHAIN_CORNER=$(1) \
+	CHAIN_LIB=$(HANDOFF_OUT)/lib/$(HANDOFF_DESIGN)_$(1).lib CHAIN_SDC=$(call handoff_sdc_file,func,$(1)) \
+	CHAIN_PINS=$(HANDOFF_OUT)/$(HANDOFF_DESIGN).pins.rst CHAIN_PITCH=$(HANDOFF_CHAIN_PITCH) \
+	CHAIN_LAYER=$(HANDOFF_CHAIN_LAYER) CHAIN_SUPPLIES="$(HANDOFF_SUPPLIES)" \
+	CHAIN_CLOCK=$(HANDOFF_CHAIN_CLOCK) CHAIN_WORK=$(HANDOFF_CHAIN_WORK)/$(1),$(2))
+
+handoff-chain:
+	$(call handoff_need,$(HANDOFF_OUT)/$(HANDOFF_DESIGN).pins.rst \
+		$(foreach corner,slow fast,$(HANDOFF_OUT)/lib/$(HANDOFF_DESIGN)_$(corner).lib $(call handoff_sdc_file,func,$(corner))))
+	mkdir -p $(HANDOFF_CHAIN_WORK)
+	$(call handoff_chain,slow,$(HANDOFF_CHAIN_WORK)/slow)
+	$(call handoff_chain,fast,$(HANDOFF_CHAIN_WORK)/fast)
 
 # BAD INPUTS
 # The GDS check must fail on the merged GDS with the block's cell emptied, and extraction on a
@@ -138,3 +227,30 @@ handoff-fail:
 	! $(call handoff_run,$(PARTITION_CONFIG),handoff_extract.tcl,extract_unrouted, \
 		VIEW_ODB=$(abspath $(PARTITION_RESULTS)/3_place.odb) VIEW_SPEF=$(abspath $(HANDOFF_WORK)/unrouted.spef))
 	grep 'has no detailed routing' $(HANDOFF_WORK)/logs/asap7/anc_partition/base/extract_unrouted.log
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-fail-sdc
+
+# The constraint generator must fail on the top's placed database read with the final SPEF, the
+# comparison on a generated file with one delay moved, the Liberty check on each fault that
+# tests/cases/handoff/bad_sdc.py writes, and the chain check at a pitch 1 mm too wide
+HANDOFF_BAD = $(HANDOFF_WORK)/bad
+HANDOFF_LOGS = $(HANDOFF_WORK)/logs/asap7/$(HANDOFF_DESIGN)/base
+
+.PHONY: handoff-fail-sdc
+handoff-fail-sdc:
+	$(call handoff_need,$(HANDOFF_RESULTS)/3_place.odb $(call handoff_sdc_file,func,$(HANDOFF_CHECK_CORNER)) \
+		$(call handoff_slacks,func,$(HANDOFF_CHECK_CORNER)))
+	mkdir -p $(HANDOFF_BAD) $(HANDOFF_CHECK_WORK)
+	! $(call handoff_sdc_generate,func,$(HANDOFF_CHECK_CORNER),$(HANDOFF_BAD)/placed.sdc,$(HANDOFF_RESULTS)/3_place.odb, \
+		$(HANDOFF_BAD)/placed.slacks,sdc_placed)
+	grep -m1 'are not in 3_place.odb' $(HANDOFF_LOGS)/sdc_placed.log
+	$(PYTHON) tests/cases/handoff/bad_sdc.py $(call handoff_sdc_file,func,$(HANDOFF_CHECK_CORNER)) $(HANDOFF_BAD)
+	! $(call handoff_sdc_compare,func,$(HANDOFF_CHECK_CORNER),$(HANDOFF_BAD)/shifted_input.sdc,sdc_compare_shifted)
+	grep -m1 'differs from its source' $(HANDOFF_LOGS)/sdc_compare_shifted.log
+	! ($(call handoff_sdc_check,func,$(HANDOFF_BAD)/sign_off_call.sdc,$(HANDOFF_BAD)/sign_off_call))
+	grep -m1 'invalid command name "at_mean_arrival"' $(HANDOFF_BAD)/sign_off_call.log
+	! ($(call handoff_sdc_check,func,$(HANDOFF_BAD)/sram_derate.sdc,$(HANDOFF_BAD)/sram_derate))
+	grep -m1 "Warning.*not found" $(HANDOFF_BAD)/sram_derate.log
+	! ($(call handoff_sdc_check,func,$(HANDOFF_BAD)/unconstrained_output.sdc,$(HANDOFF_BAD)/unconstrained_output))
+	grep -m1 'output stream_out_data.* is an unconstrained endpoint' $(HANDOFF_BAD)/unconstrained_output.log
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f tests/cases/handoff/chain_far.mk handoff-chain
+	grep -m1 "FAIL copy-to-copy setup" $(HANDOFF_BAD)/chain/slow.log

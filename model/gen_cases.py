@@ -105,6 +105,120 @@ def local_minimum(couplings, biases):
     return [i for i in range(model.VARIABLES) if core.state[i]]
 
 
+# BOUNDARY PROBLEM
+# Every boundary case runs on one problem. Its couplings chain all variables
+# in a shuffled order that ends on variable 511, and couple variable 511 with
+# -2 to every other variable, so that its forced flip moves every field.
+HUB = model.VARIABLES - 1
+
+
+def boundary_problem(random):
+    order = list(range(HUB))
+    for i in range(len(order) - 1):
+        j = random.integer(i, len(order) - 1)
+        order[i], order[j] = order[j], order[i]
+    order.append(HUB)
+
+    # The second to last step is 1 or more, so that the flip of order[510]
+    # moves the field of order[509] by 2 or more
+    steps = [0] + [random.integer(0, 7) for _ in range(1, HUB)]
+    steps[HUB - 1] = random.integer(1, 7)
+
+    couplings = [[0] * model.VARIABLES for _ in range(model.VARIABLES)]
+    for e in range(1, HUB):
+        couplings[order[e - 1]][order[e]] = -1 - steps[e]
+        couplings[order[e]][order[e - 1]] = -1 - steps[e]
+    for i in range(HUB):
+        couplings[i][HUB] = -2
+        couplings[HUB][i] = -2
+    return couplings, order, steps
+
+
+# At T = 0 and an offset that the flips keep at 0, only order[e] is accepted
+# in evaluation e, with dE = -1. Its flip leaves it at dE = +1 and takes the
+# field of order[e+1] from its bias (0 to 7) to -1. Variable 511 comes last,
+# its field falling by 2 with every earlier flip.
+def chain_biases(order, steps):
+    biases = [0] * model.VARIABLES
+    biases[order[0]] = -1
+    for e in range(1, HUB):
+        biases[order[e]] = steps[e]
+    biases[HUB] = 2 * HUB - 1
+    return biases
+
+
+def accepted_lanes(core, temperature):
+    limits = model.thresholds(temperature, core.offset)
+    accepted = []
+    for partition in range(model.PARTITIONS):
+        for group in range(model.SOURCES):
+            values = model.nibbles(core.sources[partition * model.SOURCES + group])
+            for position in range(model.GROUP_LANES):
+                i = model.LANES * partition + model.GROUP_LANES * group + position
+                if model.flip_energy(core.state[i], core.fields[i]) < limits[values[position]]:
+                    accepted.append(i)
+    return accepted
+
+
+# Threshold of every lane in every evaluation of a run that accepts nothing,
+# after its forced phase. Returns the fields and state after the forced
+# phase, each lane's highest threshold and the evaluations that reach it.
+def boundary_thresholds(couplings, seed, forced, temperature, offset_step, evaluations):
+    core = model.AnnealingCore(couplings, [0] * model.VARIABLES)
+    core.configure(seed, 1, evaluations, state_of(forced))
+    core.field_load()
+    for index in sorted(forced):
+        core.flip(core.evaluate_forced(index))
+    highest = [None] * model.VARIABLES
+    reached = [[] for _ in range(model.VARIABLES)]
+    priorities = [0] * model.VARIABLES
+    noise = [0] * model.VARIABLES
+    offset = 0
+    sources = list(core.sources)
+    for evaluation in range(evaluations):
+        limits = model.thresholds(temperature, offset)
+        for partition in range(model.PARTITIONS):
+            for group in range(model.SOURCES):
+                state = sources[partition * model.SOURCES + group]
+                for position in range(model.GROUP_LANES):
+                    i = model.LANES * partition + model.GROUP_LANES * group + position
+                    index, priorities[i] = model.lane_noise(state, position)
+                    limit = limits[index]
+                    if highest[i] is None or limit > highest[i]:
+                        highest[i] = limit
+                        reached[i] = [evaluation]
+                        noise[i] = index
+                    elif limit == highest[i]:
+                        reached[i].append(evaluation)
+        sources = [model.xorshift(state) for state in sources]
+        offset = model.next_offset(offset, False, offset_step)
+    return core.fields, core.state, highest, reached, priorities, noise
+
+
+# Puts dE of every lane at its highest threshold plus its margin (0 or 1), so
+# that nothing is accepted, except one lane, the winner, which is 1 below it
+# in the last evaluation only and flips there. The winner ranks below every
+# other lane in that evaluation, so any other lane accepted there flips
+# instead of it.
+def boundary_biases(couplings, seed, forced, temperature, offset_step, evaluations, margins):
+    pull, state, highest, reached, priorities, noise = boundary_thresholds(
+        couplings, seed, forced, temperature, offset_step, evaluations)
+    last = evaluations - 1
+    lowest = min((priorities[i], -i) for i in range(model.VARIABLES))
+    winner = -lowest[1]
+    if reached[winner] != [last]:
+        return None
+    margins = list(margins)
+    margins[winner] = -1
+    biases = []
+    for i in range(model.VARIABLES):
+        delta = highest[i] + margins[i]
+        field = -delta if state[i] else delta
+        biases.append(field - pull[i])
+    require(all(-2048 <= bias <= 2047 for bias in biases), "boundary case: a bias outside 12 bits")
+    return biases, winner, margins, highest, noise
+
+
 # CASES
 
 def define_cases():
@@ -202,6 +316,51 @@ def define_cases():
         seed=0x000FF5E7, steps=len(offset_steps), iterations=4, init=local_minimum(couplings, biases),
         purpose="T = 0 from a local minimum, another offset step in every step"))
 
+    # Boundary cases, all on one problem. The chain case loads every row, and
+    # the others read only the rows of the variables that they flip.
+    random = Random(0x5EED000A)
+    couplings, order, steps = boundary_problem(random)
+    cases.append(dict(
+        name="boundary_chain", couplings=couplings, biases=chain_biases(order, steps),
+        schedule=schedule_words(random, [(0, 0)] * 2),
+        seed=0x0B0DA121, steps=2, iterations=256, init=[], order=order,
+        purpose="T = 0, one flip in every evaluation, each variable once at dE = -1"))
+
+    half = random.sample(range(HUB), HUB // 2 + 1)
+    other_half = [i for i in range(HUB) if i not in half]
+    settings = (
+        ("boundary_equal", 146, 0, 1, [HUB], "zero",
+         "one evaluation at T = 146, every dE on its threshold"),
+        ("boundary_above", 73, 0, 1, [order[HUB - 1]], "one",
+         "one evaluation at T = 73, every dE 1 above its threshold"),
+        ("boundary_offset_a", 9, 253, 8, half + [HUB], "mixed",
+         "8 evaluations at T = 9, offset to 1771, half the variables forced"),
+        ("boundary_offset_b", 3, 97, 16, other_half + [HUB], "mixed",
+         "16 evaluations at T = 3, offset to 1455, the other half forced"),
+        ("boundary_offset_c", 100, 200, 4, [], "mixed",
+         "4 evaluations at T = 100, offset to 600"),
+        ("boundary_zero", 0, 0, 1, list(range(model.VARIABLES)), "mixed",
+         "one evaluation at T = 0 and offset 0, every variable forced"),
+    )
+    for name, temperature, offset_step, evaluations, forced, kind, purpose in settings:
+        if kind == "zero":
+            margins = [0] * model.VARIABLES
+        elif kind == "one":
+            margins = [1] * model.VARIABLES
+        else:
+            margins = [random.integer(0, 1) for _ in range(model.VARIABLES)]
+        # A seed whose lowest ranked lane in the last evaluation can be the winner
+        found = None
+        while found is None:
+            seed = random.next() & model.MASK32
+            found = boundary_biases(couplings, seed, forced, temperature, offset_step, evaluations, margins)
+        biases, winner, margins, highest, noise = found
+        cases.append(dict(
+            name=name, couplings=couplings, biases=biases,
+            schedule=schedule_words(random, [(temperature, offset_step)]),
+            seed=seed, steps=1, iterations=evaluations, init=sorted(forced),
+            winner=winner, margins=margins, highest=highest, noise=noise, purpose=purpose))
+
     return cases
 
 
@@ -261,6 +420,8 @@ def check_case(case, core):
         require(core.offset_saturations > 0, "anneal_c: offset never saturates")
         moved = [i for i in range(model.VARIABLES) if core.state[i] != case["planted"][i]]
         require(len(moved) == 1 and moved[0] in case["tuned"], "anneal_c: run does not end on a tuned flip")
+    if name.startswith("boundary"):
+        check_boundary(case, core)
     if case["init"]:
         require(core.forced_energy is not None, "%s: no forced flip" % name)
     if name == "forced_only":
@@ -295,6 +456,48 @@ def check_case(case, core):
             "%s: incremental energy differs from E(x)" % name)
     require(core.best_energy == model.energy_of(case["couplings"], case["biases"], core.best_state),
             "%s: best energy differs from E(best state)" % name)
+
+
+def check_boundary(case, core):
+    name = case["name"]
+    walk = model.AnnealingCore(case["couplings"], case["biases"], case["schedule"])
+    walk.configure(case["seed"], case["steps"], case["iterations"], state_of(case["init"]))
+    walk.field_load()
+    for index in case["init"]:
+        walk.flip(walk.evaluate_forced(index))
+    temperature, offset_step = case["schedule"][0]
+    if name == "boundary_chain":
+        for evaluation, expected in enumerate(case["order"]):
+            require(accepted_lanes(walk, temperature) == [expected],
+                    "boundary_chain: evaluation %d accepts other than variable %d" % (evaluation, expected))
+            index = walk.evaluate(temperature, walk.offset)
+            require(walk.flip(index) == -1, "boundary_chain: a flip with dE other than -1")
+            walk.offset = model.next_offset(walk.offset, True, offset_step)
+        require(core.flip_count == core.iter_count == model.VARIABLES, "boundary_chain: a variable left out")
+        require(all(core.state), "boundary_chain: a variable ends at 0")
+        return
+    for i in range(model.VARIABLES):
+        delta = model.flip_energy(walk.state[i], walk.fields[i])
+        require(delta == case["highest"][i] + case["margins"][i],
+                "%s: dE of variable %d is not its margin from its highest threshold" % (name, i))
+    if case["iterations"] == 1 or offset_step > 28 * temperature:
+        require(len(set(case["noise"])) == len(model.NOISE_TABLE),
+                "%s: a noise index never meets the highest threshold" % name)
+    for evaluation in range(case["iterations"]):
+        expected = [case["winner"]] if evaluation == case["iterations"] - 1 else []
+        require(accepted_lanes(walk, temperature) == expected,
+                "%s: evaluation %d accepts other than %s" % (name, evaluation, expected))
+        walk.evaluate(temperature, walk.offset)
+        walk.offset = model.next_offset(walk.offset, False, offset_step)
+    if name == "boundary_zero":
+        for i in range(HUB):
+            after = walk.fields[i]
+            require(-1 <= after <= 0 or (i == case["winner"] and after == 1),
+                    "boundary_zero: field of variable %d does not cross 0 in the compare" % i)
+    require(core.flip_count == 1 and core.last_flip_iteration == case["iterations"],
+            "%s: the winner does not flip in the last evaluation" % name)
+    require(core.state[case["winner"]] == 1 - state_of(case["init"])[case["winner"]],
+            "%s: the winner is not the variable that flips" % name)
 
 
 def check_sequence(first, second, core, results):
@@ -400,6 +603,40 @@ Cases
   evaluations accept no flip. If the last one to {offset_early_max}
   evaluations of every step grow the offset by the next step's offset step,
   the run ends with other results.
+- The boundary cases share one problem, whose couplings chain all 512
+  variables in a shuffled order that ends on variable 511. The coupling
+  between order[e-1] and order[e] is -1 - b(e), with b(e) from 0 to 7, and
+  variable 511 is coupled with -2 to every other variable. boundary_chain
+  runs 512 evaluations at T = 0 from biases h(order[0]) = -1, h(order[e]) =
+  b(e) and h(511) = {hub_bias}. In evaluation e only order[e] is accepted, at
+  dE = -1 against a threshold of 0. Its flip leaves it at dE = +1 and takes
+  order[e+1] from dE = b(e+1) to -1, so a design that rejects one variable at
+  dE = -1 or accepts one at dE = 0 or +1 ends with other results.
+- In the other boundary cases the biases put every variable's dE exactly on
+  its highest threshold of the run (boundary_equal), 1 above it
+  (boundary_above) or either (the offset cases and boundary_zero), except
+  for one variable ({winners}) that is 1 below it in the last evaluation
+  only. That variable ranks lowest of all in that evaluation and is the only
+  flip, so any other variable that is accepted in the run flips before it or
+  in its place. No evaluation accepts anything before the last, so the
+  offset grows in each, to {offsets} in the last evaluation of the offset
+  cases. Where the run has one evaluation,
+  or the offset step is more than 28 T (boundary_offset_a and _b), every
+  highest threshold lies in the last evaluation, and the variables meet it
+  with every one of the 16 noise indices. In boundary_offset_c they meet it
+  in any of the four evaluations.
+- boundary_equal forces variable 511 and boundary_above variable
+  {hub_neighbour}, and their single evaluation is compared in the cycle in
+  which the fields take that forced flip. In boundary_equal every field but
+  511's moves by -2 then, and in boundary_above those of {hub_neighbours}
+  move by 2 or more. A field register that takes the update half a cycle
+  early is compared with the coupling counted twice, below its threshold.
+  boundary_offset_a and boundary_offset_b force complementary halves of the
+  variables, so that each variable is compared at x = 1 in one of them.
+- boundary_zero forces every variable, 511 last, and its single evaluation
+  at T = 0 and offset 0 compares every variable against a threshold of 0 in
+  the cycle in which its field moves by -2, from 1 or 2 to -1 or 0 (from 3
+  to 1 for the variable that flips).
 
 Expected values
 ---------------
@@ -408,6 +645,17 @@ Energies are the signed decimal values of ENERGY and BEST_ENERGY.
 
 {results}
 """
+
+
+BOUNDARY_NAMES = ("boundary_equal", "boundary_above", "boundary_offset_a", "boundary_offset_b",
+                  "boundary_offset_c", "boundary_zero")
+
+
+def last_offset(case):
+    offset = 0
+    for _ in range(case["iterations"] - 1):
+        offset = model.next_offset(offset, False, case["schedule"][0][1])
+    return offset
 
 
 def write_readme(cases, outcomes):
@@ -442,7 +690,12 @@ def write_readme(cases, outcomes):
                          greedy_last=outcomes["greedy"].last_flip_iteration,
                          offset_forced=len(named["offset_steps"]["init"]),
                          offset_stalls=outcomes["offset_steps"].iter_count - outcomes["offset_steps"].flip_count,
-                         offset_early_max=named["offset_steps"]["iterations"])
+                         offset_early_max=named["offset_steps"]["iterations"],
+                         hub_bias=named["boundary_chain"]["biases"][HUB],
+                         winners=", ".join(str(named[name]["winner"]) for name in BOUNDARY_NAMES),
+                         offsets=", ".join(str(last_offset(named[name])) for name in BOUNDARY_NAMES[2:5]),
+                         hub_neighbour=named["boundary_chain"]["order"][HUB - 1],
+                         hub_neighbours="%d and 511" % named["boundary_chain"]["order"][HUB - 2])
     paragraphs = []
     for paragraph in text.split("\n\n"):
         if paragraph.startswith("- "):

@@ -9,7 +9,9 @@ import anc_model as model
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 CASE_NAMES = ("workload", "workload_short", "anneal_a", "anneal_b", "anneal_c",
-              "forced", "forced_only", "best_reset", "greedy", "offset_steps")
+              "forced", "forced_only", "best_reset", "greedy", "offset_steps",
+              "boundary_chain", "boundary_equal", "boundary_above", "boundary_zero",
+              "boundary_offset_a", "boundary_offset_b", "boundary_offset_c")
 
 
 def empty_problem():

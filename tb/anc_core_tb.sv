@@ -859,7 +859,8 @@ module anc_core_tb;
     // Queues for the stream the words that the bench's copy of the memories
     // does not show equal to the case, one frame for each run of such words.
     // Unless the whole problem is asked for, only the rows that the case's run
-    // reads are sent, and the bench forgets the others.
+    // reads are sent, and the bench forgets the other words that differ from
+    // the case.
     task send_case(string name, bit whole);
       int first;
       bit needed [512];
@@ -885,7 +886,7 @@ module anc_core_tb;
         end
       end
       for (int a = 0; a < COUPLING_WORDS; a++)
-        if (!needed[a / 16])
+        if (!needed[a / 16] && coupling_shadow[a] !== case_couplings[a])
           coupling_known[a] = 1'b0;
 
       for (int target = BIAS; target <= SCHEDULE; target++) begin
@@ -1184,7 +1185,22 @@ module anc_core_tb;
       run_case("forced");
       run_case("forced_only");
       run_case("offset_steps");
+      boundary_cases();
       finish_case();
+    endtask
+
+    // TEST: THRESHOLD BOUNDARIES
+    // The cases share one problem, which the chain case loads whole. In the
+    // chain every lane is accepted once at dE = -1, and in the others every
+    // lane sits on or 1 above its highest threshold of the run.
+    task boundary_cases();
+      run_case("boundary_chain");
+      run_case("boundary_equal");
+      run_case("boundary_above");
+      run_case("boundary_offset_a");
+      run_case("boundary_offset_b");
+      run_case("boundary_offset_c");
+      run_case("boundary_zero");
     endtask
 
     // TEST: RUN CONTROL
@@ -1809,6 +1825,31 @@ module anc_core_tb;
       hold_core_reset(10);
       reg_expect(ID_ADDRESS, ID_VALUE, '1, "ID read in the first cycle after rst_n");
 
+      // a START raised with rst_n runs on the reset values, with no step and
+      // no forced flip, in partitions that have just left reset
+      @(negedge reg_clk);
+      drive_rst_n = 1'b0;
+      request_raise(1'b1, CONTROL_ADDRESS, START);
+      fork
+        request_wait_ack();
+        begin
+          repeat (12) @(negedge clk);
+          drive_rst_n = 1'b1;
+        end
+      join
+      request_finish();
+      for (int n = 0; n <= 40; n++) begin
+        reg_read(STATUS_ADDRESS, seen);
+        if (seen & DONE)
+          break;
+        if (n == 40)
+          fail("START raised with rst_n: DONE not set within 40 STATUS reads");
+      end
+      check_equal("STATUS after a START raised with rst_n", DONE, seen);
+      for (int k = 0; k < 4; k++)
+        reg_expect(result_address(k), 32'b0, '1, "result of the run started by a START raised with rst_n");
+      reg_write(STATUS_ADDRESS, DONE);
+
       // rst_n during a run, a read raised with it
       set_core(7, 1'b1);
       load_case(CONTROL_CASE);
@@ -1995,6 +2036,89 @@ module anc_core_tb;
         scan_stream_in.delete();
         scan_edges(7 + round, 1'b0);
       end
+
+      bypass_cases();
+    endtask
+
+    // In test_mode the register port and the core both run on scan_clk
+    task scan_access(bit write, logic [31:0] address, logic [31:0] data, output logic [31:0] read_data);
+      int waited;
+      @(negedge scan_clk);
+      drive_reg_we = write;
+      drive_reg_addr = address;
+      drive_reg_wdata = data;
+      drive_reg_req = 1'b1;
+      waited = 0;
+      do begin
+        @(negedge scan_clk);
+        waited++;
+        if (waited > REG_TIMEOUT)
+          fail($sformatf("capture: no reg_ack for 0x%0h within %0d scan_clk cycles", address, REG_TIMEOUT));
+      end while (!reg_ack);
+      read_data = reg_rdata;
+      drive_reg_req = 1'b0;
+      waited = 0;
+      while (reg_ack) begin
+        @(negedge scan_clk);
+        waited++;
+        if (waited > REG_TIMEOUT)
+          fail($sformatf("capture: reg_ack did not fall within %0d scan_clk cycles", REG_TIMEOUT));
+      end
+    endtask
+
+    // TEST: SRAM BYPASS IN CAPTURE
+    // In test_mode a memory read returns the bypass register of the wrapper
+    // that it reads, loaded in the cycle of the read. The specification only
+    // says that the register is loaded from the wrapper's inputs, so the word
+    // below is the wrappers' own: the write data, which a read takes from the
+    // staging register, XOR {chip enable, write enable, address} in bits 9:0.
+    // A coupling wrapper sees the 32 bits of the staging word of its macro
+    // within the bank. Each wrapper is read with a pattern and then with its
+    // complement, so that every bypass bit is seen at 0 and at 1.
+    function logic [31:0] bypass_word(logic [31:0] data, logic [7:0] address);
+      return data ^ {22'd0, 1'b1, 1'b0, address};
+    endfunction
+
+    task bypass_cases();
+      logic [127:0] pattern;
+      logic [31:0]  seen;
+      logic [31:0]  unused;
+      logic [7:0]   rows [4][2][4];
+      logic [7:0]   small_address [2];
+      int           address;
+      int           word;
+      foreach (rows[p, b, k])
+        rows[p][b][k] = random_word();
+      foreach (small_address[t])
+        small_address[t] = random_word();
+      pattern = random_data();
+
+      for (int polarity = 0; polarity < 2; polarity++) begin
+        for (int k = 0; k < 4; k++)
+          scan_access(1'b1, STAGE_ADDRESS + 4 * k, pattern[32 * k +: 32], unused);
+
+        // every coupling wrapper: partition p, bank b, macro k of the bank
+        for (int p = 0; p < 4; p++)
+          for (int b = 0; b < 2; b++)
+            for (int k = 0; k < 4; k++) begin
+              address = (b << 12) | (rows[p][b][k] << 4) | (p << 2) | k;
+              word = (p + b + k + polarity) % 4;
+              scan_access(1'b1, MEM_READ_ADDRESS, (COUPLING << 16) | address, unused);
+              scan_access(1'b0, READ_DATA_ADDRESS + 4 * word, 32'b0, seen);
+              check_equal($sformatf("capture: READ_DATA%0d of coupling word 0x%0h (partition %0d, bank %0d, macro %0d)",
+                                    word, address, p, b, k),
+                          bypass_word(pattern[32 * k +: 32], rows[p][b][k]), seen);
+            end
+
+        // bias and schedule wrappers
+        for (int target = BIAS; target <= SCHEDULE; target++) begin
+          scan_access(1'b1, MEM_READ_ADDRESS, (target << 16) | small_address[target - BIAS], unused);
+          scan_access(1'b0, READ_DATA_ADDRESS, 32'b0, seen);
+          check_equal($sformatf("capture: READ_DATA0 of memory %0d word 0x%0h", target, small_address[target - BIAS]),
+                      bypass_word(pattern[31:0], small_address[target - BIAS]), seen);
+        end
+        pattern = ~pattern;
+      end
     endtask
 
   endclass
@@ -2016,9 +2140,10 @@ module anc_core_tb;
       "workload":     watchdog_ns = 35000.0;
       "anneal":       watchdog_ns = 80000.0;
       "anneal_other": watchdog_ns = 90000.0;
-      "forced":       watchdog_ns = 30000.0;
+      "forced":       watchdog_ns = 100000.0;
       "control":      watchdog_ns = 110000.0;
       "stream":       watchdog_ns = 20000.0;
+      "scan":         watchdog_ns = 12000.0;
       default:        watchdog_ns = 5000.0;
     endcase
 

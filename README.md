@@ -107,14 +107,20 @@ cover them). Run records are in `runs/`.
 - The partition is about twice the planned cell count at 128 variables. We
   kept 128 variables per partition (runs/001-first-synthesis.rst), so the
   partition outline is 257.6 x 138.8 um instead of the first cut of 230 x 125.
-- Mutants: both levels' full sign-off runs pass their mutant bars (p7: 26 of
-  30 and 20 of 20; t7: 28 of 30 and 19 of 20). The survivors, which sign-off
-  lists in its mutants report, have no better test yet:
-  single bits of one lane's threshold-compare carry logic, a bit of an SRAM
-  wrapper's scan bypass register at each level, one lane clock gate's clock
-  inverted, and the reset value of one partition's flip register. Directed
-  cases that put dE exactly on a threshold in every lane are the tests still
-  to write.
+- Mutants: directed tests now put dE on, one above and one below the
+  threshold in every lane (`tests/cases/boundary_*`, run by `test=forced`),
+  read every SRAM wrapper's scan bypass register through the register port in
+  capture mode (`test=scan`), and compare in the cycle that a forced flip
+  moves the fields, so that a field register on the wrong edge counts a
+  coupling twice. With sign-off's default draw (`--only ...,mutants`, not a
+  full run) the core kills 30 of 30 and 19 of 20, the partition 28 of 30 and
+  20 of 20. Three survivors stand, each with its reason: the inverted reset
+  value of u_part3's flip register (every run starts with a field load that
+  rewrites each field before it is read, so no port sees it); a carry term of
+  one lane that is 1 only for a field beyond +/-8191, which the sizes of the
+  specification never reach from the top; and group 6's accept-register
+  clock gate with its clock inverted, which loads half a cycle early from
+  inputs that are already stable, invisible in zero-delay RTL simulation.
 - Open: the scan_clk hold check on the top's inputs sits in the ECO stage,
   not yet in the flow's constraints (a run from synthesis); `make signoff`
   has not been run end to end from a clean checkout; CI takes 33 minutes

@@ -190,5 +190,18 @@ top-picture: $(TOP_STAMPS)/place.done
 	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_PNG=$(abspath $(TOP_WORK)/anc_core_place.png) \
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_splash flow/scripts/top_picture.tcl
 
+# The whole core: the top with the partition's layout drawn into each copy, both levels at one
+# stage (CORE_PICTURE_STAGE=3_place or 5_route for earlier ones). Either database can be named.
+CORE_PICTURE_STAGE ?= 6_final
+CORE_PICTURE_TOP_ODB ?= $(TOP_RESULTS)/$(CORE_PICTURE_STAGE).odb
+CORE_PICTURE_PARTITION_ODB ?= $(PARTITION_RESULTS)/$(CORE_PICTURE_STAGE).odb
+CORE_PICTURE_PNG ?= $(TOP_WORK)/anc_core_whole.png
+
+.PHONY: core-picture
+core-picture:
+	mkdir -p $(dir $(CORE_PICTURE_PNG))
+	$(OPENROAD) -python -exit flow/scripts/core_picture.py $(CORE_PICTURE_TOP_ODB) \
+		$(CORE_PICTURE_PARTITION_ODB) --png $(CORE_PICTURE_PNG)
+
 .PHONY: FORCE
 FORCE:

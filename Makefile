@@ -7,41 +7,110 @@ include flow/scan.mk
 include flow/handoff.mk
 
 # CONTINUOUS INTEGRATION
+# The partition's synthesis and placement are the longest chain, and the rest runs beside it.
+# The thread shares stay within CI's 15 cores: 8 for the placement and 3 for each function run,
+# and 9 for each early sign-off near the end. CI reads none of the flow's metrics reports, and
+# skipping them leaves every database as it is.
 CI_OUT := $(BUILD)/ci
-SIGNOFF_JOBS ?=
+CI_JOBS ?= 12
+CI_FLOW_CORES ?= 8
+CI_FUNCTION_JOBS ?= 3
+CI_EARLY_JOBS ?= 9
 PARTITION_PLACED := $(PARTITION_RESULTS)/3_place.odb
 
-.PHONY: ci ci-model ci-function ci-flow ci-early ci-checks
-# The bench and mutants run beside the partition's flow, which has its own eight threads
+.PHONY: ci ci-model ci-function ci-function-core ci-function-partition ci-global-place ci-flow
+.PHONY: ci-views-slow ci-views-fast ci-views-typ ci-top-synth ci-early ci-early-partition ci-early-core
+.PHONY: ci-checks ci-check-placed ci-check-placed-case ci-check-floorplan ci-check-top-floorplan
 ci:
-	$(MAKE) ci-model
-	$(MAKE) -j2 ci-function ci-flow NUM_CORES=8
-	$(MAKE) ci-early ci-checks
+	$(MAKE) -j$(CI_JOBS) --output-sync=target --no-print-directory \
+		ci-model ci-function ci-flow ci-early ci-checks NUM_CORES=$(CI_FLOW_CORES) SKIP_REPORT_METRICS=1
 	@echo "CI PASS"
 
 ci-model:
 	$(PYTHON) -m pytest -q model
 
-ci-function:
-	$(SIGNOFF) run $(SIGNOFF_JOBS) signoff/anc_core.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/anc_core-function
-	$(SIGNOFF) run $(SIGNOFF_JOBS) signoff/anc_partition.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/anc_partition-function
+ci-function: ci-function-core ci-function-partition
 
-ci-flow: partition-place
+ci-function-core:
+	$(SIGNOFF) run -j $(CI_FUNCTION_JOBS) signoff/anc_core.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/anc_core-function
 
-ci-early: ci-flow partition-abstract top-synth
-	$(SIGNOFF) run signoff/anc_partition.toml --early $(PARTITION_PLACED) --out $(CI_OUT)/anc_partition-early
-	$(SIGNOFF) run signoff/anc_core.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI_OUT)/anc_core-early
+ci-function-partition:
+	$(SIGNOFF) run -j $(CI_FUNCTION_JOBS) signoff/anc_partition.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/anc_partition-function
 
+# The steps of partition-place in two parts, so that the top's views can be written from the
+# globally placed and stitched partition while its repair and detailed placement go on. Both
+# are skipped while the placement is current.
+ci_placed = test $(PARTITION_STAMPS)/place.done -nt $(PARTITION_STAMPS)/place.sum \
+	-a $(PARTITION_STAMPS)/place.done -nt $(PARTITION_STAMPS)/floorplan.done
+
+ci-global-place: $(PARTITION_STAMPS)/place.sum $(PARTITION_STAMPS)/floorplan.done
+	$(ci_placed) || $(PARTITION_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+ci-flow: ci-global-place
+	$(ci_placed) || { $(PARTITION_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
+		&& touch $(PARTITION_STAMPS)/place.done; }
+
+# TOP FROM THE PARTITION'S VIEWS
+# Views as partition-abstract writes them, one corner to a job, from global placement into a
+# folder of CI's own. Scan is stitched by then, so the ports and arcs are those of the placed
+# database, and the top's synthesized netlist from either is the same. The top's synthesis reads
+# the LEF and the slow and fast Liberty, its early sign-off the typical Liberty too.
+CI_VIEWS := $(CI_OUT)/partition-views
+CI_VIEWS_STAGE := 3_3_place_gp
+
+$(PARTITION_ABSTRACT_SDC): constraints/anc_partition.func.sdc
+	@mkdir -p $(@D)
+	sed -e '/set_driving_cell/d' $< > $@
+
+ci-views-slow ci-views-fast ci-views-typ: private PARTITION_ABSTRACT_DIR = $(CI_VIEWS)
+
+ci-views-slow: ci-global-place $(PARTITION_ABSTRACT_SDC)
+	@mkdir -p $(CI_VIEWS)
+	$(call partition_abstract,$(CI_VIEWS_STAGE),slow,WC,1)
+
+ci-views-fast: ci-global-place $(PARTITION_ABSTRACT_SDC)
+	@mkdir -p $(CI_VIEWS)
+	$(call partition_abstract,$(CI_VIEWS_STAGE),fast,BC,0)
+
+ci-views-typ: ci-global-place $(PARTITION_ABSTRACT_SDC)
+	@mkdir -p $(CI_VIEWS)
+	$(call partition_abstract,$(CI_VIEWS_STAGE),typ,TC,0)
+
+ci-top-synth: ci-views-slow ci-views-fast
+	$(MAKE) top-synth TOP_PARTITION_VIEWS=$(CI_VIEWS)
+
+# EARLY SIGN-OFF
+ci-early: ci-early-partition ci-early-core
+
+ci-early-partition: ci-flow
+	$(SIGNOFF) run -j $(CI_EARLY_JOBS) signoff/anc_partition.toml --early $(PARTITION_PLACED) --out $(CI_OUT)/anc_partition-early
+
+ci-early-core: ci-top-synth ci-views-typ
+	$(SIGNOFF) run -j $(CI_EARLY_JOBS) signoff/anc_core.toml -D partition=$(CI_VIEWS) \
+		--early $(TOP_RESULTS)/1_2_yosys.v --out $(CI_OUT)/anc_core-early
+
+# OWN CHECKS
 # Each own check runs on the placed partition, then on a bad input on which it must fail
-ci-checks: ci-flow xcheck rtl-freeze-check
+ci-checks: ci-check-placed ci-check-placed-case ci-check-floorplan ci-check-top-floorplan xcheck rtl-freeze-check
+
+ci-check-placed: ci-flow
 	PLACED_ODB=$(PARTITION_PLACED) $(OPENROAD) -exit -no_splash scripts/check_placed.tcl
+
+ci-check-placed-case: ci-flow
 	mkdir -p $(CI_OUT)
 	PLACED_ODB=$(PARTITION_PLACED) BAD_ODB=$(CI_OUT)/overlap_macro.odb \
 		$(OPENROAD) -exit -no_splash tests/cases/placed_check/overlap_macro.tcl
 	! PLACED_ODB=$(CI_OUT)/overlap_macro.odb $(OPENROAD) -exit -no_splash scripts/check_placed.tcl
+
+ci-check-floorplan: ci-flow
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(PARTITION_PLACED) --settings $(PARTITION_CONFIG)
 	! $(OPENROAD) -python -exit scripts/check_floorplan.py $(PARTITION_PLACED) \
 		--settings tests/cases/floorplan_check/routing_m7.mk
+
+# The top's floorplan check on its generated stand-in, and on each bad case, since CI places no top
+ci-check-top-floorplan:
+	$(MAKE) --no-print-directory top-check-standin
+
 include flow/report.mk
 
 # SIGN-OFF

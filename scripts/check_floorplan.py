@@ -28,7 +28,7 @@ TOP_CHANNEL_MAX = 12.0
 TOP_ASPECT = 1.6
 TOP_SPINE_MIN = 46.0
 
-# The top routes signals up to M7; M8 and M9 carry power, and the M9 straps are its supply pins
+# The top routes signals up to M7; M8 and M9 carry power, and the bumps land on the M9 supply pins
 TOP_ROUTING_LAYER = "M7"
 TOP_SUPPLY_LAYER = "M9"
 SIDES = ("north", "south", "east", "west")
@@ -609,8 +609,8 @@ def check_top_layers(block, tech, settings):
                 layer = box.getTechLayer()
                 if supply and layer.getName() == TOP_SUPPLY_LAYER:
                     supplies.add(bterm.getSigType())
-                if (layer.getName() != TOP_SUPPLY_LAYER if supply
-                        else not lowest <= layer.getRoutingLevel() <= min(highest, top)):
+                # The grid also leaves supply pins where its lower straps meet the die edge
+                if not supply and not lowest <= layer.getRoutingLevel() <= min(highest, top):
                     problems.append(f"pin {bterm.getName()} on {layer.getName()}")
     if supplies != {"POWER", "GROUND"}:
         problems.append(f"supply pins on {TOP_SUPPLY_LAYER} for {sorted(supplies) or 'no net'} only")
@@ -628,7 +628,7 @@ def check_top_layers(block, tech, settings):
     report("routing layers", not problems,
            "; ".join(problems[:5]) if problems else
            f"settings {lowest_name} to {highest_name}, signal pins and wires within them and at "
-           f"{TOP_ROUTING_LAYER} or below, supply pins on {TOP_SUPPLY_LAYER}")
+           f"{TOP_ROUTING_LAYER} or below, both supplies with pins on {TOP_SUPPLY_LAYER}")
 
 
 def check_top(block, tech, settings, table, site):

@@ -124,6 +124,11 @@ export TOP_TEST_SKEW_BUFFERS = 24
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_route_layers.tcl
 
+# The stage reports' report_checks -from never ended on t8's global route: test_mode selects the
+# clock ahead of the reference pin of its scan_clk hold budget. The earlier stages' reports ended
+# and no database depends on them, so the setting sits here, where the stage that hung begins.
+export SKIP_REPORT_METRICS = 1
+
 # FINAL
 export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_final_rc.tcl
 

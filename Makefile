@@ -123,7 +123,7 @@ SIGNOFF_PARTITION_JOBS := -j 4
 .PHONY: signoff signoff-partition signoff-core
 signoff:
 	$(MAKE) partition-final
-	$(MAKE) partition-abstract
+	$(MAKE) partition-views
 	$(MAKE) -j2 signoff-partition top-final
 	$(MAKE) signoff-core
 	$(MAKE) partition-check top-check scan-checks xcheck-netlist report

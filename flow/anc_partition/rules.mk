@@ -145,6 +145,21 @@ partition-abstract: $(PARTITION_STAMPS)/place.done
 	$(call partition_abstract,$(partition_latest),fast,BC,0)
 	$(call partition_abstract,$(partition_latest),typ,TC,0)
 
+# The final views, written again only when the final layout, the abstract script or the
+# constraints change, so that a resumed make signoff does not redo them
+PARTITION_VIEWS_INPUTS = $(PARTITION_STAMPS)/final.sum flow/scripts/partition_abstract.tcl \
+	constraints/anc_partition.func.sdc
+
+$(PARTITION_STAMPS)/views.sum: $(PARTITION_STAMPS)/final.sum FORCE
+	$(call partition_stamp,$(PARTITION_VIEWS_INPUTS),END)
+
+$(PARTITION_STAMPS)/views.done: $(PARTITION_STAMPS)/views.sum $(PARTITION_STAMPS)/final.done
+	$(MAKE) --no-print-directory partition-abstract
+	touch $@
+
+.PHONY: partition-views
+partition-views: $(PARTITION_STAMPS)/views.done
+
 # CHECKS
 .PHONY: partition-check partition-early
 partition-check: $(PARTITION_STAMPS)/place.done

@@ -89,7 +89,8 @@ their plusargs (``test=NAME``).
        more, against a requirement set at SS.
      - The power corner is SS at both levels. The shift IR script uses SS too.
      - sign-off ``ir`` at both levels; ``make report-shift-ir-partition``
-       and ``-core``
+       and ``-core`` (run of record: partition p8 in runs/011; the top's
+       figures are still t7's)
    * - R10
      - medium
      - With alternating bumps at 50 um each rail has one bump per 5,185 um2,
@@ -98,8 +99,9 @@ their plusargs (``test=NAME``).
      - The IR share is 2.1% for the top and 0.3% for each partition. Each bump
        is modelled as source points on the M9 straps under its pad, and the M8
        and M9 straps are sized from this case.
-     - sign-off ``ir`` at both levels; the top grid's derivation in the
-       specification (section Power grid)
+     - sign-off ``ir`` at both levels (p8 in runs/011; the top's figure is
+       still t7's); the top grid's derivation in the specification (section
+       Power grid)
    * - R11
      - medium
      - The cell limits (52,000 and 24,000) are twice the estimates, so the size
@@ -107,14 +109,16 @@ their plusargs (``test=NAME``).
      - Not changed. The size is held by VARS_PER_PART at the first synthesis,
        by 53% utilization and by the die area that joins the limits at RTL
        freeze.
-     - cell counts in the run records
+     - cell counts in the run records and the specification's corrected
+       size (section Size); p8 in runs/011
    * - R12
      - medium
      - The macro band fixes the partition width, so with a fixed spine the
        first cut leaves 2% of area margin and a smaller cell area misses 1.6:1.
      - The measured cell area at 53% sets the partition height, the die is held
        at 1.6:1 and the spine takes what is left.
-     - floorplan check script
+     - floorplan check script at both levels (``make partition-check`` on
+       p8, ``make top-check`` on t8's placed top, runs/011)
    * - R13
      - high
      - Run A ends with best energy -5000. A new problem is loaded and run B has
@@ -141,5 +145,6 @@ their plusargs (``test=NAME``).
        outline is locked.
      - The lane-channel width is a floorplan variable, and the outline is sized
        for the final cell area with margin before it is locked.
-     - floorplan check script; the outline recorded at RTL freeze
-       (specification, section RTL freeze)
+     - floorplan check script at both levels (runs/011); the outline
+       recorded at RTL freeze (specification, section RTL freeze), now held
+       by the locked die-area goals

@@ -671,6 +671,10 @@ The RTL is frozen at the commit that added ``signoff/rtl_freeze.sha256``,
 which holds the digest of every RTL file in the design description. From
 then on a change to the design is made as an ECO patch applied to a copy, and
 ``make rtl-freeze-check`` (part of CI) fails on any edit of a frozen file.
-The outline at the freeze is a partition core of 257.63 x 138.78 um and a die
-of 529.47 x 331.02 um (1.5995:1) with a 51.3 um spine, as placed in run t2.
-The outline is not yet part of the locked limits.
+The outline at the freeze is a partition core of 257.63 x 138.78 um (a block
+of 258.714 x 139.860 um) and a die of 529.416 x 331.020 um (1.5993:1) with an
+11.988 um column channel and a 51.3 um spine, as the outline scripts give it
+from the frozen netlist (run of record, t8). Run t2 had a die one site wider
+and a channel of 12.042 um, from an outline rule that rounded up. The locked
+limits hold the outline as goals on the die area: at most 36,200 um2 for the
+partition and 175,300 um2 for the core.

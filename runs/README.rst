@@ -263,3 +263,39 @@ are the .rst files beside this one.
      - 25,281
      - 3,147
      - -
+   * - p8 first attempt (stopped)
+     - 6aec95d, run of record
+     - partition
+     - clock tree, hold repair stalled at a 20 ps hold margin
+     - +22.4
+     - 0
+     - -44.8
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - p8
+     - 7106833, run of record
+     - partition
+     - final, after the ECO
+     - +18.9
+     - 0
+     - +5.2
+     - 0
+     - 0 after 8 router passes
+     - 62,291
+     - 7,274
+     - 51.8%
+   * - t8
+     - 8933052, then 79f3df5 from global route; p8's views; run of record
+     - top
+     - detailed route (in progress)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -18,15 +18,15 @@ anc_core,wire_length_um,388086
 anc_partition,bench_anneal_end_ns,21012
 anc_partition,bench_anneal_start_ns,12451
 anc_partition,bench_iteration_cycles,7
-anc_partition,cell_area_um2,7129.02
+anc_partition,cell_area_um2,7141.31
 anc_partition,core_area_um2,35754.4
 anc_partition,die_area_um2,36183.7
 anc_partition,excepted_endpoints,16
 anc_partition,exceptions,8
-anc_partition,hold_slack_ns,0.002883
+anc_partition,hold_slack_ns,0.005191
 anc_partition,period_ns,1.176
-anc_partition,power_mw,60.2485
-anc_partition,setup_slack_ns,0.005163
+anc_partition,power_mw,60.2749
+anc_partition,setup_slack_ns,0.018947
 anc_partition,synth_cells,53986
 anc_partition,timed_endpoints,26870
-anc_partition,wire_length_um,476147
+anc_partition,wire_length_um,476064

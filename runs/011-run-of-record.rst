@@ -1,0 +1,206 @@
+Run of record: make signoff from a clean checkout
+================================================
+
+The run of record is one ``make signoff`` in a fresh clone of main, with
+``build/`` linked to an empty folder and every flow run pinned at twelve
+threads. It started at commit 6aec95d, which put three fixes in first:
+
+- the flow's top constraints give every input a scan_clk hold budget of 0 at
+  the mean arrival, as sign-off's shift and capture modes time them (t7 had
+  this check only in its ECO stage, which then put in two hold buffers);
+- the partition's repair aims at 20 ps of setup slack (it had 0, and p7
+  routed to -2.9 ps before its ECO) and its ECO gives SLVT twins to paths
+  within 15 ps of missing setup;
+- both levels' flows take twelve threads, and ``make signoff`` runs the
+  partition's sign-off beside the top's flow and records both.
+
+Commits that came in while the run went on were pulled into its clone
+between stages. Two of them changed a stage's input, each after a stop
+described below (7106833 for the partition's repair margin, 79f3df5 for the
+top's stage reports). The others changed tests, checks, hand-off scripts and
+documents, which no flow stage reads; the bench changes reached the
+partition's sign-off, which started after them.
+
+Attempt 1: hold margin of 20 ps
+-------------------------------
+
+The first attempt also raised the partition's hold margin from 10 to 20 ps.
+Synthesis, floorplan and placement ran as before (the outline came out as
+p7's: a core of 257.63 x 138.78 um, lane channels of 30.97 um, 53.0%
+expected utilization). In the tree stage, setup repair reached +22.4 ps, but
+hold repair stalled::
+
+    Before repair: setup -43.7 ps (TNS -803.2), hold -81.2 ps
+    Iteration | Resized | Buffers | ... |   WNS   |   TNS      | Endpoint
+          550 |       0 |     808 | ... | -44.790 | -8796.384 | issue_data[100]$_DFF_P_/SI
+         2430 |       0 |    2682 | ... | -44.790 | -8796.384 | issue_data[100]$_DFF_P_/SI
+
+TNS did not move over 1,900 inserted buffers, so the run was stopped. The
+stuck endpoints are port inputs of the issue registers: scan_in[4] reaches
+issue_data[100]/SI through its port buffer, and load_addr[5] reaches
+issue_address[3]/D, both with over 380 ps of setup slack. Their leaf is
+clocked about 105 ps after the mean arrival that the port budgets count from.
+Four trials of repair on the database written just before repair, one
+session each, gave:
+
+================  ==============  ============  ============  ====================================
+setup margin ps   hold margin ps  setup ps      hold ps       outcome
+================  ==============  ============  ============  ====================================
+0                 10              +0.4          +1.9          ended, RSZ-0064, 97 hold buffers
+20                10              +20.7         +10.0         ended, 1,123 hold buffers
+0                 20              -             -15.9         stuck at issue_address[3]/D, stopped
+20                20              -             -15.9         stuck at issue_address[3]/D, stopped
+================  ==============  ============  ============  ====================================
+
+The hold margin went back to 10 ps (commit 7106833), with the setup margin
+kept at 20 ps.
+
+Partition, run p8
+-----------------
+
+Attempt 2 (commit 7106833) kept synthesis and ran from the floorplan, since
+the setting sits under its heading. Stage times on twelve threads, with
+CI's emulation and other work beside it for part of the time:
+
+==================  =========  =================================================================
+stage               time       result
+==================  =========  =================================================================
+synthesis           5 min      53,993 cells, 6,419.6 um2 with scan (attempt 1, kept)
+floorplan           3 min      core 257.63 x 138.78 um, lane channels 30.97 um, as in p7
+placement           22 min     global placement 12 min
+clock tree          11 min     before repair setup -43.7 ps, hold -81.2 ps; after +22.4 and +10.0
+                               ps, 2,991 hold buffers
+global route        15 min     no overflow; repair to setup +19.8 ps, hold +9.8 ps (check PASS)
+detailed route      2 h 20     0 violations in 8 passes (19,709, 3,385, 2,374, 65, 10, 8, 8, 0);
+                               26.9 GB at peak
+fill, ECO, report   12 min     ECO: 49 cells made SLVT, setup -4.1 to +18.9 ps; one pin over the
+                               slew limit mended
+views               12 min     one corner to a session
+==================  =========  =================================================================
+
+The flow's final report and the views::
+
+    Final timing: setup 18.9 ps (TNS 0.0), hold 5.2 ps (TNS 0.0)
+    finish__design__instance__count__stdcell 62291
+    finish__design__instance__utilization 0.517707
+    Abstract from 6_final at slow: setup 19.1 ps, hold 20.0 ps
+    Abstract from 6_final at fast: setup 259.0 ps, hold 5.2 ps
+    Abstract from 6_final at typ: setup 225.7 ps, hold 10.8 ps
+
+Routing still took about 24 ps from the global route's estimate, so the
+setup margin of 20 ps left the routed partition 4.1 ps short, where p7 was
+2.9 ps short with none. The ECO's margin of 15 ps then brought it to
++18.9 ps instead of +5.2 ps:
+
+=====================  ==========  ==========
+figure                 p7          p8
+=====================  ==========  ==========
+setup after routing    -2.9 ps     -4.1 ps
+setup after the ECO    +5.2 ps     +18.9 ps
+hold, final            +2.9 ps     +5.2 ps
+hold at FF, fast view  +2.9 ps     +5.2 ps
+cells, final           62,176      62,291
+SLVT share             1.1%        1.3%
+hold-cell share        3.15%       3.15%
+=====================  ==========  ==========
+
+After the ECO the worst setup path runs from odd_phase to a lane's accept
+register (g_group[3].u_lanes.odd_accept[3]), as p7's did: the phase flop
+fans out to every lane's accept logic. The worst hold path in the final
+report runs between two field registers of one lane group (odd_field[13] of
+pair 6 to odd_field[11] of pair 4, +4.3 ps at FF); the two pairs' clock
+gates hang on different leaves of the tree. The hold margin stayed at 10 ps, so the fast view's hold of
++5.2 ps is what the top's flat timing at FF rests on.
+
+The own scripts on p8, run by hand from the clone while the top's flow went
+on (``make signoff`` runs them again at its end):
+
+==============================  ===================================================================
+check                           result
+==============================  ===================================================================
+``make partition-check``        PASS, 7 of 7 items (3_place.odb; 50.5% at placement)
+``make scan-balance-partition`` 8 chains of 470 to 471 flops: PASS
+``make scan-shift-partition``   final netlist shifted through all 8 chains: SCAN PASS
+``make report-utilization``     51.8% (cells 7,141, taps 133, SRAMs 11,236 of 35,754 um2): PASS
+SLVT share                      760 of 57,724 cells, 1.3%: PASS
+hold-cell share                 3,084 cells, 224.8 of 7,141.3 um2, 3.15%: PASS
+``make report-shift-ir-partition``  VDD 0.144%, VSS 0.141% at 1.25 x shift power (45.7 mW), limit
+                                0.375%; 0.116% and 0.113% at 1.0 x: PASS
+==============================  ===================================================================
+
+The partition's sign-off
+------------------------
+
+The partition's full ``signoff run --record`` (four cores, beside the top's
+flow, 1 h 12 min) ended in SIGNOFF PASS::
+
+    PASS  slack        54 of 54 items passed, 1037 s
+    PASS  ir           2 of 2 items passed, 3009 s
+    PASS  drc          3 of 3 items passed, 4291 s
+    PASS  mutants      2 of 2 items passed, 4293 s
+    SIGNOFF PASS anc_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its figures (``runs/signoff.csv``): setup +18.9 ps and hold +5.2 ps, IR drop
+0.249% on VDD and 0.248% on VSS (limit 0.3%), power 60.3 mW, 100% of lines
+and branches covered, 7 cycles an iteration. The deck ran on 73 of the die's
+364 windows, as sign-off draws them. Two mutants of the full draw survive,
+as in the default draw that the directed tests were written against (a
+carry term that only a field beyond +/-8191 sets, and group 6's accept
+gate with its clock inverted; the README gives the reasons).
+
+Top, run t8
+-----------
+
+The top's flow started from synthesis on p8's views, beside the partition's
+sign-off. Its outline is the frozen one::
+
+    Top outline: partition 258.71 x 139.86 um, die 529.416 x 331.020 um (1.5993:1), channel 11.988 um, spine 51.30 um
+
+The floorplan check, extended to the top, passed 11 of 11 items on t8's
+placed database (``3_place.odb``), and each of its 12 bad cases, made from
+that database, failed with the rule it breaks. Its first run failed the
+routing-layer item on the grid's own VSS pins on M8, where the lower straps
+meet the die edge. The rule now asks for M9 pins on both supplies and lets
+the grid's edge pins stand (commit e970daf).
+
+After the tree the long-wire repair split 1,127 nets with 1,470 buffers, and
+hold repair put in 453 hold buffers (+15.0 ps). Global routing had no
+overflow, and its repair mended 132 pins within the slew margin and 87 hold
+endpoints with 95 buffers. The stage report after it then did not end: for
+17 minutes the session sat in report_checks -from (``findFilteredArrivals``
+at the top of its stack). test_mode selects the clock ahead of the
+reference pin of the new scan_clk hold budget, which is the case where
+report_checks -from never ends. The run was stopped, the stage reports are
+skipped from global routing on (``SKIP_REPORT_METRICS``, commit 79f3df5),
+and ``make top-final`` took the flow up again from global routing, whose
+stamp had changed. No database depends on the reports. The extracted
+timing that the final figures need comes from the ECO stage, which reads
+the SPEF itself.
+
+Where the stages ran
+--------------------
+
+==========================  =========================================================
+stages                      inputs as at commit
+==========================  =========================================================
+partition, all              7106833 (synthesis kept from 6aec95d, same inputs)
+partition's sign-off        8933052 (bench and tests of cbb9726)
+top, synthesis to tree      8933052 (flow inputs as at 7106833)
+top, global route onward    79f3df5
+==========================  =========================================================
+
+The lock check of the partition's sign-off was N/A, not compared: the clone
+sits in ``/var/cache``, with no folder of the locked limits beside it. The
+same two locked files give LOCK PASS in the main checkout. A link beside the
+clone now gives the lock, so the top's sign-off compares it.
+
+Not yet run
+-----------
+
+The top's detailed routing was in progress at the time of writing. Its
+final stage and ECO, the top's sign-off, the own scripts on the top and on
+both levels together (scan shift of the core, four-state reset simulation
+of the netlists, flat timing at SS and FF, insertion delay and port spread,
+shift IR of the core), and ``make handoff`` follow. A full run takes about
+nine hours here: the partition 4 h 40 min, the top about 3 h and each
+sign-off 1 to 1.5 h.

@@ -194,6 +194,22 @@ sits in ``/var/cache``, with no folder of the locked limits beside it. The
 same two locked files give LOCK PASS in the main checkout. A link beside the
 clone now gives the lock, so the top's sign-off compares it.
 
+Hand-off at the partition level
+-------------------------------
+
+While the top routed, ``make handoff`` ran on p8 as its own level
+(``HANDOFF_DESIGN=anc_partition``, no block), to try the new hand-off
+scripts on a full-size database. It passed in 41 minutes with 17 files in
+the manifest. Each generated SDC file timed all 401 ports as its source,
+within 0.05 ps, and each read against the slow Liberty view with no
+warning and no unconstrained port. The timing itself does not agree: against
+the view, func at SS reads setup -622.7 ps and hold -195.9 ps, and a port's
+slack differs from the layout's by up to 525.8 ps. The layout itself reads
+setup -342.7 ps on ports in func at SS with the partition's func
+constraints, which keep the scan budget on scan_in (sign-off reads the
+partition with its func_signoff constraints instead). Neither gap has been
+traced yet, and the hand-off check judges only that the files read cleanly.
+
 Not yet run
 -----------
 

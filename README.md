@@ -125,7 +125,11 @@ checkout with its partition, so the design is not yet signed off as a whole.
   since `VARS_PER_PART` stays 128 (specification, section Size).
 - Open: the top's routing, sign-off and own checks in the run of record,
   then the hand-off from it and release 1.0; sign-off's DRC at the top ran
-  on 361 of 1,802 windows (t7); the hand-off SDC and chain scripts have run
-  only on a stand-in design; the Liberty views carry scan_clk arcs in every
+  on 361 of 1,802 windows (t7); the hand-off scripts have run on a stand-in
+  and on p8 at the partition level only, where the generated SDC files time
+  all 401 ports as their source within 0.05 ps on the layout, but the
+  partition's Liberty view timed against them differs from the layout by up
+  to 525.8 ps at a port (func at SS: setup -622.7 ps, hold -195.9 ps), which
+  is not yet explained; the Liberty views carry scan_clk arcs in every
   mode (doc/handoff.rst); flat timing at FF rests on the partition's +5.2 ps
   of hold and has not been run on the run of record.

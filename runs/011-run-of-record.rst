@@ -177,6 +177,12 @@ stamp had changed. No database depends on the reports. The extracted
 timing that the final figures need comes from the ECO stage, which reads
 the SPEF itself.
 
+The second global route matched the first: no overflow (15% of the
+resources used), 132 pins within the slew margin mended, no setup
+violation, and 87 hold endpoints mended with 95 buffers to +15.0 ps.
+Detailed routing then converged to 0 violations in five passes (6,518, 935,
+507, 9, 0) in 1 h 37 min on twelve threads, as t7 did (6,487, 754, 442, 4, 0).
+
 Where the stages ran
 --------------------
 
@@ -213,8 +219,19 @@ traced yet, and the hand-off check judges only that the files read cleanly.
 Not yet run
 -----------
 
-The top's detailed routing was in progress at the time of writing. Its
-final stage and ECO, the top's sign-off, the own scripts on the top and on
+The ECO stage after fill read the extracted top and found nothing to do,
+so no wire was rerouted::
+
+    ECO before: setup 73.9 ps, hold 0.8 ps, 0 pins over the slew limit
+    ECO: setup, hold and slew met; 6_1_fill.odb stays as routed
+
+With the scan_clk budget in the flow's constraints, the test-mode hold that
+t7's ECO mended was met before routing. Hold is thin at +0.8 ps in the
+flow's own reading (two corners, the flow's constraints); sign-off reads
+each corner alone, and on t7 it read 3 ps more than the flow.
+
+The final report and the GDS merge were running at the time of writing.
+They, the top's sign-off, the own scripts on the top and on
 both levels together (scan shift of the core, four-state reset simulation
 of the netlists, flat timing at SS and FF, insertion delay and port spread,
 shift IR of the core), and ``make handoff`` follow. A full run takes about

@@ -290,12 +290,12 @@ are the .rst files beside this one.
    * - t8
      - 8933052, then 79f3df5 from global route; p8's views; run of record
      - top
-     - detailed route (in progress)
-     - -
-     - -
-     - -
-     - -
-     - -
+     - routed and filled, ECO stage (nothing to do); final report running
+     - +73.9
+     - 0
+     - +0.8
+     - 0
+     - 0 after 5 router passes
      - -
      - -
      - -

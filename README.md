@@ -32,8 +32,8 @@ flow stages ran at commit 7106833, its sign-off at 8933052.
 | iteration cycles | 8 or fewer | 7 | p8 sign-off, bench `workload` | met |
 | coverage | 90% of lines and branches | 100% of lines (167) and branches (54) | p8 sign-off | met |
 | clock, partition | 1.176 ns at SS with OCV | sign-off: setup +18.9 ps, hold +5.2 ps, met in func, shift and capture at SS, TT and FF (54 of 54 items); flow's final report +18.9 ps setup, +5.2 ps hold after its ECO (-4.1 ps setup before, 49 cells made SLVT) | p8 | met |
-| clock, top | 1.176 ns at SS | t8: not yet routed. Earlier run t7: sign-off setup +176.8 ps, hold +7.6 ps in every mode and corner; flat timing +5.1 ps setup, +9.1 ps hold at SS, +1.4 ps hold at FF | t7 with its ECO (earlier run) | open in the run of record |
-| DRC, LVS, routing | clean | partition: 0 router violations after 8 passes, sign-off's DRC (on 73 of 364 windows, as it draws them), LVS and routing checks pass; top: t7 only (0 violations, sign-off's DRC on 361 of 1,802 windows) | p8; t7 (earlier run) | met at the partition, open at the top |
+| clock, top | 1.176 ns at SS | t8 routed, flow's extracted reading: setup +73.9 ps, hold +0.8 ps (sign-off not yet run). Earlier run t7: sign-off setup +176.8 ps, hold +7.6 ps in every mode and corner; flat timing +5.1 ps setup, +9.1 ps hold at SS, +1.4 ps hold at FF | t8 ECO stage; t7 with its ECO (earlier run) | open in the run of record |
+| DRC, LVS, routing | clean | partition: 0 router violations after 8 passes, sign-off's DRC (on 73 of 364 windows, as it draws them), LVS and routing checks pass; top: t8 routed with 0 router violations in 5 passes, sign-off not yet run; t7: sign-off's DRC on 361 of 1,802 windows | p8; t8; t7 (earlier run) | met at the partition, open at the top |
 | die and outline | 1.6:1, channels at most 12 um; die at most 175,300 um2, partition at most 36,200 um2 (locked goals) | die 529.416 x 331.020 um (1.5993:1, 175,247 um2), column channel 11.988 um, spine 51.30 um; partition 258.714 x 139.860 um (36,184 um2) | t8 floorplan, p8 | met |
 | cells per partition | 54,000 synthesized, 62,000 placed (the specification's corrected size; the plan had 26,000) | 53,986 synthesized (sign-off's count), 62,291 final | p8 | as corrected |
 | cells in the top | 16,000 synthesized, 25,000 placed (corrected; the plan had 12,000) | t8: 16,752 placed; t7: 25,281 final | t8 placement; t7 (earlier run) | as corrected |
@@ -74,8 +74,10 @@ cover them). Run records are in `runs/`.
 ## Status
 
 Signed off at the run of record: the partition (p8), which ends its full `signoff run --record` in SIGNOFF PASS with 27 checks passed.
-Not yet signed off at the run of record: the top (t8), which was in detailed
-routing when this was written. The earlier top run t7 with its ECO (commit
+Not yet signed off at the run of record: the top (t8), which was routed with
+0 violations (setup +73.9 ps, hold +0.8 ps from its extracted parasitics, so
+its ECO stage had nothing to do) and in its final report when this was
+written. The earlier top run t7 with its ECO (commit
 b21f060) was signed off (SIGNOFF PASS, 29 checks), but not from one clean
 checkout with its partition, so the design is not yet signed off as a whole.
 
@@ -123,7 +125,7 @@ checkout with its partition, so the design is not yet signed off as a whole.
   are already stable, invisible in zero-delay RTL simulation.
 - Size: the core places about 274,000 cells against the plan's 116,000,
   since `VARS_PER_PART` stays 128 (specification, section Size).
-- Open: the top's routing, sign-off and own checks in the run of record,
+- Open: the top's final report, sign-off and own checks in the run of record,
   then the hand-off from it and release 1.0; sign-off's DRC at the top ran
   on 361 of 1,802 windows (t7); the hand-off scripts have run on a stand-in
   and on p8 at the partition level only, where the generated SDC files time

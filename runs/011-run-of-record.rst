@@ -230,8 +230,8 @@ t7's ECO mended was met before routing. Hold is thin at +0.8 ps in the
 flow's own reading (two corners, the flow's constraints); sign-off reads
 each corner alone, and on t7 it read 3 ps more than the flow.
 
-The final report and the GDS merge were running at the time of writing.
-They, the top's sign-off, the own scripts on the top and on
+The final report (6 min) and the GDS merge (1 min) then ended the top's
+flow, 1 h 51 min after it was taken up again. The top's sign-off, the own scripts on the top and on
 both levels together (scan shift of the core, four-state reset simulation
 of the netlists, flat timing at SS and FF, insertion delay and port spread,
 shift IR of the core), and ``make handoff`` follow. A full run takes about

@@ -290,7 +290,7 @@ are the .rst files beside this one.
    * - t8
      - 8933052, then 79f3df5 from global route; p8's views; run of record
      - top
-     - routed and filled, ECO stage (nothing to do); final report running
+     - final (GDS); the ECO stage had nothing to do
      - +73.9
      - 0
      - +0.8

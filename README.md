@@ -11,9 +11,9 @@ staggered clocks.
 
 ![The whole core: four partition copies (cells blue, SRAMs orange) around the spine (cells green, bias and schedule SRAMs violet), with the top's clock tree in red](runs/anc_core_whole.png)
 
-*The whole core from the run of record: the top of t8 after its clock tree
-(`make core-picture`), with p8's final layout drawn into each partition copy
-at its orientation. The top's routed picture follows when t8 is routed.*
+*The whole core from the run of record (`make core-picture`): t8's final
+top with its routed clock tree, and p8's final layout drawn into each
+partition copy at its orientation.*
 
 ## Targets and results
 
@@ -76,8 +76,8 @@ cover them). Run records are in `runs/`.
 Signed off at the run of record: the partition (p8), which ends its full `signoff run --record` in SIGNOFF PASS with 27 checks passed.
 Not yet signed off at the run of record: the top (t8), which was routed with
 0 violations (setup +73.9 ps, hold +0.8 ps from its extracted parasitics, so
-its ECO stage had nothing to do) and in its final report when this was
-written. The earlier top run t7 with its ECO (commit
+its ECO stage had nothing to do) and taken to its final database and GDS;
+its sign-off has not run yet. The earlier top run t7 with its ECO (commit
 b21f060) was signed off (SIGNOFF PASS, 29 checks), but not from one clean
 checkout with its partition, so the design is not yet signed off as a whole.
 
@@ -125,7 +125,7 @@ checkout with its partition, so the design is not yet signed off as a whole.
   are already stable, invisible in zero-delay RTL simulation.
 - Size: the core places about 274,000 cells against the plan's 116,000,
   since `VARS_PER_PART` stays 128 (specification, section Size).
-- Open: the top's final report, sign-off and own checks in the run of record,
+- Open: the top's sign-off and own checks in the run of record,
   then the hand-off from it and release 1.0; sign-off's DRC at the top ran
   on 361 of 1,802 windows (t7); the hand-off scripts have run on a stand-in
   and on p8 at the partition level only, where the generated SDC files time

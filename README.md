@@ -20,32 +20,32 @@ partition copy at its orientation.*
 The run of record is one `make signoff` from a fresh clone with an empty
 build folder (runs/011). Its partition, run p8, is built and signed off:
 routed to GDS with 0 router violations, its full `signoff run` on the final
-layout ends in SIGNOFF PASS, 27 checks passed (its lock check was not applicable in the run's clone, see runs/011). Its top, run t8, was still in its flow at the
-time of writing, so no top figure below comes from the run of record. Each
-top figure is marked with its run: t8 (run of record, stage named) or t7
-with its ECO (commit b21f060, the earlier run that was signed off, runs/010).
+layout ends in SIGNOFF PASS, 27 checks passed (its lock check was not applicable in the run's clone, see runs/011). Its top, run t8, is routed to its final GDS, but its
+sign-off has not run, so the top's signed-off figures below are still those
+of t7 with its ECO (commit b21f060, the earlier run, runs/010), marked as
+such. Figures of t8 name the stage they come from.
 Every run and its commit is listed in `runs/README.rst`; the partition's
 flow stages ran at commit 7106833, its sign-off at 8933052.
 
-| target | specification | measured | run | state |
+| target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
-| iteration cycles | 8 or fewer | 7 | p8 sign-off, bench `workload` | met |
-| coverage | 90% of lines and branches | 100% of lines (167) and branches (54) | p8 sign-off | met |
-| clock, partition | 1.176 ns at SS with OCV | sign-off: setup +18.9 ps, hold +5.2 ps, met in func, shift and capture at SS, TT and FF (54 of 54 items); flow's final report +18.9 ps setup, +5.2 ps hold after its ECO (-4.1 ps setup before, 49 cells made SLVT) | p8 | met |
-| clock, top | 1.176 ns at SS | t8 routed, flow's extracted reading: setup +73.9 ps, hold +0.8 ps (sign-off not yet run). Earlier run t7: sign-off setup +176.8 ps, hold +7.6 ps in every mode and corner; flat timing +5.1 ps setup, +9.1 ps hold at SS, +1.4 ps hold at FF | t8 ECO stage; t7 with its ECO (earlier run) | open in the run of record |
-| DRC, LVS, routing | clean | partition: 0 router violations after 8 passes, sign-off's DRC (on 73 of 364 windows, as it draws them), LVS and routing checks pass; top: t8 routed with 0 router violations in 5 passes, sign-off not yet run; t7: sign-off's DRC on 361 of 1,802 windows | p8; t8; t7 (earlier run) | met at the partition, open at the top |
-| die and outline | 1.6:1, channels at most 12 um; die at most 175,300 um2, partition at most 36,200 um2 (locked goals) | die 529.416 x 331.020 um (1.5993:1, 175,247 um2), column channel 11.988 um, spine 51.30 um; partition 258.714 x 139.860 um (36,184 um2) | t8 floorplan, p8 | met |
-| cells per partition | 54,000 synthesized, 62,000 placed (the specification's corrected size; the plan had 26,000) | 53,986 synthesized (sign-off's count), 62,291 final | p8 | as corrected |
-| cells in the top | 16,000 synthesized, 25,000 placed (corrected; the plan had 12,000) | t8: 16,752 placed; t7: 25,281 final | t8 placement; t7 (earlier run) | as corrected |
-| placed cells, whole core | 274,000 (corrected; the plan had 116,000) | 4 x 62,291 from p8 and 25,281 from t7: 274,445 | p8 and t7 (earlier run) | as corrected |
-| partition utilization | 53% on the final layout | 51.8% | p8, `make report-utilization` | 1.2 points under the plan |
-| scan chains | 32, balanced within 5% | partition: 8 chains of 470 to 471 flops, shifted on the final netlist (SCAN PASS); core: t7's final netlists shift through all 32 chains of 568 to 570 flops | p8; t7 (earlier run) | met at the partition |
-| insertion delay at stream flops | 350 ps at SS | t7: 305.1 ps | t7 (earlier run) | open in the run of record |
-| SLVT share | 32% of cells | partition 1.3%; top 15.3% at placement | p8 final, t8 placement | met at the partition |
-| hold buffers | under 8% of cell area, func and shift | partition 3.15% (3,084 cells) | p8, `make report-hold` | met at the partition |
-| static IR, functional | 3% at 1.25 x power: 2.1% top, 0.3% partition | partition 0.249% VDD, 0.248% VSS at 60.3 mW (sign-off); top: t7 1.72% VDD, 1.75% VSS | p8 sign-off; t7 (earlier run) | met at the partition |
-| static IR, shift | as above | partition 0.144% VDD, 0.141% VSS at 1.25 x (45.7 mW), 0.116% and 0.113% at 1.0 x; top: t7 1.408% and 1.289% at 1.25 x | p8, `make report-shift-ir-partition`; t7 (earlier run) | met at the partition |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 27 checks passed (its lock check was not applicable in the run's clone, see runs/011); top: not yet run on t8 (t7 with its ECO: SIGNOFF PASS, 29 checks) | p8; t7 (earlier run) | met at the partition, open at the top |
+| iteration cycles | 8 or fewer | 7 | p8 sign-off (8933052), bench `workload` | met |
+| coverage | 90% of lines and branches | 100% of lines (167) and branches (54) | p8 sign-off (8933052) | met |
+| clock, partition | 1.176 ns at SS with OCV | sign-off: setup +18.9 ps, hold +5.2 ps, met in func, shift and capture at SS, TT and FF (54 of 54 items); flow's final report +18.9 ps setup, +5.2 ps hold after its ECO (-4.1 ps setup before, 49 cells made SLVT) | p8 (7106833) | met |
+| clock, top | 1.176 ns at SS | t8 routed, flow's extracted reading: setup +73.9 ps, hold +0.8 ps (sign-off not yet run). Earlier run t7: sign-off setup +176.8 ps, hold +7.6 ps in every mode and corner; flat timing +5.1 ps setup, +9.1 ps hold at SS, +1.4 ps hold at FF | t8 ECO stage (79f3df5); t7 with its ECO, b21f060 (earlier run) | open in the run of record |
+| DRC, LVS, routing | clean | partition: 0 router violations after 8 passes, sign-off's DRC (on 73 of 364 windows, as it draws them), LVS and routing checks pass; top: t8 routed with 0 router violations in 5 passes, sign-off not yet run; t7: sign-off's DRC on 361 of 1,802 windows | p8 (7106833); t8 (79f3df5); t7 with its ECO, b21f060 (earlier run) | met at the partition, open at the top |
+| die and outline | 1.6:1, channels at most 12 um; die at most 175,300 um2, partition at most 36,200 um2 (locked goals) | die 529.416 x 331.020 um (1.5993:1, 175,247 um2), column channel 11.988 um, spine 51.30 um; partition 258.714 x 139.860 um (36,184 um2) | t8 floorplan (8933052), p8 (7106833) | met |
+| cells per partition | 54,000 synthesized, 62,000 placed (the specification's corrected size; the plan had 26,000) | 53,986 synthesized (sign-off's count), 62,291 final | p8 (7106833) | as corrected |
+| cells in the top | 16,000 synthesized, 25,000 placed (corrected; the plan had 12,000) | t8: 16,752 placed; t7: 25,281 final | t8 placement (8933052); t7 with its ECO, b21f060 (earlier run) | as corrected |
+| placed cells, whole core | 274,000 (corrected; the plan had 116,000) | 4 x 62,291 from p8 and 25,281 from t7: 274,445 | p8 (7106833) and t7 with its ECO, b21f060 (earlier run) | as corrected |
+| partition utilization | 53% on the final layout | 51.8% | p8 (7106833), `make report-utilization` | 1.2 points under the plan |
+| scan chains | 32, balanced within 5% | partition: 8 chains of 470 to 471 flops, shifted on the final netlist (SCAN PASS); core: t7's final netlists shift through all 32 chains of 568 to 570 flops | p8 (7106833); t7 with its ECO, b21f060 (earlier run) | met at the partition |
+| insertion delay at stream flops | 350 ps at SS | t7: 305.1 ps | t7 with its ECO, b21f060 (earlier run) | open in the run of record |
+| SLVT share | 32% of cells | partition 1.3%; top 15.3% at placement | p8 (7106833) final, t8 placement (8933052) | met at the partition |
+| hold buffers | under 8% of cell area, func and shift | partition 3.15% (3,084 cells) | p8 (7106833), `make report-hold` | met at the partition |
+| static IR, functional | 3% at 1.25 x power: 2.1% top, 0.3% partition | partition 0.249% VDD, 0.248% VSS at 60.3 mW (sign-off); top: t7 1.72% VDD, 1.75% VSS | p8 sign-off (8933052); t7 with its ECO, b21f060 (earlier run) | met at the partition |
+| static IR, shift | as above | partition 0.144% VDD, 0.141% VSS at 1.25 x (45.7 mW), 0.116% and 0.113% at 1.0 x; top: t7 1.408% and 1.289% at 1.25 x | p8 (7106833), `make report-shift-ir-partition`; t7 with its ECO, b21f060 (earlier run) | met at the partition |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 27 checks passed (its lock check was not applicable in the run's clone, see runs/011); top: not yet run on t8 (t7 with its ECO: SIGNOFF PASS, 29 checks) | p8 (7106833); t7 with its ECO, b21f060 (earlier run) | met at the partition, open at the top |
 
 
 ## Using the repository

@@ -105,10 +105,10 @@ checkout with its partition, so the design is not yet signed off as a whole.
   top's registers, as sign-off reads them, while the stream registers have
   their own branch about 390 ps earlier (`[[timing.offset]]` in
   `signoff/anc_core.toml`).
-- CI: one parallel make. From a clean clone with an empty HOME, `.ci/run`
-  passed at 8933052 in 29 minutes while the run of record routed beside it
-  (12 threads); on an idle machine its critical path, the partition's
-  synthesis and placement, is about 21 minutes, above the aim of about 20.
+- CI: one parallel make. From a clean clone of 06cb51c with an empty HOME,
+  `.ci/run` passed in 1,249 s (20.8 minutes) on the otherwise idle machine,
+  just above the aim of about 20; the partition's synthesis and placement
+  are the critical path.
 - Mutants: directed tests put dE on, one above and one below the threshold
   in every lane (`tests/cases/boundary_*`, run by `test=forced`), read every
   SRAM wrapper's scan bypass register through the register port in capture

@@ -140,10 +140,14 @@ handoff_sdc_settings = VIEW_DESIGN=$(HANDOFF_DESIGN) VIEW_MODE=$(1) VIEW_CORNER=
 	VIEW_SLACKS=$(abspath $(4))
 handoff_slacks = $(HANDOFF_SDC_WORK)/$(1)_$(2).slacks
 
+# A mode's constraints as sign-off reads them: the flow's file, then the one that only sign-off
+# reads where the level has it (signoff/LEVEL.toml, section mode)
+handoff_sources = $(HANDOFF_CONSTRAINTS).$(1).sdc $(wildcard $(HANDOFF_CONSTRAINTS).$(1)_signoff.sdc)
+
 # Arguments: mode, corner, generated file, database, slack table, log stem
 handoff_sdc_generate = $(call handoff_run,$(HANDOFF_CONFIG),handoff_sdc.tcl,$(6), \
 	$(call handoff_sdc_settings,$(1),$(2),$(4),$(5)) \
-	VIEW_SOURCE_SDC=$(HANDOFF_CONSTRAINTS).$(1).sdc VIEW_SDC=$(abspath $(3)))
+	VIEW_SOURCE_SDC="$(call handoff_sources,$(1))" VIEW_SDC=$(abspath $(3)))
 
 # Arguments: mode, corner, generated file, log stem
 handoff_sdc_compare = $(call handoff_run,$(HANDOFF_CONFIG),handoff_sdc_compare.tcl,$(4), \
@@ -174,22 +178,28 @@ HANDOFF_CHECK_WORK = $(HANDOFF_WORK)/check
 handoff_sta = $(2) $(HANDOFF_STA) -exit -no_splash -threads $(HANDOFF_THREADS) flow/scripts/$(1) > $(3).log; \
 	status=$$?; cat $(3).log; exit $$status
 
-# Arguments: mode, SDC file, log
-handoff_sdc_check = $(call handoff_sta,handoff_sdc_check.tcl,CHECK_DESIGN=$(HANDOFF_DESIGN) \
-	CHECK_CORNER=$(HANDOFF_CHECK_CORNER) CHECK_MODE=$(1) CHECK_SDC=$(2) CHECK_WORK=$(HANDOFF_CHECK_WORK) \
-	CHECK_SUPPLIES="$(HANDOFF_SUPPLIES)" CHECK_SLACKS=$(call handoff_slacks,$(1),$(HANDOFF_CHECK_CORNER)) \
-	CHECK_LIB=$(HANDOFF_OUT)/lib/$(HANDOFF_DESIGN)_$(HANDOFF_CHECK_CORNER).lib,$(3))
+# The slow corner's view judges setup and the fast corner's hold, so both are read; the bad
+# inputs are read at HANDOFF_CHECK_CORNER
+HANDOFF_CHECK_CORNERS ?= slow fast
 
+# Arguments: mode, SDC file, log, corner (HANDOFF_CHECK_CORNER when empty)
+handoff_check_corner = $(or $(1),$(HANDOFF_CHECK_CORNER))
+handoff_sdc_check = $(call handoff_sta,handoff_sdc_check.tcl,CHECK_DESIGN=$(HANDOFF_DESIGN) \
+	CHECK_CORNER=$(call handoff_check_corner,$(4)) CHECK_MODE=$(1) CHECK_SDC=$(2) CHECK_WORK=$(HANDOFF_CHECK_WORK) \
+	CHECK_SUPPLIES="$(HANDOFF_SUPPLIES)" CHECK_SLACKS=$(call handoff_slacks,$(1),$(call handoff_check_corner,$(4))) \
+	CHECK_LIB=$(HANDOFF_OUT)/lib/$(HANDOFF_DESIGN)_$(call handoff_check_corner,$(4)).lib,$(3))
+
+# Arguments: mode, corner
 define handoff_sdc_check_mode
-	$(call handoff_sdc_check,$(1),$(call handoff_sdc_file,$(1),$(HANDOFF_CHECK_CORNER)),$(HANDOFF_CHECK_WORK)/$(1))
+	$(call handoff_sdc_check,$(1),$(call handoff_sdc_file,$(1),$(2)),$(HANDOFF_CHECK_WORK)/$(1)_$(2),$(2))
 
 endef
 
 handoff-sdc-check:
-	$(call handoff_need,$(HANDOFF_OUT)/lib/$(HANDOFF_DESIGN)_$(HANDOFF_CHECK_CORNER).lib \
-		$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_file,$(mode),$(HANDOFF_CHECK_CORNER))))
+	$(call handoff_need,$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_OUT)/lib/$(HANDOFF_DESIGN)_$(corner).lib \
+		$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_file,$(mode),$(corner)))))
 	mkdir -p $(HANDOFF_CHECK_WORK)
-	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_check_mode,$(mode)))
+	$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_check_mode,$(mode),$(corner))))
 
 # Two copies on the problem chain, one's stream_out_* wired to the next one's stream_in_*, at the
 # pitch that the integration notes give (section Placing copies): setup at the slow corner, hold

@@ -53,18 +53,24 @@ $(REPORT_WORK)/netlist/anc_partition.v: $(REPORT_PARTITION_ODB)
 $(REPORT_WORK)/netlist/anc_core.v: $(REPORT_TOP_ODB)
 	NETLIST_ODB=$< NETLIST_FILE=$@ $(REPORT_OPENROAD) scripts/report/netlist.tcl
 
+# Arguments: corner, mode (func when empty). Every mode at every corner, one session each.
+REPORT_FLAT_MODES := func shift capture
+REPORT_FLAT_CORNERS := slow fast typ
 report_flat = TOP_NETLIST=$(REPORT_TOP_NETLIST) PARTITION_NETLIST=$(REPORT_PARTITION_NETLIST) \
 	$(if $(and $(REPORT_TOP_SPEF),$(REPORT_PARTITION_SPEF)),TOP_SPEF=$(REPORT_TOP_SPEF) PARTITION_SPEF=$(REPORT_PARTITION_SPEF)) \
-	FLAT_SDC=constraints/anc_core.func.sdc FLAT_CORNER=$(1) $(REPORT_STA) scripts/report/flat_timing.tcl
+	FLAT_SDC=constraints/anc_core.$(or $(2),func).sdc FLAT_MODE=$(or $(2),func) FLAT_CORNER=$(1) \
+	$(REPORT_STA) scripts/report/flat_timing.tcl
 
-.PHONY: report-flat-slow report-flat-fast
-report-flat: report-flat-slow report-flat-fast
+REPORT_FLAT_TARGETS := $(foreach mode,$(REPORT_FLAT_MODES),$(foreach corner,$(REPORT_FLAT_CORNERS),report-flat-$(mode)-$(corner)))
+.PHONY: report-flat-slow report-flat-fast $(REPORT_FLAT_TARGETS)
+report-flat: $(REPORT_FLAT_TARGETS)
 
-report-flat-slow: $(REPORT_TOP_NETLIST) $(REPORT_PARTITION_NETLIST)
-	$(call report_flat,slow)
+# The func sessions under their earlier names
+report-flat-slow: report-flat-func-slow
+report-flat-fast: report-flat-func-fast
 
-report-flat-fast: $(REPORT_TOP_NETLIST) $(REPORT_PARTITION_NETLIST)
-	$(call report_flat,fast)
+$(REPORT_FLAT_TARGETS): report-flat-%: $(REPORT_TOP_NETLIST) $(REPORT_PARTITION_NETLIST)
+	$(call report_flat,$(lastword $(subst -, ,$*)),$(firstword $(subst -, ,$*)))
 
 # SHIFT IR
 # Static drop with the activity of the staggered shift simulation, run on the very database that

@@ -90,8 +90,17 @@ if {!$failed} {
   set file [open $slack_table]
   set rows [split [read $file] \n]
   close $file
+  # A clock port's slack on the layout is that of the core's inner paths, which the view holds
+  # inside its arcs, so clock ports are compared for being timed only
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
   set compared 0
   set widest {0.0 "" ""}
+  set spread {}
   foreach row $rows {
     lassign $row name layout_max layout_min
     if {$row eq "" || [string index $row 0] eq "#" || $name eq "worst" || $name in $supplies} {
@@ -114,11 +123,33 @@ if {!$failed} {
     if {[string match -nocase *inf* $view_max] && [string match -nocase *inf* $view_min]} {
       lappend problems "port $name is timed on the layout (setup $layout_max ps, hold $layout_min ps) but not against the view"
     }
+    if {$name in $clock_ports} {
+      continue
+    }
+    # The difference per direction and check: above zero the view reads more slack than the layout
+    set direction [get_property $port direction]
     foreach check {setup hold} on_layout [list $layout_max $layout_min] on_view [list $view_max $view_min] {
-      if {$on_layout ne "INF" && ![string match -nocase *inf* $on_view]
-          && abs($on_view - $on_layout) > abs([lindex $widest 0])} {
-        set widest [list [expr {$on_view - $on_layout}] $name $check]
+      if {$on_layout eq "INF" || [string match -nocase *inf* $on_view]} {
+        continue
       }
+      set difference [expr {$on_view - $on_layout}]
+      if {abs($difference) > abs([lindex $widest 0])} {
+        set widest [list $difference $name $check]
+      }
+      set key "$direction $check"
+      if {![dict exists $spread $key]} {
+        dict set spread $key [list $difference $name $difference $name 0]
+      }
+      lassign [dict get $spread $key] low low_name high high_name count
+      if {$difference < $low} {
+        set low $difference
+        set low_name $name
+      }
+      if {$difference > $high} {
+        set high $difference
+        set high_name $name
+      }
+      dict set spread $key [list $low $low_name $high $high_name [incr count]]
     }
   }
   if {$compared == 0} {
@@ -136,5 +167,10 @@ if {[llength $problems]} {
 puts [format "Hand-off SDC check %s %s: %d ports of %s, setup %.1f ps, hold %.1f ps as one Liberty cell" $mode $corner \
   [llength [get_ports *]] [file tail $view] [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts [format "note: the largest difference of a port slack against the view from that on the layout is %+.1f ps (%s %s)" {*}$widest]
+dict for {key range} $spread {
+  lassign $range low low_name high high_name count
+  puts [format "Hand-off SDC check %s %s: view minus layout, %s %s slack of %d ports: %+.1f ps (%s) to %+.1f ps (%s)" \
+    $mode $corner {*}$key $count $low $low_name $high $high_name]
+}
 puts "note: $inner_endpoints of the cell's own input pins read as unconstrained endpoints, for checks against a clock that the mode leaves out, behind an exception or from an unclocked input; the ports are judged above"
 puts "HANDOFF SDC CHECK PASS: [file tail $sdc] reads against [file tail $view] with no warning and no unconstrained port"

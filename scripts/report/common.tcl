@@ -82,10 +82,10 @@ proc master_area {master} {
 # which exist at the typical corner only, and any other views named
 proc read_libraries {corner args} {
   set kit [setting FLOW_HOME]/platforms/asap7/lib/NLDM
-  if {![dict exists {slow SS fast FF} $corner]} {
-    report_abort "corner $corner is neither slow nor fast"
+  if {![dict exists {slow SS fast FF typ TT} $corner]} {
+    report_abort "corner $corner is none of slow, fast and typ"
   }
-  set tag [dict get {slow SS fast FF} $corner]
+  set tag [dict get {slow SS fast FF typ TT} $corner]
   set files {}
   foreach vt {LVT RVT SLVT} {
     foreach name {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set corner [setting FLAT_CORNER slow]
+set mode [setting FLAT_MODE func]
 set top_netlist [input_file TOP_NETLIST]
 set partition_netlist [input_file PARTITION_NETLIST]
 set sdc [input_file FLAT_SDC]
@@ -36,7 +37,7 @@ foreach copy $copies {
 }
 
 # CONSTRAINTS
-set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
@@ -55,8 +56,9 @@ if {$top_spef ne ""} {
 } else {
   set parasitics "none: no SPEF given, so every wire has zero delay and the slack is optimistic"
 }
-puts [format "flat %s: %d copies of %s, %s and %s, %s corner, func constraints, parasitics %s" \
-  $design [llength $copies] $partition [file tail $top_netlist] [file tail $partition_netlist] $corner $parasitics]
+puts [format "flat %s: %d copies of %s, %s and %s, %s corner, %s constraints (%s), parasitics %s" \
+  $design [llength $copies] $partition [file tail $top_netlist] [file tail $partition_netlist] $corner $mode \
+  [file tail $sdc] $parasitics]
 
 # SLACK
 foreach {check side} {setup max hold min} {
@@ -66,8 +68,8 @@ foreach {check side} {setup max hold min} {
   }
   set slack [sta::time_sta_ui $slack]
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
-  report_item [expr {$slack >= $margin}] [format "flat %s %s: worst slack %.1f ps, total negative %.1f ps, limit at least %g ps" \
-    $check $corner $slack $total $margin]
+  report_item [expr {$slack >= $margin}] [format "flat %s %s %s: worst slack %.1f ps, total negative %.1f ps, limit at least %g ps" \
+    $mode $check $corner $slack $total $margin]
 }
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end

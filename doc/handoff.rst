@@ -84,24 +84,35 @@ missing input.
   has that port as its clock pin and its internal latency inside the arcs,
   so these delays time the same paths. A -max delay counts from the
   reference register's late arrival and a -min delay from its early
-  arrival, as sign-off times the reference pin. The branches that only the
-  flow reads are left out, and the SRAM derates apply only where the SRAM
-  cells are loaded. The arrival differs at every corner, so each mode and
+  arrival, as sign-off times the reference pin. Each mode is generated from
+  every file that sign-off reads for it, in its order: for the partition's
+  func that is ``anc_partition.func.sdc`` and then
+  ``anc_partition.func_signoff.sdc``, whose false path from scan_in holds
+  for the flip-flops' scan inputs once scan_en is held low. The file ends
+  with ``set_propagated_clock [all_clocks]``: the view's arcs hold the
+  core's own clock latency, and on an ideal clock OpenSTA takes the view's
+  clock tree delay off every arc, so the delays above would count the
+  latency twice. The branches that only the flow reads are left out, and
+  the SRAM derates apply only where the SRAM cells are loaded. The arrival differs at every corner, so each mode and
   corner has a session and a file of its own. The session stops if the SPEF
   names a net or instance that the database lacks.
   ``flow/scripts/handoff_sdc_compare.tcl`` then reads each generated file on
   the same database, without the sign-off command, and fails unless every
   port's setup and hold slack is that of the source within 0.05 ps.
 - SDC check: ``make handoff-sdc-check`` reads each mode's generated file in
-  sta against the slow Liberty view as the one cell of a netlist, with the
-  kit's cells and nothing else (``flow/scripts/handoff_sdc_check.tcl``). It
+  sta against the Liberty view of its corner, slow and fast, as the one cell
+  of a netlist, with the kit's cells and nothing else
+  (``flow/scripts/handoff_sdc_check.tcl``). It
   fails on any warning or error while reading, such as an unknown command or
   an object that matches nothing, on an input that has no input delay, no
   case value and no timed path, on an output that is an unconstrained
   endpoint, and on a port that the constraints time on the layout, as the
-  comparison's slack table records, but not against the view. It also notes
-  the largest difference between a port's slack against the view and on the
-  layout.
+  comparison's slack table records, but not against the view. It also prints,
+  for inputs and outputs and for setup and hold apart, the range of each
+  port's slack against the view less its slack on the layout; the clock
+  ports are left out of that range, since their slack on the layout is that
+  of the core's inner paths. These ranges are the view's error (see Limits
+  of the views), and the check does not judge them.
 - Chain check: ``make handoff-chain`` times two copies on the problem chain
   (``flow/scripts/handoff_chain.tcl``), the stream links drawn from the pin
   table at the pitch of the integration notes, setup with the slow view and

@@ -2,19 +2,19 @@ name,figure,value
 anc_core,bench_anneal_end_ns,21012
 anc_core,bench_anneal_start_ns,12451
 anc_core,bench_iteration_cycles,7
-anc_core,cell_area_um2,3008.99
+anc_core,cell_area_um2,2981.9
 anc_core,core_area_um2,175247
 anc_core,die_area_um2,175247
-anc_core,excepted_endpoints,204
+anc_core,excepted_endpoints,208
 anc_core,exceptions,13
-anc_core,hold_slack_ns,0.007628
+anc_core,hold_slack_ns,0.000822
 anc_core,max_delays_ns,1.176
 anc_core,period_ns,1.176
-anc_core,power_mw,254.409
-anc_core,setup_slack_ns,0.176828
+anc_core,power_mw,254.478
+anc_core,setup_slack_ns,0.143367
 anc_core,synth_cells,15888
 anc_core,timed_endpoints,22508
-anc_core,wire_length_um,388086
+anc_core,wire_length_um,387093
 anc_partition,bench_anneal_end_ns,21012
 anc_partition,bench_anneal_start_ns,12451
 anc_partition,bench_iteration_cycles,7

@@ -90,10 +90,19 @@ proc check_annotation {} {
 
 # Port slack under the constraints in force, the figure that the source and the generated SDC
 # must share. An unconstrained side reads INF.
+# A port that reaches no instance pin, such as an address bit that the core does not decode,
+# reads the slack of its own port delay alone on the layout, with no path behind it, and has no
+# arc in the Liberty view: it is written as untimed
 proc port_slacks {} {
+  set block [ord::get_db_block]
   set rows {}
   foreach port [get_ports *] {
     set row [list [get_full_name $port]]
+    set term [$block findBTerm [get_full_name $port]]
+    if {$term ne "NULL" && ([$term getNet] eq "NULL" || [llength [[$term getNet] getITerms]] == 0)} {
+      lappend rows [concat $row INF INF]
+      continue
+    }
     foreach side {max min} {
       set slack [get_property $port slack_$side]
       if {[string match -nocase *inf* $slack] || abs($slack) > 1e20} {

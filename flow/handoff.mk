@@ -84,31 +84,50 @@ handoff-spef:
 
 # LIBERTY
 # One corner to a session, each with the kit's libraries of that corner, the macros' views and
-# the block's view of the same corner. The constraints lose set_driving_cell, whose cell
-# write_timing_model would count into every arc.
+# the block's view of the same corner, reading the func constraints as the flow reads them, with
+# the test pins free. The constraints lose set_driving_cell, whose cell write_timing_model would
+# count into every arc. With the test pins held by case analysis the writer leaves out nearly
+# every arc, so each mode's view is then written from that view of all modes by
+# scripts/handoff/mode_view.py: the func view without the timing groups against the scan clock,
+# the test view (shift and capture) without those against the functional clocks.
 HANDOFF_TIMING_SDC = $(HANDOFF_WORK)/$(HANDOFF_DESIGN).timing.sdc
+HANDOFF_FUNC_CLOCKS ?= clk reg_clk
+HANDOFF_TEST_CLOCKS ?= scan_clk
+handoff_view_mode = $(if $(filter func,$(1)),func,test)
+handoff_view = $(HANDOFF_OUT)/lib/$(HANDOFF_DESIGN)_$(2).$(call handoff_view_mode,$(1)).lib
+handoff_full_view = $(HANDOFF_WORK)/lib/$(HANDOFF_DESIGN)_$(1).lib
 handoff_block_lib = $(if $(HANDOFF_BLOCK),$(HANDOFF_BLOCK_RESULTS)/$(HANDOFF_BLOCK)_$(1).lib)
 
 # The block's abstract is written from its newest database, which must be the final one here
 handoff_newer = @for file in $(1); do test $$file -nt $(2) || { echo "HANDOFF FAIL: $$file is older than $(2)" >&2; exit 1; }; done
 
 handoff_liberty = $(call handoff_run,$(HANDOFF_CONFIG),handoff_timing.tcl,timing_$(1), \
-	VIEW_DESIGN=$(HANDOFF_DESIGN) VIEW_CORNER=$(1) VIEW_KIT_CORNER=$(2) \
+	VIEW_DESIGN=$(HANDOFF_DESIGN) VIEW_MODE=all VIEW_CORNER=$(1) VIEW_KIT_CORNER=$(2) \
 	VIEW_ODB=$(abspath $(HANDOFF_ODB)) \
 	VIEW_SDC=$(abspath $(HANDOFF_TIMING_SDC)) \
 	VIEW_SPEF=$(abspath $(HANDOFF_OUT)/spef/$(HANDOFF_DESIGN).spef) \
 	VIEW_LIBRARIES="$(abspath $(HANDOFF_MACRO_LIBS) $(call handoff_block_lib,$(1)))" \
-	VIEW_LIB=$(abspath $(HANDOFF_OUT)/lib/$(HANDOFF_DESIGN)_$(1).lib))
+	VIEW_LIB=$(abspath $(call handoff_full_view,$(1))))
+
+# Arguments: corner, the mode's view (func or test), the mode's clocks, the other clocks
+handoff_mode_view = $(PYTHON) scripts/handoff/mode_view.py $(call handoff_full_view,$(1)) \
+	$(HANDOFF_OUT)/lib/$(HANDOFF_DESIGN)_$(1).$(2).lib --library $(HANDOFF_DESIGN)_$(1)_$(2) \
+	$(addprefix --keep ,$(3)) $(addprefix --drop ,$(filter-out $(3),$(4)))
+
+define handoff_liberty_corner
+	$(call handoff_liberty,$(1),$(call handoff_kit_corner,$(1)))
+	$(call handoff_mode_view,$(1),func,$(HANDOFF_FUNC_CLOCKS),$(HANDOFF_TEST_CLOCKS))
+	$(call handoff_mode_view,$(1),test,$(HANDOFF_TEST_CLOCKS),$(HANDOFF_FUNC_CLOCKS))
+
+endef
 
 handoff-liberty: handoff-spef
 	$(call handoff_need,$(HANDOFF_ODB) $(HANDOFF_CONSTRAINTS).func.sdc $(HANDOFF_MACRO_LIBS) \
 		$(foreach corner,slow fast typ,$(call handoff_block_lib,$(corner))))
 	$(if $(HANDOFF_BLOCK),$(call handoff_newer,$(foreach corner,slow fast typ,$(call handoff_block_lib,$(corner))),$(HANDOFF_BLOCK_ODB)))
-	mkdir -p $(HANDOFF_OUT)/lib $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_OUT)/lib $(HANDOFF_WORK)/lib
 	sed -e '/set_driving_cell/d' $(HANDOFF_CONSTRAINTS).func.sdc > $(HANDOFF_TIMING_SDC)
-	$(call handoff_liberty,slow,WC)
-	$(call handoff_liberty,fast,BC)
-	$(call handoff_liberty,typ,TC)
+	$(foreach corner,slow fast typ,$(call handoff_liberty_corner,$(corner)))
 
 # NETLISTS
 handoff_netlist = grep -q '^module $(1)\b' $(2) || { echo "HANDOFF FAIL: $(2) defines no module $(1)" >&2; exit 1; }; \
@@ -179,15 +198,24 @@ handoff_sta = $(2) $(HANDOFF_STA) -exit -no_splash -threads $(HANDOFF_THREADS) f
 	status=$$?; cat $(3).log; exit $$status
 
 # The slow corner's view judges setup and the fast corner's hold, so both are read; the bad
-# inputs are read at HANDOFF_CHECK_CORNER
+# inputs are read at HANDOFF_CHECK_CORNER. A port's slack against the view must lie within
+# HANDOFF_AGREEMENT ps of its slack on the layout: the views read up to about 70 ps away from
+# the layout in the run of record (doc/handoff.rst, section Limits of the views), while a view
+# written or read with the wrong clocks or mode is hundreds of ps away.
 HANDOFF_CHECK_CORNERS ?= slow fast
+HANDOFF_AGREEMENT ?= 100
+# Ports compared for being timed only. rst_n and reg_rst_n carry a maximum delay that ignores
+# the clock latency in func, to their first synchronizer stage; the view's check arcs hold the
+# latency, so it reads them 280 to 390 ps better than the layout (run of record, FF and SS).
+HANDOFF_AGREEMENT_EXCEPT ?= rst_n reg_rst_n
 
 # Arguments: mode, SDC file, log, corner (HANDOFF_CHECK_CORNER when empty)
 handoff_check_corner = $(or $(1),$(HANDOFF_CHECK_CORNER))
 handoff_sdc_check = $(call handoff_sta,handoff_sdc_check.tcl,CHECK_DESIGN=$(HANDOFF_DESIGN) \
 	CHECK_CORNER=$(call handoff_check_corner,$(4)) CHECK_MODE=$(1) CHECK_SDC=$(2) CHECK_WORK=$(HANDOFF_CHECK_WORK) \
 	CHECK_SUPPLIES="$(HANDOFF_SUPPLIES)" CHECK_SLACKS=$(call handoff_slacks,$(1),$(call handoff_check_corner,$(4))) \
-	CHECK_LIB=$(HANDOFF_OUT)/lib/$(HANDOFF_DESIGN)_$(call handoff_check_corner,$(4)).lib,$(3))
+	CHECK_LIB=$(call handoff_view,$(1),$(call handoff_check_corner,$(4))) CHECK_AGREEMENT=$(HANDOFF_AGREEMENT) \
+	CHECK_AGREEMENT_EXCEPT="$(HANDOFF_AGREEMENT_EXCEPT)",$(3))
 
 # Arguments: mode, corner
 define handoff_sdc_check_mode
@@ -196,8 +224,8 @@ define handoff_sdc_check_mode
 endef
 
 handoff-sdc-check:
-	$(call handoff_need,$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_OUT)/lib/$(HANDOFF_DESIGN)_$(corner).lib \
-		$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_file,$(mode),$(corner)))))
+	$(call handoff_need,$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+		$(call handoff_view,$(mode),$(corner)) $(call handoff_sdc_file,$(mode),$(corner)))))
 	mkdir -p $(HANDOFF_CHECK_WORK)
 	$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_check_mode,$(mode),$(corner))))
 
@@ -211,21 +239,21 @@ HANDOFF_CHAIN_WORK = $(HANDOFF_WORK)/chain
 
 # Arguments: corner, log
 handoff_chain = $(call handoff_sta,handoff_chain.tcl,CHAIN_DESIGN=$(HANDOFF_DESIGN) CHAIN_CORNER=$(1) \
-	CHAIN_LIB=$(HANDOFF_OUT)/lib/$(HANDOFF_DESIGN)_$(1).lib CHAIN_SDC=$(call handoff_sdc_file,func,$(1)) \
+	CHAIN_LIB=$(call handoff_view,func,$(1)) CHAIN_SDC=$(call handoff_sdc_file,func,$(1)) \
 	CHAIN_PINS=$(HANDOFF_OUT)/$(HANDOFF_DESIGN).pins.rst CHAIN_PITCH=$(HANDOFF_CHAIN_PITCH) \
 	CHAIN_LAYER=$(HANDOFF_CHAIN_LAYER) CHAIN_SUPPLIES="$(HANDOFF_SUPPLIES)" \
 	CHAIN_CLOCK=$(HANDOFF_CHAIN_CLOCK) CHAIN_WORK=$(HANDOFF_CHAIN_WORK)/$(1),$(2))
 
 handoff-chain:
 	$(call handoff_need,$(HANDOFF_OUT)/$(HANDOFF_DESIGN).pins.rst \
-		$(foreach corner,slow fast,$(HANDOFF_OUT)/lib/$(HANDOFF_DESIGN)_$(corner).lib $(call handoff_sdc_file,func,$(corner))))
+		$(foreach corner,slow fast,$(call handoff_view,func,$(corner)) $(call handoff_sdc_file,func,$(corner))))
 	mkdir -p $(HANDOFF_CHAIN_WORK)
 	$(call handoff_chain,slow,$(HANDOFF_CHAIN_WORK)/slow)
 	$(call handoff_chain,fast,$(HANDOFF_CHAIN_WORK)/fast)
 
 # BAD INPUTS
-# The GDS check must fail on the merged GDS with the block's cell emptied, and extraction on a
-# database without detailed routing
+# The GDS check must fail on the merged GDS with the block's cell emptied, extraction on a
+# database without detailed routing, and the mode view on a view that is already the func view
 .PHONY: handoff-fail
 handoff-fail:
 	$(call handoff_need,$(HANDOFF_GDS) $(PARTITION_RESULTS)/3_place.odb)
@@ -237,11 +265,16 @@ handoff-fail:
 	! $(call handoff_run,$(PARTITION_CONFIG),handoff_extract.tcl,extract_unrouted, \
 		VIEW_ODB=$(abspath $(PARTITION_RESULTS)/3_place.odb) VIEW_SPEF=$(abspath $(HANDOFF_WORK)/unrouted.spef))
 	grep 'has no detailed routing' $(HANDOFF_WORK)/logs/asap7/anc_partition/base/extract_unrouted.log
+	! $(PYTHON) scripts/handoff/mode_view.py $(call handoff_view,func,$(HANDOFF_CHECK_CORNER)) $(HANDOFF_WORK)/func_again.lib \
+		--library again $(addprefix --keep ,$(HANDOFF_FUNC_CLOCKS)) $(addprefix --drop ,$(filter-out $(HANDOFF_FUNC_CLOCKS),$(HANDOFF_TEST_CLOCKS))) \
+		> $(HANDOFF_WORK)/func_again.log
+	grep -m1 'MODE VIEW FAIL' $(HANDOFF_WORK)/func_again.log
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-fail-sdc
 
 # The constraint generator must fail on the top's placed database read with the final SPEF, the
 # comparison on a generated file with one delay moved, the Liberty check on each fault that
-# tests/cases/handoff/bad_sdc.py writes, and the chain check at a pitch 1 mm too wide
+# tests/cases/handoff/bad_sdc.py writes (with ideal clocks, through the agreement bound), and the
+# chain check at a pitch 1 mm too wide
 HANDOFF_BAD = $(HANDOFF_WORK)/bad
 HANDOFF_LOGS = $(HANDOFF_WORK)/logs/asap7/$(HANDOFF_DESIGN)/base
 
@@ -262,5 +295,7 @@ handoff-fail-sdc:
 	grep -m1 "Warning.*not found" $(HANDOFF_BAD)/sram_derate.log
 	! ($(call handoff_sdc_check,func,$(HANDOFF_BAD)/unconstrained_output.sdc,$(HANDOFF_BAD)/unconstrained_output))
 	grep -m1 'output stream_out_data.* is an unconstrained endpoint' $(HANDOFF_BAD)/unconstrained_output.log
+	! ($(call handoff_sdc_check,func,$(HANDOFF_BAD)/ideal_clock.sdc,$(HANDOFF_BAD)/ideal_clock))
+	grep -m1 'ps apart' $(HANDOFF_BAD)/ideal_clock.log
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f tests/cases/handoff/chain_far.mk handoff-chain
 	grep -m1 "FAIL copy-to-copy setup" $(HANDOFF_BAD)/chain/slow.log

@@ -9,6 +9,14 @@ set sdc $::env(CHECK_SDC)
 set work $::env(CHECK_WORK)
 set supplies $::env(CHECK_SUPPLIES)
 set slack_table $::env(CHECK_SLACKS)
+# The largest difference in ps allowed between a port's slack against the view and on the layout
+set agreement $::env(CHECK_AGREEMENT)
+if {![string is double -strict $agreement] || $agreement <= 0} {
+  puts "HANDOFF SDC CHECK FAIL: CHECK_AGREEMENT is not a positive number of ps: $agreement"
+  exit 1
+}
+# Ports whose constraint the view cannot hold, compared for being timed only
+set loose [expr {[info exists ::env(CHECK_AGREEMENT_EXCEPT)] ? $::env(CHECK_AGREEMENT_EXCEPT) : ""}]
 foreach file [list $view $sdc $slack_table] {
   if {![file readable $file]} {
     puts "HANDOFF SDC CHECK FAIL: cannot read $file"
@@ -133,6 +141,10 @@ if {!$failed} {
         continue
       }
       set difference [expr {$on_view - $on_layout}]
+      if {abs($difference) > $agreement && $name ni $loose} {
+        lappend problems [format "port %s: %s slack %.1f ps against the view and %.1f ps on the layout, %.1f ps apart (at most %s)" \
+          $name $check $on_view $on_layout [expr {abs($difference)}] $agreement]
+      }
       if {abs($difference) > abs([lindex $widest 0])} {
         set widest [list $difference $name $check]
       }
@@ -157,8 +169,11 @@ if {!$failed} {
   }
 }
 
-foreach problem $problems {
+foreach problem [lrange $problems 0 29] {
   puts "Hand-off SDC check $mode $corner: $problem"
+}
+if {[llength $problems] > 30} {
+  puts "Hand-off SDC check $mode $corner: and [expr {[llength $problems] - 30}] more problems"
 }
 if {[llength $problems]} {
   puts "HANDOFF SDC CHECK FAIL: [file tail $sdc] against [file tail $view], [llength $problems] problems"

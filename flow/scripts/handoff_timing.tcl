@@ -1,5 +1,7 @@
-# One corner per session: with several loaded, the fast view takes the slow clock to output
+# One corner per session: with several loaded, the fast view takes the slow clock to output. The
+# view holds every mode's arcs; scripts/handoff/mode_view.py writes each mode's view from it.
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 set design $::env(VIEW_DESIGN)
 set libraries [concat $::env($::env(VIEW_KIT_CORNER)_NLDM_LIB_FILES) $::env(VIEW_LIBRARIES)]
 foreach file [list $::env(VIEW_ODB) $::env(VIEW_SDC) $::env(VIEW_SPEF) {*}$libraries] {
@@ -35,7 +37,7 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 # VIEW
-puts [format "Hand-off %s at %s from %s and %s: setup %.1f ps, hold %.1f ps" $design $corner \
+puts [format "Hand-off %s, %s at %s from %s and %s: setup %.1f ps, hold %.1f ps" $design $mode $corner \
   [file tail $::env(VIEW_ODB)] [file tail $::env(VIEW_SPEF)] \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-write_timing_model -library_name ${design}_$corner $::env(VIEW_LIB)
+write_timing_model -library_name ${design}_${corner}_$mode $::env(VIEW_LIB)

@@ -42,11 +42,20 @@ def shifted_input(lines):
     raise StopIteration
 
 
+def ideal_clock(lines):
+    """The clocks left ideal, so that the view's arcs lose the core's clock latency."""
+    kept = [line for line in lines if line.strip() != "set_propagated_clock [all_clocks]"]
+    if len(kept) == len(lines):
+        raise StopIteration
+    return kept
+
+
 CASES = {
     "sign_off_call": sign_off_call,
     "sram_derate": sram_derate,
     "unconstrained_output": unconstrained_output,
     "shifted_input": shifted_input,
+    "ideal_clock": ideal_clock,
 }
 
 

@@ -27,7 +27,7 @@ ci:
 	@echo "CI PASS"
 
 ci-model:
-	$(PYTHON) -m pytest -q model
+	$(PYTHON) -m pytest -q model scripts/handoff
 
 ci-function: ci-function-core ci-function-partition
 

@@ -99,7 +99,8 @@ if {!$failed} {
   set rows [split [read $file] \n]
   close $file
   # A clock port's slack on the layout is that of the core's inner paths, which the view holds
-  # inside its arcs, so clock ports are compared for being timed only
+  # inside its arcs, so clock ports are compared for being timed only, as are the ports of
+  # CHECK_AGREEMENT_EXCEPT
   set clock_ports {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -131,7 +132,7 @@ if {!$failed} {
     if {[string match -nocase *inf* $view_max] && [string match -nocase *inf* $view_min]} {
       lappend problems "port $name is timed on the layout (setup $layout_max ps, hold $layout_min ps) but not against the view"
     }
-    if {$name in $clock_ports} {
+    if {$name in $clock_ports || $name in $loose} {
       continue
     }
     # The difference per direction and check: above zero the view reads more slack than the layout
@@ -141,7 +142,7 @@ if {!$failed} {
         continue
       }
       set difference [expr {$on_view - $on_layout}]
-      if {abs($difference) > $agreement && $name ni $loose} {
+      if {abs($difference) > $agreement} {
         lappend problems [format "port %s: %s slack %.1f ps against the view and %.1f ps on the layout, %.1f ps apart (at most %s)" \
           $name $check $on_view $on_layout [expr {abs($difference)}] $agreement]
       }

@@ -89,8 +89,7 @@ their plusargs (``test=NAME``).
        more, against a requirement set at SS.
      - The power corner is SS at both levels. The shift IR script uses SS too.
      - sign-off ``ir`` at both levels; ``make report-shift-ir-partition``
-       and ``-core`` (run of record: partition p8 in runs/011; the top's
-       figures are still t7's)
+       and ``-core`` (run of record, p8 and t8, in runs/011)
    * - R10
      - medium
      - With alternating bumps at 50 um each rail has one bump per 5,185 um2,
@@ -99,9 +98,9 @@ their plusargs (``test=NAME``).
      - The IR share is 2.1% for the top and 0.3% for each partition. Each bump
        is modelled as source points on the M9 straps under its pad, and the M8
        and M9 straps are sized from this case.
-     - sign-off ``ir`` at both levels (p8 in runs/011; the top's figure is
-       still t7's); the top grid's derivation in the specification (section
-       Power grid)
+     - sign-off ``ir`` at both levels (p8 and t8 in runs/011: 0.249% and
+       1.749% at worst); the top grid's derivation in the specification
+       (section Power grid)
    * - R11
      - medium
      - The cell limits (52,000 and 24,000) are twice the estimates, so the size
@@ -110,7 +109,7 @@ their plusargs (``test=NAME``).
        by 53% utilization and by the die area that joins the limits at RTL
        freeze.
      - cell counts in the run records and the specification's corrected
-       size (section Size); p8 in runs/011
+       size (section Size); p8 and t8 in runs/011
    * - R12
      - medium
      - The macro band fixes the partition width, so with a fixed spine the

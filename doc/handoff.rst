@@ -9,10 +9,10 @@ integration notes (*Nueces-ANC integration notes*) describe. ``make
 handoff`` collects the views from the final results of both levels into
 ``build/handoff/anc_core/``.
 
-This document is the plan of the views and of the figures that go with
-them. The run of record builds both levels from a clean checkout to their
-final databases and runs sign-off on them. Its figures go into the tables
-below, where every cell marked "to come" is filled from that run.
+This document describes the views, how they are built and checked, and
+the figures that go with them. Every figure comes from the run of record
+(runs/011), which built both levels from a clean checkout to their final
+databases, signed both off, and built the views from those databases.
 
 Views
 -----
@@ -24,9 +24,13 @@ file                              contents
                                   ``anc_partition`` cell of its four instances
 ``lef/anc_core.lef``              the abstract: outline, signal and supply pins, and every layer that
                                   the core uses blocked over its whole area
-``lib/anc_core_slow.lib``         timing model at SS, 0.63 V, 100 C
-``lib/anc_core_fast.lib``         timing model at FF, 0.77 V, 0 C
-``lib/anc_core_typ.lib``          timing model at TT, 0.70 V, 25 C
+``lib/anc_core_slow.func.lib``    timing model of func at SS, 0.63 V, 100 C, arcs against clk and
+                                  reg_clk
+``lib/anc_core_slow.test.lib``    timing model of shift and capture at SS, arcs against scan_clk
+``lib/anc_core_fast.func.lib``,   the same at FF, 0.77 V, 0 C
+``lib/anc_core_fast.test.lib``
+``lib/anc_core_typ.func.lib``,    the same at TT, 0.70 V, 25 C
+``lib/anc_core_typ.test.lib``
 ``netlist/anc_core.v``            the top's final netlist, with the partitions as instances of
                                   ``anc_partition``
 ``netlist/anc_partition.v``       the partition's final netlist
@@ -72,8 +76,16 @@ missing input.
   the func constraints without ``set_driving_cell``, because the timing
   model would count the clock port's driving cell into every arc. The arcs
   carry no derate (``write_timing_model`` gave the same arcs with and
-  without the 5% derates on a scratch design), so a chip session that reads
-  the hand-off SDC applies its derates to them once.
+  without the 5% derates on a scratch design and again on p8's slow view),
+  so a chip session that reads the hand-off SDC applies its derates to
+  them once. That view holds every mode's arcs, since the test pins are
+  free in the flow's constraints. Held by case analysis in the writer's
+  session instead, they made it leave out nearly every arc (t8 at FF: 10
+  timing groups of about 1,200). ``scripts/handoff/mode_view.py`` therefore
+  writes each mode's view from the view of all modes: the func view keeps
+  the timing groups against clk and reg_clk, and the test view, read in
+  shift and capture, those against scan_clk. Each fails unless it removes
+  groups and keeps some of its own clocks.
 - SDC: the block's constraints count each port budget from the mean clock
   arrival at the top's registers, which sign-off's ``at_mean_arrival``
   finds on the layout as a reference register. ``flow/scripts/handoff_sdc.tcl``
@@ -107,7 +119,16 @@ missing input.
   an object that matches nothing, on an input that has no input delay, no
   case value and no timed path, on an output that is an unconstrained
   endpoint, and on a port that the constraints time on the layout, as the
-  comparison's slack table records, but not against the view. It also prints,
+  comparison's slack table records, but not against the view, and on a
+  port whose slack against the view lies more than 100 ps from its slack on
+  the layout (``HANDOFF_AGREEMENT``). The views read within 70 ps of the
+  layout in the run of record, while a view or SDC with the wrong clocks is
+  hundreds of ps away. rst_n and reg_rst_n are compared for being timed
+  only, in every mode: in func they carry a maximum delay to their first synchronizer
+  stage that ignores the clock latency, which the view's check arcs hold,
+  so the view reads them 282 to 623 ps better than the layout. A port
+  that reaches no instance pin, such as an address bit that the core does
+  not decode, is untimed in the slack table. It also prints,
   for inputs and outputs and for setup and hold apart, the range of each
   port's slack against the view less its slack on the layout; the clock
   ports are left out of that range, since their slack on the layout is that
@@ -138,6 +159,9 @@ func SDC with the SRAM derate      SDC check: warning, the cell matches nothing
 unguarded
 func SDC without the stream        SDC check: unconstrained endpoints
 output delays
+func SDC without                   SDC check: port slack more than 100 ps from the layout's
+``set_propagated_clock``
+the func view, split again         ``scripts/handoff/mode_view.py``: no arc against scan_clk
 a copy pitch of 1,550 um           chain check: setup at SS
 =================================  ===========================================================
 
@@ -147,6 +171,8 @@ steps can run on another level or database.
 Figures of the run of record
 ----------------------------
 
+Every figure below comes from the run of record (runs/011): the partition
+p8 and the top t8, with the hand-off built from their final databases.
 Each table gives the make target that produces its figures. Sign-off's
 figures are also recorded in ``runs/signoff.csv``.
 
@@ -155,71 +181,95 @@ Timing
 
 Worst slack in ps, with extracted parasitics and 5% OCV. The partition and
 the top come from sign-off, which times every mode at every corner on each
-level's flat layout (``make signoff-partition``, ``make signoff-core``; both
-run in ``make signoff``). Flat timing across both levels comes from ``make
-report-flat``, which reads both final netlists and SPEF files with the func
-constraints at SS and FF only, so its shift, capture and TT cells have no
-target yet.
+level's layout, one corner at a time (``make signoff-partition``, ``make
+signoff-core``; both run in ``make signoff``). Flat timing across both
+levels comes from ``make report-flat``, which reads both final netlists,
+the top's SPEF and the partition's SPEF for each of its four copies, with
+the top's constraints of each mode, one mode and corner to an sta session.
 
-=========  =======  ========  ========  ========  ========  =======  =======  =======
-level      mode     target    setup SS  setup TT  setup FF  hold SS  hold TT  hold FF
-=========  =======  ========  ========  ========  ========  =======  =======  =======
-partition  func     sign-off  to come   to come   to come   to come  to come  to come
-partition  shift    sign-off  to come   to come   to come   to come  to come  to come
-partition  capture  sign-off  to come   to come   to come   to come  to come  to come
-top        func     sign-off  to come   to come   to come   to come  to come  to come
-top        shift    sign-off  to come   to come   to come   to come  to come  to come
-top        capture  sign-off  to come   to come   to come   to come  to come  to come
-flat       func     report    to come   none      to come   to come  none     to come
-flat       shift    none      none      none      none      none     none     none
-flat       capture  none      none      none      none      none     none     none
-=========  =======  ========  ========  ========  ========  =======  =======  =======
+=========  =======  ==========  ========  ========  ========  =======  =======  =======
+level      mode     source      setup SS  setup TT  setup FF  hold SS  hold TT  hold FF
+=========  =======  ==========  ========  ========  ========  =======  =======  =======
+partition  func     sign-off    +18.9     +225.2    +251.5    +20.0    +10.9    +5.2
+partition  shift    sign-off    +771.5    +891.2    +961.6    +20.0    +10.9    +5.2
+partition  capture  sign-off    +771.5    +891.2    +961.6    +20.0    +10.9    +5.2
+top        func     sign-off    +143.4    +400.9    +467.1    +0.9     +1.3     +0.8
+top        shift    sign-off    +483.6    +637.9    +728.2    +0.9     +1.3     +0.8
+top        capture  sign-off    +483.6    +637.9    +728.2    +0.9     +1.3     +0.8
+flat       func     report      +18.9     +287.2    +426.0    +0.9     +1.3     +0.8
+flat       shift    report      +505.3    +638.6    +720.8    +0.9     +1.3     +0.8
+flat       capture  report      +505.3    +638.6    +720.8    +0.9     +1.3     +0.8
+=========  =======  ==========  ========  ========  ========  =======  =======  =======
+
+The worst hold path is the top's own at every corner, in every mode and
+flat alike: the flat sessions read the same +0.9, +1.3 and +0.8 ps as the
+top's sign-off, so no path across the partition boundary is worse than the
+top's own. Flat setup at SS is the partition's +18.9 ps.
 
 The chip-level figures come from the hand-off's own checks:
 
-==============================================  =======  ========================
-figure                                          value    target
-==============================================  =======  ========================
-copy-to-copy setup at SS, 550 um pitch          to come  ``make handoff-chain``
-copy-to-copy hold at FF, 550 um pitch           to come  ``make handoff-chain``
-length of the copy-to-copy links                to come  ``make handoff-chain``
-insertion delay at the stream registers, SS     to come  ``make report-clock``
-mean arrival of clk at the top's registers,     to come  ``make handoff-sdc``
-SS, FF and TT
-==============================================  =======  ========================
+==============================================  ===============  ==========================
+figure                                          value            source
+==============================================  ===============  ==========================
+copy-to-copy setup at SS, 550 um pitch          +549.9 ps        ``make handoff-chain``
+copy-to-copy hold at FF, 550 um pitch           +153.9 ps        ``make handoff-chain``
+length of the 130 copy-to-copy links            20.7 to 22.6 um  ``make handoff-chain``
+insertion delay at the stream registers, SS     329.2 ps at the  ``make report-clock``
+                                                latest, mean
+                                                303.0 ps
+mean arrival of clk at the top's registers      574.3 ps SS,     ``make handoff-sdc``
+                                                419.7 ps TT,
+                                                335.5 ps FF
+==============================================  ===============  ==========================
+
+Both chain figures come from the func views, whose hold reads at most
+34.0 ps better than the layout at an output and 20.8 ps at an input at FF
+(see Limits of the views), so the copy-to-copy hold on the layout is at
+least +99 ps.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
-Worst static drop as a share of 0.63 V at SS, 100 C. The specification's
-limit is 3% per rail at 1.25 times the workload power, shared as 2.1% for
-the top and 0.3% for each partition at 1.0 times, and the drops of the two
-levels add.
+Worst static drop as a share of 0.63 V at SS, 100 C, with the supplies
+entering at the bumps (the top, 270 source points under its 60 bumps) or at
+the partition's M6 pins (the partition). The specification's limit is 3%
+per rail at 1.25 times the workload power, shared as 2.1% for the top and
+0.3% for each partition at 1.0 times, and the drops of the two levels add.
+The 1.25 times rows of the anneal workload are 1.25 times sign-off's figure,
+since a static drop scales with the currents; the shift script computes
+both factors.
 
 ========  ====  ======  =========  =======  =======  =======
 workload  rail  factor  partition  top      sum      limit
 ========  ====  ======  =========  =======  =======  =======
-anneal    VDD   1.0     to come    to come  to come  2.4%
-anneal    VDD   1.25    to come    to come  to come  3.0%
-anneal    VSS   1.0     to come    to come  to come  2.4%
-anneal    VSS   1.25    to come    to come  to come  3.0%
-shift     VDD   1.0     to come    to come  to come  2.4%
-shift     VDD   1.25    to come    to come  to come  3.0%
-shift     VSS   1.0     to come    to come  to come  2.4%
-shift     VSS   1.25    to come    to come  to come  3.0%
+anneal    VDD   1.0     0.249%     1.725%   1.974%   2.4%
+anneal    VDD   1.25    0.311%     2.156%   2.467%   3.0%
+anneal    VSS   1.0     0.248%     1.749%   1.997%   2.4%
+anneal    VSS   1.25    0.310%     2.186%   2.496%   3.0%
+shift     VDD   1.0     0.116%     1.127%   1.243%   2.4%
+shift     VDD   1.25    0.144%     1.408%   1.552%   3.0%
+shift     VSS   1.0     0.113%     1.030%   1.143%   2.4%
+shift     VSS   1.25    0.141%     1.289%   1.430%   3.0%
 ========  ====  ======  =========  =======  =======  =======
 
-- Anneal: the activity of the bench's ``workload`` test, a high-temperature
-  anneal that accepts a flip in every iteration, between its
-  ``anneal_start_ns`` and ``anneal_end_ns`` marks, with 4 mW for every
-  256x128 SRAM and 1.5 mW for every 256x32. Sign-off's IR check measures it
-  at 1.0 times on each level (``make signoff-partition``, ``make
-  signoff-core``). The 1.25 times row is 1.25 times that figure, since a
-  static drop scales with the currents.
-- Shift: the activity of the staggered shift simulation on the final
-  netlists, in the window after the longest chain has filled, so that every
-  flop shifts random data. ``make report-shift-ir-partition`` and ``make
-  report-shift-ir-core`` give both factors.
+Activity sources:
+
+- Anneal: sign-off's power and IR checks on the bench's ``workload`` test,
+  a high-temperature anneal that accepts a flip in every iteration, from
+  12,451 to 21,012 ns of its 22,492 ns run, with activity on 100% of the
+  pins (204,485 at the partition, 66,907 at the top, each partition copy
+  counted with its own run's 60.27 mW). The SRAMs take 4 mW for each
+  256x128 and 1.5 mW for each 256x32. The activity comes from a simulation
+  without cell delays, so glitch power is left out.
+- Shift: the staggered shift simulation of the final netlists (``make
+  report-shift-ir-partition``, ``make report-shift-ir-core``), 900 random
+  steps of five scan_clk cycles, of which the steps after the longest chain
+  has filled are kept: at the partition 421 steps from 18,367.5 to
+  23,630.0 ns with activity on 100% of 205,191 pins, at the core 322 steps
+  from 22,080.0 to 26,105.0 ns with activity on 99.5% of the top's 67,533
+  pins (360 unannotated) and 100% of each partition copy's, each copy's
+  power worked out in a session of its own. The SRAMs take the same fixed
+  power as in the anneal workload.
 
 Hold cells
 ~~~~~~~~~~
@@ -228,14 +278,14 @@ Hold cells as a share of standard-cell area, limit under 8% in func and in
 shift (``make report-hold``). One flow constraint file repairs hold for both
 modes together and the database does not record the mode that a buffer was
 added for, so the total stands for both, and the split by the pins that the
-cells drive is a guide.
+cells drive is a guide (a cell that leads to both counts in both).
 
-=========  =========  ==========================  ==========================
-level      total      leading to functional pins  leading to scan inputs
-=========  =========  ==========================  ==========================
-partition  to come    to come                     to come
-top        to come    to come                     to come
-=========  =========  ==========================  ==========================
+=========  ==============================  ==========================  ==========================
+level      total                           leading to functional pins  leading to scan inputs
+=========  ==============================  ==========================  ==========================
+partition  3.15% (3,084 cells, 224.8 um2)  1.57%                       1.58%
+top        4.74% (1,432 cells, 141.3 um2)  3.57%                       1.22%
+=========  ==============================  ==========================  ==========================
 
 Power
 ~~~~~
@@ -243,10 +293,10 @@ Power
 Power in mW at SS with the SRAM figures above.
 
 ========  =========  ==================  =========================
-workload  partition  core, from bumps    target
+workload  partition  core, from bumps    source
 ========  =========  ==================  =========================
-anneal    to come    to come             ``make signoff-partition``, ``make signoff-core``
-shift     to come    to come             ``make report-shift-ir-partition``, ``make report-shift-ir-core``
+anneal    60.27      254.5               sign-off's power check, both levels
+shift     36.5       151.4               ``make report-shift-ir-partition``, ``make report-shift-ir-core``
 ========  =========  ==================  =========================
 
 Limits of the views
@@ -257,21 +307,34 @@ Limits of the views
 - Every view uses the SRAMs' typical model, so timing through the bias and
   schedule SRAMs and through the partitions' coupling SRAMs is an estimate
   at every corner.
-- The Liberty views are written from the func constraints as the flow reads
-  them, with test_mode free, so they hold arcs against clk, reg_clk and
-  scan_clk alike, and no arc depends on a mode. A chip-level timing of one
-  mode reads that mode's SDC, whose case analysis holds the test pins but
-  cannot reach the clock muxes inside the cell. In func the SDC still
-  declares scan_clk, so a chip session must keep scan_clk apart from clk and
-  reg_clk at the core's pins, as the flow's logically exclusive clock groups
-  do. On the scratch design below the func check read the setup slack of
-  reg_addr[31] 2.5 ns lower against the view than on the layout, through an
-  arc against scan_clk. ``make handoff-chain`` therefore judges only paths
-  that clk launches and captures.
-- Flat timing across both levels has a target for func at SS and FF only.
-- The constraint generator, its comparison, both chip-level checks and
-  ``make handoff-fail-sdc`` have been run on a small routed design of our
-  own with the core's ports (a 110 x 70 um stand-in, kept outside the
-  repository), where every generated file timed all 432 ports as its source
-  at every corner and each bad input failed as listed. They have not run on
-  the core, which has no final database until the run of record ends.
+- The func view holds no arc against scan_clk and the test view none
+  against clk or reg_clk, but neither depends on scan_en: the test view
+  serves shift and capture alike, with the worse of the scan and the
+  functional path into each flop. Case analysis in a chip session cannot
+  reach the clock muxes inside the cell.
+- The views are not OCV-aware. ``write_timing_model`` writes one table per
+  arc without derates, and the chip's SDC derates the cell's output arcs
+  like any cell. Against the layout, port slack read from the views
+  differs as below (``make handoff-sdc-check``, the run of record's t8;
+  above zero the view reads more slack than the layout):
+
+  ======  =========  ================  ================  ================  ================
+  corner  view       output setup ps   output hold ps    input setup ps    input hold ps
+  ======  =========  ================  ================  ================  ================
+  SS      func       -39.5 to -3.4      +34.0 to +66.7    +22.0 to +48.8    +7.0 to +36.7
+  SS      test       -32.8 to -1.5      +27.3 to +65.6    +18.5 to +61.8    +16.5 to +54.7
+  FF      func       -19.4 to -4.0      +18.9 to +34.0    +15.2 to +27.5    +4.0 to +20.8
+  FF      test       -15.8 to -3.0      +15.5 to +33.7    +13.5 to +39.9    +9.3 to +32.8
+  ======  =========  ================  ================  ================  ================
+
+  Hold read from the views is optimistic by up to the largest figure of
+  its column, so a chip-level timing from the views needs that much hold
+  margin at the core's pins, or the netlists and SPEF of the hand-off,
+  which time the core as sign-off does. The chain check below keeps its
+  margin far above it. rst_n and reg_rst_n are left out of the table (see
+  SDC check); the test view's figures hold for shift and capture alike.
+- The constraint generator, its comparison and both chip-level checks ran
+  on the run of record's final databases (runs/011), and each bad input of
+  ``make handoff-fail`` failed as listed. Before that they ran on p8 alone
+  as a level of its own, and on a small routed stand-in of the core's
+  ports kept outside the repository.

@@ -9,16 +9,17 @@ figures here is in the specification (*Nueces-ANC specification*), and each
 view and figure of the hand-off is described in the hand-off document
 (*Nueces-ANC hand-off*).
 
-Figures marked "(run of record: figure to come)" are measured on the final
-database of the run of record, which is not finished.
+Figures come from the run of record (runs/011): the partition p8 and the
+top t8, with the hand-off built from their final databases.
 
 Views
 -----
 
 ``make handoff`` collects the core's views from the final layouts into
 ``build/handoff/anc_core/`` with a ``manifest.sha256``: GDS with the
-partitions merged, LEF, the pin table, Liberty at SS, FF and TT, both
-levels' netlists and SPEF, and the SDC of each mode at each corner. The SDC
+partitions merged, LEF, the pin table, Liberty views at SS, FF and TT (one for func and one
+for shift and capture at each corner), both levels' netlists and SPEF, and
+the SDC of each mode at each corner. The SDC
 files read without the sign-off command, since the mean clock arrival that
 the port budgets count from is written into them as a number.
 
@@ -105,19 +106,22 @@ Problem stream
 - The stream enters on the west edge and leaves on the east edge within the
   spine, on M4. The pin table (``anc_core.pins.rst``) gives the centre of
   every pin. The pin placer orders each edge on its own, so a link runs the
-  gap plus the height difference of its two pins. The links of two R0
-  copies at the 550 um pitch are (run of record: figure to come) um long.
+  gap plus the height difference of its two pins. The 130 links of two R0
+  copies at the 550 um pitch are 20.7 to 22.6 um long.
 - The budget is 470 ps on each side of the boundary at SS. The constraints
   and sign-off count it from the mean clock arrival of all the top's
   registers, which ``at_mean_arrival`` finds on the layout. The stream port
-  registers have a clock branch of their own about 390 ps ahead of that
-  mean (``signoff/anc_core.toml`` lists them under ``[[timing.offset]]``), so
-  the stream outputs carry hold buffers up to the mean. The hand-off SDC
-  files give the mean as a number at each corner, at SS (run of record:
-  figure to come) ps.
+  registers have a clock branch of their own, 271 ps ahead of that mean at
+  SS (303.0 against 574.3 ps; ``signoff/anc_core.toml`` lists them under
+  ``[[timing.offset]]``), so the stream outputs carry hold buffers up to
+  the mean. The hand-off SDC files give the mean as a number at each
+  corner: 574.3 ps at SS, 419.7 ps at TT and 335.5 ps at FF. A stream
+  output is therefore valid from about the mean to 470 ps before the next
+  edge, both counted at the core's clk pin plus that mean, not from the
+  stream registers' own arrival.
 - The insertion delay at the stream port registers is at most 350 ps at SS,
-  (run of record: figure to come) ps on the final layout (``make
-  report-clock``). It counts from a clock edge at the core's clk pin with no
+  329.2 ps on the final layout at the latest of its 260 registers, which
+  lie within 4.2 ps of their mean of 303.0 ps (``make report-clock``). It counts from a clock edge at the core's clk pin with no
   source latency, the pin driven by BUFx4_ASAP7_75t_R as in the constraints,
   with the 5% late derate. The chip must bring clk to each copy's pin with
   at least that drive, and with its own skew between neighbouring copies
@@ -125,10 +129,11 @@ Problem stream
 - ``make handoff-chain`` times two R0 copies at the 550 um pitch from the
   hand-off Liberty views and the func SDC of their corner, with both clk
   pins on one clock edge and the links on M4 with the kit's resistance and
-  capacitance. Setup at SS: (run of record: figure to come) ps. Hold at FF:
-  (run of record: figure to come) ps. The downstream copy's clk may lag the
-  upstream copy's by up to the hold slack and lead it by up to the setup
-  slack.
+  capacitance. Setup at SS: +549.9 ps. Hold at FF: +153.9 ps. At FF the
+  func view reads hold up to 34.0 ps better than the layout at an output
+  and 20.8 ps at an input (hand-off document, section Limits of the
+  views), so the downstream copy's clk may lag the upstream copy's by up to
+  the hold slack less both, 99 ps, and lead it by up to the setup slack.
 - clk is the only clock that the stream uses. A copy in reset still
   forwards the stream, exactly 4 cycles later.
 - After power-up the loader sends one valid word with last set before the
@@ -143,9 +148,9 @@ Other ports
   both sides of it. Under MX or R180 they face north.
 - reg_clk is asynchronous to clk and scan_clk is used only in test_mode.
   All copies can share each clock. The core's clock muxes are inside its
-  Liberty views, which hold arcs against all three clocks, so a chip-level
-  timing in func keeps scan_clk apart from clk and reg_clk, for example as
-  logically exclusive clock groups.
+  Liberty views, where case analysis on the core's pins cannot reach them,
+  so each corner has a func view with arcs against clk and reg_clk only and
+  a test view, for shift and capture, with arcs against scan_clk only.
 - rst_n and reg_rst_n are asynchronous at the pin and synchronized inside
   each copy, so one chip reset net can feed every copy with no timing to
   clk. The constraints bound only the core's own wire from the pin to the
@@ -189,3 +194,12 @@ The specification's limit is 3% static IR drop per rail at 1.25 times the
 workload power, 2.4% at 1.0 times, shared as 2.1% for the top and 0.3% for
 each partition. It covers the core from the bumps down. The drop in the
 chip's package and bumps is not part of it.
+
+One copy draws 254.5 mW at SS in the anneal workload (sign-off's power
+check on the bench's workload test, with 4 mW for each 256x128 SRAM and
+1.5 mW for each 256x32) and 151.4 mW in the staggered shift (``make
+report-shift-ir-core``), so 16 copies draw about 4.1 W and 2.4 W. Its
+static drop from the bumps down, partition and top added, is 1.97% on VDD
+and 2.00% on VSS at 1.0 times the anneal power, 2.47% and 2.50% at 1.25
+times, and 1.55% and 1.43% at 1.25 times the shift power (hand-off
+document, section Static IR drop).

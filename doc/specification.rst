@@ -334,8 +334,10 @@ buffer's input: hung on the leaf itself, the SRAM's pin and its 40 um of wire
 took the leaf to 61.6 ps of slew at TT (run t6), over the 60 ps limit.
 
 The port budgets count from the mean clock arrival of all the top's
-registers, as sign-off takes it. The stream registers lie about 390 ps ahead
-of that mean, so the stream outputs carry hold buffers up to it, and
+registers, as sign-off takes it. The stream registers lie ahead of that
+mean, by 271 ps at SS in the run of record (303.0 against 574.3 ps, run t8)
+and about 390 ps in run t7, so the stream outputs carry hold buffers up to
+it, and
 ``signoff/anc_core.toml`` lists the stream registers under
 ``[[timing.offset]]`` as clocked apart.
 
@@ -631,7 +633,8 @@ share. The drop follows the partition power at 0.193 mV per mW of each
 partition, so 2.1% holds up to 68 mW a partition, or 36 mW of cells beside
 the SRAMs. Sign-off measured 60.2 mW for a partition running the workload on
 its final layout (run p6), which by this slope gives about 11.7 mV (1.85%) on
-VDD. The top's own run is still to come.
+VDD. The top's sign-off in the run of record (t8, with p8's 60.27 mW a
+partition) measured 10.9 mV (1.725%) on VDD and 11.0 mV (1.749%) on VSS.
 
 The middle-of-pin join concentrates the partition current. Spread evenly
 over the partition's 598 M7 landings, the same currents give 0.81% (VDD) and

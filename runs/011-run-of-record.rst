@@ -200,24 +200,8 @@ sits in ``/var/cache``, with no folder of the locked limits beside it. The
 same two locked files give LOCK PASS in the main checkout. A link beside the
 clone now gives the lock, so the top's sign-off compares it.
 
-Hand-off at the partition level
--------------------------------
-
-While the top routed, ``make handoff`` ran on p8 as its own level
-(``HANDOFF_DESIGN=anc_partition``, no block), to try the new hand-off
-scripts on a full-size database. It passed in 41 minutes with 17 files in
-the manifest. Each generated SDC file timed all 401 ports as its source,
-within 0.05 ps, and each read against the slow Liberty view with no
-warning and no unconstrained port. The timing itself does not agree: against
-the view, func at SS reads setup -622.7 ps and hold -195.9 ps, and a port's
-slack differs from the layout's by up to 525.8 ps. The layout itself reads
-setup -342.7 ps on ports in func at SS with the partition's func
-constraints, which keep the scan budget on scan_in (sign-off reads the
-partition with its func_signoff constraints instead). Neither gap has been
-traced yet, and the hand-off check judges only that the files read cleanly.
-
-Not yet run
------------
+The top's last stages
+---------------------
 
 The ECO stage after fill read the extracted top and found nothing to do,
 so no wire was rerouted::
@@ -231,9 +215,222 @@ flow's own reading (two corners, the flow's constraints); sign-off reads
 each corner alone, and on t7 it read 3 ps more than the flow.
 
 The final report (6 min) and the GDS merge (1 min) then ended the top's
-flow, 1 h 51 min after it was taken up again. The top's sign-off, the own scripts on the top and on
-both levels together (scan shift of the core, four-state reset simulation
-of the netlists, flat timing at SS and FF, insertion delay and port spread,
-shift IR of the core), and ``make handoff`` follow. A full run takes about
-nine hours here: the partition 4 h 40 min, the top about 3 h and each
-sign-off 1 to 1.5 h.
+flow, 1 h 51 min after it was taken up again.
+
+The top's sign-off
+------------------
+
+The session stopped before the top's sign-off. The next session found the
+machine and the clone as they were left, pulled main (744f7da, which changed
+only documents and runs/signoff.csv since 79f3df5) and ran ``make
+signoff-core`` in the clone. Every stage stamp of both levels matched its
+inputs' content, so nothing was rebuilt, and the run went straight to
+``signoff run signoff/anc_core.toml --record`` (1 h 3 min, of which the
+deck took 63 min on 361 of the die's 1,802 windows)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        54 of 54 items passed, 133 s
+    PASS  ir           2 of 2 items passed, 1420 s
+    PASS  lvs          7 of 7 items passed, 1895 s
+    PASS  drc          3 of 3 items passed, 3798 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS anc_core: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The lock was compared this time, through the link beside the clone. Its
+figures (``runs/signoff.csv``, against t7's):
+
+=====================  ====================  ====================
+figure                 t7 with its ECO       t8
+=====================  ====================  ====================
+setup, worst           +176.8 ps             +143.4 ps
+hold, worst            +7.6 ps               +0.8 ps (FF)
+cell area              3,009.0 um2           2,981.9 um2
+power, workload        254.4 mW              254.5 mW
+IR drop VDD, VSS       1.72%, 1.75%          1.725%, 1.749%
+excepted endpoints     204                   208
+=====================  ====================  ====================
+
+Hold at +0.8 ps is thin. The worst hold paths at FF all cross from the
+stream registers' own branch into the top's tree, stage 1 to stage 2 of
+the stream pipeline::
+
+    u_stream/stage1[57]/CLK  0.1818 ns  (stream branch: clock gate, three SLVT buffers, leaf)
+    u_stream/stage2[57]/CLK  0.3797 ns  (top tree, behind u_top_gate)
+    data: QN, two buffers, an inverter, three HB4xp67 hold cells      arrival 0.3749 ns
+    required 0.3741 ns (uncertainty 8 ps, pessimism removed 9 ps)     slack +0.0008 ns
+
+The 198 ps between the two clocks is the stream branch's offset, by
+design (specification, section Clock trees). The delay chains on this
+crossing were sized with margin at placement, and the flow's repair after
+global routing aimed at its 10 ps hold margin; routing took that margin
+back, as it took 26 ps in run t6. The flow read the same +0.8 ps from its
+extracted parasitics, and the ECO stage acts only where timing fails, so
+it left the paths as they were. Line and
+branch coverage are 100% (600 and 299). The mutants check kills 30 of 30 of
+the full draw and 19 of 20 control mutants; the survivor is u_part3's
+flip register reset value, listed in the README. Sign-off reports 20,329
+placed cells at the top and 213,535 cells at all levels.
+
+The own scripts
+---------------
+
+``make partition-check top-check scan-checks xcheck-netlist report`` ran in
+the clone beside the sign-off, on both final databases (``make -k``, so
+that one failure would not hide the rest). All passed:
+
+==================================  ===============================================================
+check                               result
+==================================  ===============================================================
+floorplan, partition                7 of 7 items (3_place.odb)
+floorplan, top                      11 of 11 items (3_place.odb): die 1.5993:1, channel 11.988 um,
+                                    orientations MX, R180, R0, MY, pins on their sides, layers
+four-state reset simulation         XCHECK PASS, RTL and both final netlists
+scan balance and shift, partition   8 chains of 470 to 471 flops, shifted: SCAN PASS
+scan balance and shift, core        32 chains of 568 to 570 flops (98 to 99 in the top segment),
+                                    shifted on both final netlists: SCAN PASS
+utilization                         51.8%
+SLVT share                          partition 1.3%, top 12.9%, whole core 2.3% (5,662 of 251,225)
+hold cells                          partition 3.15% (3,084 cells), top 4.74% (1,432 cells)
+insertion delay, stream             329.2 ps at SS (limit 350), spread 4.2 ps; register port 3.5 ps
+flat timing                         every mode at SS, TT and FF, see below
+shift IR, partition                 VDD 0.144%, VSS 0.141% at 1.25 x (45.7 mW)
+shift IR, core                      VDD 1.408%, VSS 1.289% at 1.25 x (189.3 mW), limit 2.625%
+==================================  ===============================================================
+
+Flat timing first ran in ``make report`` at SS and FF in func only. The
+script then took every mode and TT too (commit 721c367), and
+``make report-flat`` ran again in the clone, one sta session per mode and
+corner, three at a time (about 4 minutes each):
+
+=======  ========  ========  ========  =======  =======  =======
+mode     setup SS  setup TT  setup FF  hold SS  hold TT  hold FF
+=======  ========  ========  ========  =======  =======  =======
+func     +18.9     +287.2    +426.0    +0.9     +1.3     +0.8
+shift    +505.3    +638.6    +720.8    +0.9     +1.3     +0.8
+capture  +505.3    +638.6    +720.8    +0.9     +1.3     +0.8
+=======  ========  ========  ========  =======  =======  =======
+
+Flat hold equals the top's own hold in every cell, so the partition's
++5.2 ps at FF is not what binds the core; flat setup at SS is the
+partition's +18.9 ps.
+
+Hand-off at the partition level
+-------------------------------
+
+While the top routed, ``make handoff`` ran on p8 as its own level
+(``HANDOFF_DESIGN=anc_partition``, no block), to try the new hand-off
+scripts on a full-size database. It passed in 41 minutes with 17 files in
+the manifest. Each generated SDC file timed all 401 ports as its source,
+within 0.05 ps, and each read against the slow Liberty view with no
+warning and no unconstrained port. The timing itself does not agree: against
+the view, func at SS reads setup -622.7 ps and hold -195.9 ps, and a port's
+slack differs from the layout's by up to 525.8 ps. The layout itself reads
+setup -342.7 ps on ports in func at SS with the partition's func
+constraints, which keep the scan budget on scan_in (sign-off reads the
+partition with its func_signoff constraints instead). Both gaps are traced
+in the next section.
+
+Hand-off from the run of record
+-------------------------------
+
+Traced on p8's views first, with one sta session per question:
+
+- Against the view, the worst func setup path ran from scan_in[4] with
+  "macro clock tree delay -292.19" on its capture side, and a hold path to
+  cand_priority[4] launched at 157.2 ps where the view's arc holds 457 ps.
+  With an ideal clock OpenSTA takes the view's clock tree delay off every
+  arc, while the generated SDC adds the mean arrival to every delay, so
+  the latency counted twice. The generated files now end with
+  ``set_propagated_clock [all_clocks]`` (721c367).
+- scan_in kept its scan budget in func because the generator read only
+  ``anc_partition.func.sdc``; sign-off also reads
+  ``anc_partition.func_signoff.sdc``, whose false path from scan_in holds
+  once scan_en is low. Each mode is now generated from every file that
+  sign-off reads for it (721c367).
+
+p8's func view then read setup +150.5 ps and hold +65.1 ps at SS, with each
+port within 43 ps of the layout. ``write_timing_model`` gave a
+byte-identical view with and without the derates.
+
+``make handoff handoff-fail`` then ran on t8 and p8 in the clone, three
+times:
+
+==========  ================  ===================================================================
+commit      result            cause and fix
+==========  ================  ===================================================================
+721c367     SDC check FAIL    the 25 address bits that the core does not decode (reg_addr[0],
+                              [1], [9] to [31]) read setup -2855.8 ps on the layout, their port
+                              delay alone with no path behind it, and have no arc in the view:
+                              such ports are now untimed in the slack table (9590a8c)
+9590a8c     PASS, then read   every check passed, but the func SDC against the view read setup
+                              -870.1 ps at SS: the view's 607 timing groups against scan_clk
+                              time the stream and register ports in func through the clock
+                              muxes inside the core. With scan_en or test_mode held by case
+                              analysis in the writer's session, ``write_timing_model`` kept 10
+                              of about 1,200 groups. Each corner now has a func view and a test
+                              view split from the view of all modes, and the check fails a port
+                              more than 100 ps from the layout (969c8af)
+969c8af     HANDOFF PASS      22 files; every bad input fails as listed
+==========  ================  ===================================================================
+
+The third run, from the final databases of p8 and t8::
+
+    Hand-off anc_core, all at slow from 6_final.odb and anc_core.spef: setup 114.6 ps, hold 0.9 ps
+    MODE VIEW: build/handoff/anc_core/lib/anc_core_slow.func.lib: kept 492 against clk, 119 against reg_clk; left out 607 against scan_clk
+    Hand-off SDC compare func slow: anc_core_slow.func.sdc times all 432 ports as its source, within 0.05 ps; setup 143.367 ps, hold 0.863 ps
+    HANDOFF SDC CHECK PASS: anc_core_fast.func.sdc reads against anc_core_fast.func.lib with no warning and no unconstrained port
+    PASS copy-to-copy setup slack 549.9 ps at u_core1/stream_in_data[0], judged at the slow corner
+    PASS copy-to-copy hold slack 153.9 ps at u_core1/stream_in_data[3], judged at the fast corner
+    HANDOFF PASS: build/handoff/anc_core, 22 files in manifest.sha256
+
+The sha256 of its ``manifest.sha256`` is
+0ac103493d015df9fc29497d711ca84599bc6bcbce373117437c070afa31ee15. Every
+generated SDC file times all 432 ports as its source within 0.05 ps, at
+every mode and corner. The SDC check ran once more at 68b5b19, which only
+leaves rst_n and reg_rst_n out of its printed ranges, on the same files.
+Against the views, port slack lies within 67 ps of the layout; the view
+reads hold better than the layout by up to 66.7 ps at SS and 34.0 ps at FF
+(doc/handoff.rst gives every range). The chain's hold of +153.9 ps at FF
+therefore stands at +99 ps or more on the layout.
+
+Release runs
+------------
+
+``signoff run --release`` ran at both levels in the clone on the same
+databases, each with a folder of its own (``build/signoff-release/``):
+
+- anc_partition (58 min, four cores, at fd351df): lock compared, and the
+  record check found all 17 recorded figures within 2% of
+  ``runs/signoff.csv``::
+
+      PASS  lock         2 of 2 items passed, 0 s
+      PASS  slack        54 of 54 items passed, 1236 s
+      PASS  drc          3 of 3 items passed, 3466 s
+      PASS  record       17 of 17 items passed, 0 s
+      SIGNOFF PASS anc_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+- anc_core (at 9590a8c): not ended when this record was written.
+
+Where the last steps ran
+------------------------
+
+==========================================  ========================================================
+step                                        commit of the clone
+==========================================  ========================================================
+top's sign-off (``make signoff-core``)      744f7da
+own scripts (``make partition-check         744f7da
+top-check scan-checks xcheck-netlist
+report``)
+flat timing, every mode and corner          721c367
+hand-off (third run)                        969c8af
+hand-off SDC check, once more               68b5b19
+release, partition                          fd351df
+release, top                                9590a8c
+==========================================  ========================================================
+
+None of these commits changed an input of a flow stage: after them every
+stage stamp of both levels still matched, and no stage ran again. The
+partition's views stamp (views.sum) was written for the first time at
+969c8af, since the views had been written before the stamp existed; its
+inputs last changed at 6943b6f, before the run began.

@@ -296,6 +296,18 @@ are the .rst files beside this one.
      - +0.8
      - 0
      - 0 after 5 router passes
+     - 25,055 with taps
+     - 2,982
      - -
+   * - t8
+     - sign-off at 744f7da, same databases
+     - top
+     - sign-off, every mode and corner
+     - +143.4
+     - 0
+     - +0.8 (FF)
      - -
+     - SIGNOFF PASS
+     - 20,329 placed
+     - 2,982
      - -

@@ -410,7 +410,21 @@ databases, each with a folder of its own (``build/signoff-release/``):
       PASS  record       17 of 17 items passed, 0 s
       SIGNOFF PASS anc_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-- anc_core (at 9590a8c): not ended when this record was written.
+- anc_core (1 h 34 min at 9590a8c, the deck 69 min of it on 361 of 1,802
+  windows): lock compared, the partition's sign-off read as a level, and
+  all 18 recorded figures within 2% of ``runs/signoff.csv``::
+
+      PASS  lock         2 of 2 items passed, 0 s
+      PASS  slack        54 of 54 items passed, 205 s
+      PASS  ir           2 of 2 items passed, 1396 s
+      PASS  lvs          7 of 7 items passed, 1830 s
+      PASS  drc          3 of 3 items passed, 4141 s
+      PASS  levels       1 of 1 items passed, 0 s
+      PASS  record       18 of 18 items passed, 0 s
+      SIGNOFF PASS anc_core: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both release runs read the same final databases as the run of record's
+sign-off, and nothing is on either level's pending list.
 
 Where the last steps ran
 ------------------------

@@ -30,7 +30,7 @@ top with 29, its lock compared. Every figure below comes from that run;
 |---|---|---|---|---|
 | iteration cycles | 8 or fewer | 7 | p8 and t8 sign-off, bench `workload` | met |
 | coverage | 90% of lines and branches | partition 100% of 167 lines and 54 branches; core 100% of 600 lines and 299 branches | p8 sign-off (8933052), t8 sign-off (744f7da) | met |
-| clock, partition | 1.176 ns at SS with OCV | sign-off: setup +18.9 ps, hold +5.2 ps (FF), met in func, shift and capture at SS, TT and FF (54 of 54 items); the flow's ECO took setup from -4.1 to +18.9 ps with 49 SLVT cells | p8 (7106833) | met |
+| clock, partition | 1.176 ns at SS with OCV | sign-off: setup +18.9 ps, hold +5.2 ps (FF), met in func, shift and capture at SS, TT and FF (54 of 54 items); the flow's ECO took setup from -4.1 to +18.9 ps with 49 SLVT cells | p8 (7106833), sign-off at 8933052 | met |
 | clock, top | 1.176 ns at SS | sign-off: setup +143.4 ps, hold +0.8 ps (FF), met in every mode and corner (54 of 54 items); the ECO stage found nothing to mend | t8 (79f3df5), sign-off at 744f7da | met, hold thin |
 | flat timing, both levels | met in every mode and corner | setup +18.9 ps (func, SS), hold +0.8 ps (FF); every mode at SS, TT and FF | p8 + t8, `make report-flat` (721c367) | met |
 | DRC, LVS, routing | clean | 0 router violations at both levels (8 and 5 passes); sign-off's DRC (on 73 of 364 windows at the partition and 361 of 1,802 at the top, as it draws them), LVS and routing checks pass | p8 (7106833), t8 (79f3df5) | met |
@@ -47,7 +47,7 @@ top with 29, its lock compared. Every figure below comes from that run;
 | static IR, shift | as above | partition 0.144% VDD, 0.141% VSS at 1.25 x (45.7 mW); top 1.408% VDD, 1.289% VSS at 1.25 x (189.3 mW for the core); sum 1.55% and 1.43% at 1.25 x | p8 + t8, `make report-shift-ir-partition`, `-core` | met |
 | power, workload | none stated | partition 60.3 mW, core 254.5 mW at SS | p8 and t8 sign-off | - |
 | sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 27 checks; top: SIGNOFF PASS, 29 checks, lock compared | p8 (8933052), t8 (744f7da) | met |
-| release | `signoff run --release` at both levels | partition: SIGNOFF PASS, 29 checks, lock and record compared; top: running | p8 (fd351df); t8 (9590a8c) | open at the top |
+| release | `signoff run --release` at both levels | partition: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 30 checks; lock and record compared at both | p8 (fd351df), t8 (9590a8c) | met, release 1.0 |
 
 ## Using the repository
 
@@ -80,9 +80,19 @@ checks), and every own script passes on their final databases: floorplan at
 both levels, four-state reset simulation, scan balance and shift of all 32
 chains, utilization, SLVT and hold-cell shares, insertion delay and port
 register spread, flat timing in every mode at SS, TT and FF, and shift IR
-at both levels (runs/011). Release 1.0 waits for the top's `signoff run --release`, which was running when this was written.
+at both levels (runs/011). `signoff run --release` passes at both levels on the same databases, and release 1.0 is tagged `v1.0`.
 
-- Release 1.0: the partition's `signoff run --release` ends in SIGNOFF PASS (29 checks, lock and record compared); the top's had not ended.
+- Release 1.0 (tag `v1.0`): the run of record, p8 and t8 (runs/011), from
+  the flow inputs of 7106833 (partition) and 79f3df5 (top), which the
+  tagged commit keeps unchanged: every stage stamp of both levels matched
+  there. `signoff run --release` ends in SIGNOFF PASS at both levels on the
+  final databases: the partition with 29 checks (at fd351df), the top with
+  30 (at 9590a8c), each with the lock compared and every recorded figure
+  within 2% of `runs/signoff.csv`. The hand-off's `manifest.sha256` has
+  the sha256
+  0ac103493d015df9fc29497d711ca84599bc6bcbce373117437c070afa31ee15. Open
+  or listed at the release: the items under "Open or weak" below, and the
+  three mutant survivors.
 - The run of record started from a fresh clone at 6aec95d. It put the
   scan_clk hold budget on every top input into the flow's constraints (it
   was in t7's ECO only), a 20 ps setup margin into the partition's repair
@@ -114,8 +124,9 @@ at both levels (runs/011). Release 1.0 waits for the top's `signoff run --releas
   corner and level (timing, IR, hold cells, power) are in doc/handoff.rst;
   the bump grid, copy offsets, orientations and chain timing in
   doc/integration.rst.
-- CI: one parallel make. From a clean clone of 06cb51c with an empty HOME,
-  `.ci/run` passed in 1,249 s (20.8 minutes) on the otherwise idle machine,
+- CI: one parallel make. From a clean clone with an empty HOME, `.ci/run`
+  passed at c7a958b in 1,809 s (30.2 minutes) beside the top's release run,
+  and at 06cb51c in 1,249 s (20.8 minutes) on the otherwise idle machine,
   just above the aim of about 20; the partition's synthesis and placement
   are the critical path.
 - Mutants: directed tests put dE on, one above and one below the threshold

@@ -67,31 +67,31 @@ not in the map reads 0 and ignores writes, and is acknowledged as usual.
 Register map
 ~~~~~~~~~~~~
 
-=============  ===========  ======  ==========  =================================================
-address        name         access  reset       contents
-=============  ===========  ======  ==========  =================================================
-0x000          ID           RO      0x414E4301  identification
-0x004          CONTROL      WO      -           bit 0 START, bit 1 STOP; reads 0
-0x008          STATUS       RO/W1C  0           bit 0 BUSY (RO), bit 1 DONE, bit 2 STREAM_DROP,
-                                                bit 3 WRITE_DROP (write 1 to clear each)
-0x00C          CORE         RW      0           bits 3:0 core number, bit 8 VALID
-0x010          SEED         RW      0           seed of the random sources
-0x014          STEPS        RW      0           bits 8:0 schedule steps in a run (0 to 256)
-0x018          ITERATIONS   RW      0           bits 15:0 iterations per step
-0x01C          ENERGY       RO      0           E, 24 bits sign-extended
-0x020          BEST_ENERGY  RO      0           best E, 24 bits sign-extended
-0x024          ITER_COUNT   RO      0           bits 23:0 ordinary evaluations of this run
-0x028          FLIP_COUNT   RO      0           bits 23:0 flips from ordinary evaluations
-0x030          MEM_COMMIT   WO      -           bits 12:0 address, bits 17:16 target: write the
-                                                staging word to memory
-0x034          MEM_READ     WO      -           bits 12:0 address, bits 17:16 target: read a
-                                                memory word into READ_DATA
-0x040 - 0x04C  STAGE0 - 3   RW      0           staging word, STAGEk is bits 32k+31:32k
-0x050 - 0x05C  READ_DATA0-3 RO      0           word read by MEM_READ, READ_DATAk is bits 32k+31:32k
-0x100 - 0x13C  INIT_STATE   RW      0           16 words, bit b of word k is x(32k+b) to force
-0x140 - 0x17C  STATE        RO      0           16 words, the state mirror
-0x180 - 0x1BC  BEST_STATE   RO      0           16 words, the best state
-=============  ===========  ======  ==========  =================================================
+=============  ============  ======  ==========  =================================================
+address        name          access  reset       contents
+=============  ============  ======  ==========  =================================================
+0x000          ID            RO      0x414E4301  identification
+0x004          CONTROL       WO      -           bit 0 START, bit 1 STOP; reads 0
+0x008          STATUS        RO/W1C  0           bit 0 BUSY (RO), bit 1 DONE, bit 2 STREAM_DROP,
+                                                 bit 3 WRITE_DROP (write 1 to clear each)
+0x00C          CORE          RW      0           bits 3:0 core number, bit 8 VALID
+0x010          SEED          RW      0           seed of the random sources
+0x014          STEPS         RW      0           bits 8:0 schedule steps in a run (0 to 256)
+0x018          ITERATIONS    RW      0           bits 15:0 iterations per step
+0x01C          ENERGY        RO      0           E, 24 bits sign-extended
+0x020          BEST_ENERGY   RO      0           best E, 24 bits sign-extended
+0x024          ITER_COUNT    RO      0           bits 23:0 ordinary evaluations of this run
+0x028          FLIP_COUNT    RO      0           bits 23:0 flips from ordinary evaluations
+0x030          MEM_COMMIT    WO      -           bits 12:0 address, bits 17:16 target: write the
+                                                 staging word to memory
+0x034          MEM_READ      WO      -           bits 12:0 address, bits 17:16 target: read a
+                                                 memory word into READ_DATA
+0x040 - 0x04C  STAGE0 - 3    RW      0           staging word, STAGEk is bits 32k+31:32k
+0x050 - 0x05C  READ_DATA0-3  RO      0           word read by MEM_READ, READ_DATAk is bits 32k+31:32k
+0x100 - 0x13C  INIT_STATE    RW      0           16 words, bit b of word k is x(32k+b) to force
+0x140 - 0x17C  STATE         RO      0           16 words, the state mirror
+0x180 - 0x1BC  BEST_STATE    RO      0           16 words, the best state
+=============  ============  ======  ==========  =================================================
 
 Memory targets are 0 coupling (13-bit address as in the specification), 1
 bias and 2 schedule (8-bit address, bits 12:8 ignored). Target 3 has no

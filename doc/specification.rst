@@ -163,13 +163,13 @@ stall. The eighth cycle allowed by the requirements is held in reserve.
 =====  =========  ======================================================  ==============================================
 cycle  level      work                                                    registered at the end
 =====  =========  ======================================================  ==============================================
-0      top        four-way pick, offset update                           flip register (flip_*), ctl_run token, offset
-1      partition  takes flip_*, ctl_* and load_*                         ISSUE: SRAM address and chip enables
-2      partition  SRAM read, T x m for m = 1, 2, 3, 4, 5, 7, 9, 14,      SRAM output, products, offset term, x
+0      top        four-way pick, offset update                            flip register (flip_*), ctl_run token, offset
+1      partition  takes flip_*, ctl_* and load_*                          ISSUE: SRAM address and chip enables
+2      partition  SRAM read, T x m for m = 1, 2, 3, 4, 5, 7, 9, 14,       SRAM output, products, offset term, x
                   offset term
 3      partition  bank select, even lanes: f +/- J and threshold compare  even fields and accepts, coupling hold
 4      partition  odd lanes: f +/- J and threshold compare                odd fields and accepts
-5      partition  tree, 128 to 16, priority read from the sources        tree registers; sources advance
+5      partition  tree, 128 to 16, priority read from the sources         tree registers; sources advance
 6      partition  tree, 16 to 1, dE of the winner from its field          cand_* output register
 =====  =========  ======================================================  ==============================================
 

@@ -72,24 +72,23 @@ where setup, hold or slew fails.
 Own checks on the final top
 ---------------------------
 
-==========================  ===========================================================
-check                       result
-==========================  ===========================================================
-``make report-clock``       stream insertion 305.2 ps at SS (limit 350), spread 6.5 ps;
-                            register port spread 1.4 ps
-``make report-hold``        top 4.97% of cell area (1,518 cells), partition 3.15%
-``make report-slvt``        top 12.9%, partition 1.1%, core 2.0% (limit 32%)
-``make report-flat``        slow: setup +5.1 ps, hold +9.4 ps; fast: setup +422.6 ps,
-                            hold +1.5 ps: PASS
-``make scan-shift-core``    32 chains on the final netlists of both levels, staggered
-                            clocks: SCAN PASS
-``make report-shift-ir-core``  VDD 1.408%, VSS 1.289% at 1.25 times shift power
-                            (189.2 mW, limit 2.625%); 1.127% and 1.030% at 1.0 times
-                            (limit 2.1%): PASS
-==========================  ===========================================================
-``make scan-balance-core``  32 chains of 568 to 570 flops, spread 0.4%: CHAINS PASS
-``make handoff``            HANDOFF PASS, 13 files in the manifest
-==========================  ===========================================================
+===============================  ===========================================================
+check                            result
+===============================  ===========================================================
+``make report-clock``            stream insertion 305.2 ps at SS (limit 350), spread 6.5 ps;
+                                 register port spread 1.4 ps
+``make report-hold``             top 4.97% of cell area (1,518 cells), partition 3.15%
+``make report-slvt``             top 12.9%, partition 1.1%, core 2.0% (limit 32%)
+``make report-flat``             slow: setup +5.1 ps, hold +9.4 ps; fast: setup +422.6 ps,
+                                 hold +1.5 ps: PASS
+``make scan-shift-core``         32 chains on the final netlists of both levels, staggered
+                                 clocks: SCAN PASS
+``make report-shift-ir-core``    VDD 1.408%, VSS 1.289% at 1.25 times shift power
+                                 (189.2 mW, limit 2.625%); 1.127% and 1.030% at 1.0 times
+                                 (limit 2.1%): PASS
+``make scan-balance-core``       32 chains of 568 to 570 flops, spread 0.4%: CHAINS PASS
+``make handoff``                 HANDOFF PASS, 13 files in the manifest
+===============================  ===========================================================
 
 Sign-off
 --------

@@ -1,5 +1,5 @@
 Run of record: make signoff from a clean checkout
-================================================
+=================================================
 
 The run of record is one ``make signoff`` in a fresh clone of main, with
 ``build/`` linked to an empty folder and every flow run pinned at twelve
@@ -115,18 +115,18 @@ gates hang on different leaves of the tree. The hold margin stayed at 10 ps, so 
 The own scripts on p8, run by hand from the clone while the top's flow went
 on (``make signoff`` runs them again at its end):
 
-==============================  ===================================================================
-check                           result
-==============================  ===================================================================
-``make partition-check``        PASS, 7 of 7 items (3_place.odb; 50.5% at placement)
-``make scan-balance-partition`` 8 chains of 470 to 471 flops: PASS
-``make scan-shift-partition``   final netlist shifted through all 8 chains: SCAN PASS
-``make report-utilization``     51.8% (cells 7,141, taps 133, SRAMs 11,236 of 35,754 um2): PASS
-SLVT share                      760 of 57,724 cells, 1.3%: PASS
-hold-cell share                 3,084 cells, 224.8 of 7,141.3 um2, 3.15%: PASS
+==================================  ===================================================================
+check                               result
+==================================  ===================================================================
+``make partition-check``            PASS, 7 of 7 items (3_place.odb; 50.5% at placement)
+``make scan-balance-partition``     8 chains of 470 to 471 flops: PASS
+``make scan-shift-partition``       final netlist shifted through all 8 chains: SCAN PASS
+``make report-utilization``         51.8% (cells 7,141, taps 133, SRAMs 11,236 of 35,754 um2): PASS
+SLVT share                          760 of 57,724 cells, 1.3%: PASS
+hold-cell share                     3,084 cells, 224.8 of 7,141.3 um2, 3.15%: PASS
 ``make report-shift-ir-partition``  VDD 0.144%, VSS 0.141% at 1.25 x shift power (45.7 mW), limit
-                                0.375%; 0.116% and 0.113% at 1.0 x: PASS
-==============================  ===================================================================
+                                    0.375%; 0.116% and 0.113% at 1.0 x: PASS
+==================================  ===================================================================
 
 The partition's sign-off
 ------------------------
@@ -433,9 +433,9 @@ Where the last steps ran
 step                                        commit of the clone
 ==========================================  ========================================================
 top's sign-off (``make signoff-core``)      744f7da
-own scripts (``make partition-check         744f7da
-top-check scan-checks xcheck-netlist
-report``)
+own scripts (``make partition-check``,       744f7da
+``top-check``, ``scan-checks``,
+``xcheck-netlist``, ``report``)
 flat timing, every mode and corner          721c367
 hand-off (third run)                        969c8af
 hand-off SDC check, once more               68b5b19

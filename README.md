@@ -125,10 +125,10 @@ at both levels (runs/011). `signoff run --release` passes at both levels on the 
   the bump grid, copy offsets, orientations and chain timing in
   doc/integration.rst.
 - CI: one parallel make. From a clean clone with an empty HOME, `.ci/run`
-  passed at c7a958b in 1,809 s (30.2 minutes) beside the top's release run,
-  and at 06cb51c in 1,249 s (20.8 minutes) on the otherwise idle machine,
-  just above the aim of about 20; the partition's synthesis and placement
-  are the critical path.
+  passed at 9319ce9 in 1,180 s (19.7 minutes) on the otherwise idle
+  machine, within the aim of about 20, and at c7a958b in 1,809 s (30.2
+  minutes) beside the top's release run; the partition's synthesis and
+  placement are the critical path. Later commits change only documents.
 - Mutants: directed tests put dE on, one above and one below the threshold
   in every lane (`tests/cases/boundary_*`, run by `test=forced`), read every
   SRAM wrapper's scan bypass register through the register port in capture

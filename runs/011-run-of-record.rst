@@ -394,6 +394,14 @@ reads hold better than the layout by up to 66.7 ps at SS and 34.0 ps at FF
 (doc/handoff.rst gives every range). The chain's hold of +153.9 ps at FF
 therefore stands at +99 ps or more on the layout.
 
+Picture
+-------
+
+``runs/anc_core_whole.png``, at the head of the README, is drawn by ``make
+core-picture`` from t8's and p8's final databases (``6_final.odb`` of both):
+the top with its routed clock tree, and p8's layout drawn into each of the
+four partition copies at its orientation.
+
 Release runs
 ------------
 

@@ -28,25 +28,25 @@ top with 29, its lock compared. Every figure below comes from that run;
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
-| iteration cycles | 8 or fewer | 7 | p8 and t8 sign-off, bench `workload` | met |
+| iteration cycles | 8 or fewer | 7 | p8 sign-off (8933052), t8 sign-off (744f7da), bench `workload` | met |
 | coverage | 90% of lines and branches | partition 100% of 167 lines and 54 branches; core 100% of 600 lines and 299 branches | p8 sign-off (8933052), t8 sign-off (744f7da) | met |
 | clock, partition | 1.176 ns at SS with OCV | sign-off: setup +18.9 ps, hold +5.2 ps (FF), met in func, shift and capture at SS, TT and FF (54 of 54 items); the flow's ECO took setup from -4.1 to +18.9 ps with 49 SLVT cells | p8 (7106833), sign-off at 8933052 | met |
 | clock, top | 1.176 ns at SS | sign-off: setup +143.4 ps, hold +0.8 ps (FF), met in every mode and corner (54 of 54 items); the ECO stage found nothing to mend | t8 (79f3df5), sign-off at 744f7da | met, hold thin |
-| flat timing, both levels | met in every mode and corner | setup +18.9 ps (func, SS), hold +0.8 ps (FF); every mode at SS, TT and FF | p8 + t8, `make report-flat` (721c367) | met |
+| flat timing, both levels | met in every mode and corner | setup +18.9 ps (func, SS), hold +0.8 ps (FF); every mode at SS, TT and FF | p8 (7106833) + t8 (79f3df5), `make report-flat` at 721c367 | met |
 | DRC, LVS, routing | clean | 0 router violations at both levels (8 and 5 passes); sign-off's DRC (on 73 of 364 windows at the partition and 361 of 1,802 at the top, as it draws them), LVS and routing checks pass | p8 (7106833), t8 (79f3df5) | met |
 | die and outline | 1.6:1, channels at most 12 um; die at most 175,300 um2, partition at most 36,200 um2 (locked goals) | die 529.416 x 331.020 um (1.5993:1, 175,247 um2), column channel 11.988 um, spine 51.30 um; partition 258.714 x 139.860 um (36,184 um2); floorplan checks 11 of 11 and 7 of 7 | t8 (8933052), p8 (7106833) | met |
 | cells per partition | 54,000 synthesized, 62,000 placed (the specification's corrected size; the plan had 26,000) | 53,986 synthesized, 62,291 final with taps (sign-off: 57,724 placed cells) | p8 (7106833) | as corrected |
 | cells in the top | 16,000 synthesized, 25,000 placed (corrected; the plan had 12,000) | 15,888 synthesized, 25,055 final with taps (sign-off: 20,329 placed cells) | t8 (79f3df5) | as corrected |
-| placed cells, whole core | 274,000 (corrected; the plan had 116,000) | 4 x 62,291 + 25,055 = 274,219 with taps; 251,225 without (sign-off's count) | p8 and t8 | as corrected |
-| partition utilization | 53% on the final layout | 51.8% | p8, `make report-utilization` | 1.2 points under the plan |
-| scan chains | 32, balanced within 5% | 32 chains of 568 to 570 flops (partition chains of 470 to 471), shifted through on both final netlists (SCAN PASS) | p8 + t8, `make scan-checks` | met |
-| insertion delay at stream flops | 350 ps at SS | 329.2 ps; stream register spread 4.2 ps | t8, `make report-clock` | met |
-| SLVT share | 32% of cells | partition 1.3%, top 12.9%, whole core 2.3% | p8 + t8, `make report-slvt` | met |
-| hold buffers | under 8% of cell area, func and shift | partition 3.15% (3,084 cells), top 4.74% (1,432 cells) | p8 + t8, `make report-hold` | met |
-| static IR, functional | 3% at 1.25 x power: 2.1% top, 0.3% partition (at 1.0 x) | partition 0.249% VDD, 0.248% VSS; top 1.725% VDD, 1.749% VSS; sum 1.97% and 2.00% at 1.0 x, 2.47% and 2.50% at 1.25 x | p8 and t8 sign-off | met |
-| static IR, shift | as above | partition 0.144% VDD, 0.141% VSS at 1.25 x (45.7 mW); top 1.408% VDD, 1.289% VSS at 1.25 x (189.3 mW for the core); sum 1.55% and 1.43% at 1.25 x | p8 + t8, `make report-shift-ir-partition`, `-core` | met |
-| power, workload | none stated | partition 60.3 mW, core 254.5 mW at SS | p8 and t8 sign-off | - |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 27 checks; top: SIGNOFF PASS, 29 checks, lock compared | p8 (8933052), t8 (744f7da) | met |
+| placed cells, whole core | 274,000 (corrected; the plan had 116,000) | 4 x 62,291 + 25,055 = 274,219 with taps; 251,225 without (sign-off's count) | p8 (7106833) and t8 (79f3df5) | as corrected |
+| partition utilization | 53% on the final layout | 51.8% | p8 (7106833), `make report-utilization` at 744f7da | 1.2 points under the plan |
+| scan chains | 32, balanced within 5% | 32 chains of 568 to 570 flops (partition chains of 470 to 471), shifted through on both final netlists (SCAN PASS) | p8 (7106833) + t8 (79f3df5), `make scan-checks` at 744f7da | met |
+| insertion delay at stream flops | 350 ps at SS | 329.2 ps; stream register spread 4.2 ps | t8 (79f3df5), `make report-clock` at 744f7da | met |
+| SLVT share | 32% of cells | partition 1.3%, top 12.9%, whole core 2.3% | p8 (7106833) + t8 (79f3df5), `make report-slvt` at 744f7da | met |
+| hold buffers | under 8% of cell area, func and shift | partition 3.15% (3,084 cells), top 4.74% (1,432 cells) | p8 (7106833) + t8 (79f3df5), `make report-hold` at 744f7da | met |
+| static IR, functional | 3% at 1.25 x power: 2.1% top, 0.3% partition (at 1.0 x) | partition 0.249% VDD, 0.248% VSS; top 1.725% VDD, 1.749% VSS; sum 1.97% and 2.00% at 1.0 x, 2.47% and 2.50% at 1.25 x | p8 sign-off (8933052), t8 sign-off (744f7da) | met |
+| static IR, shift | as above | partition 0.144% VDD, 0.141% VSS at 1.25 x (45.7 mW); top 1.408% VDD, 1.289% VSS at 1.25 x (189.3 mW for the core); sum 1.55% and 1.43% at 1.25 x | p8 (7106833) + t8 (79f3df5), `make report-shift-ir-partition`, `-core` at 744f7da | met |
+| power, workload | none stated | partition 60.3 mW, core 254.5 mW at SS | p8 sign-off (8933052), t8 sign-off (744f7da) | - |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 27 checks; top: SIGNOFF PASS, 29 checks, lock compared | p8 sign-off (8933052), t8 sign-off (744f7da) | met |
 | release | `signoff run --release` at both levels | partition: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 30 checks; lock and record compared at both | p8 (fd351df), t8 (9590a8c) | met, release 1.0 |
 
 ## Using the repository

@@ -125,7 +125,7 @@ report-shift-ir-partition: $(SHIFT_IR_PARTITION_VCD)
 report-shift-ir-core: $(SHIFT_IR_CORE_VCD) $(SHIFT_IR_POWER)
 	SHIFT_IR_ODB=$(SHIFT_IR_TOP_ODB) SHIFT_IR_SPEF=$(call shift_ir_spef,$(SHIFT_IR_TOP_ODB)) \
 		SHIFT_IR_SDC=constraints/anc_core.shift.sdc SHIFT_IR_LIMITS=signoff/anc_core.limits.toml \
-		SHIFT_IR_CONFIG=signoff/anc_core.toml SHIFT_IR_VCD=$< SHIFT_IR_SCOPE=scan_shift_tb/core/dut \
+		SHIFT_IR_CONFIG=signoff/anc_core.common.toml SHIFT_IR_VCD=$< SHIFT_IR_SCOPE=scan_shift_tb/core/dut \
 		SHIFT_IR_PARTITION_POWER=$(SHIFT_IR_WORK)/core REPORT_VIEWS=$(TOP_PARTITION_VIEWS)/anc_partition_slow.lib \
 		$(REPORT_OPENROAD) scripts/report/shift_ir.tcl
 

@@ -92,7 +92,7 @@ def rewrite(config, lines):
 def main():
     parser = argparse.ArgumentParser(description="Writes the bumps as supply feed points into a sign-off configuration")
     parser.add_argument("database", help="a placed or routed .odb of the top")
-    parser.add_argument("--config", default="signoff/anc_core.toml")
+    parser.add_argument("--config", default="signoff/anc_core.common.toml")
     args = parser.parse_args()
 
     # odb.read_db aborts the process on a missing file, so test it first

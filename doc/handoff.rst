@@ -60,6 +60,15 @@ missing input.
   when it is named to the merge. Without it the partition stays an empty cell
   of the same name. ``scripts/handoff/check_gds.py`` therefore fails unless
   ``anc_partition`` is placed in ``anc_core`` and holds shapes of its own.
+- Build times: the GDS writer stamps every BGNLIB and BGNSTR record with the
+  time of writing, and the SPEF writer its ``*DATE`` line, so two builds from
+  the same databases would give different files.
+  ``scripts/handoff/build_time.py`` copies the GDS with every date field
+  zero, as KLayout writes a GDS with its time stamps turned off, and each
+  SPEF with ``*DATE ""``. No other byte changes. After every other step,
+  ``make handoff-build-time`` reads every view and fails on a GDS date that
+  is not zero, a ``*DATE`` that is not empty, or a date or time of day
+  anywhere in a text view.
 - LEF and pin order: ``flow/scripts/handoff_physical.tcl`` writes the
   abstract with ``write_abstract_lef -bloat_occupied_layers``, as the
   partition's abstract is written, and the pin table from the same database.
@@ -162,11 +171,26 @@ output delays
 func SDC without                   SDC check: port slack more than 100 ps from the layout's
 ``set_propagated_clock``
 the func view, split again         ``scripts/handoff/mode_view.py``: no arc against scan_clk
+the top's GDS and SPEF as ORFS     build time check: BGNLIB and ``*DATE`` carry the time of
+wrote them                         writing
 a copy pitch of 1,550 um           chain check: setup at SS
 =================================  ===========================================================
 
 The settings at the head of ``flow/handoff.mk`` name the level, so the same
-steps can run on another level or database.
+steps can run on another level or database. Another top database with the
+same partition, such as that of release 1.1, is built into a folder of its
+own, with its work files under ``build/handoff/work/`` and the folder's name::
+
+    make handoff HANDOFF_TOP_RESULTS=build/anc_core_eco/results/asap7/anc_core/base \
+        HANDOFF_OUT=build/handoff/anc_core_eco
+
+``make handoff-compare HANDOFF_OUT=build/handoff/anc_core_eco`` then compares
+that folder with ``HANDOFF_BASE`` (``build/handoff/anc_core`` by default).
+It prints the differences of the LEF and the pin table and fails on any,
+since the chip's floorplan is drawn from them. It also lists, for every
+Liberty view, the timing groups before and after, those removed and added,
+the timing tables whose values changed, and the largest change with its arc.
+Timing changes are expected in a new release, so they do not fail it.
 
 Figures of the run of record
 ----------------------------

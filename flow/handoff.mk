@@ -2,9 +2,12 @@
 # The core's views for chip integration, from the final results of the top and the partition,
 # into build/handoff/anc_core. Another level is named by its settings below, for example
 # HANDOFF_DESIGN=anc_partition with the partition's config, results and macro view and no block.
+# Another top database with the same partition, such as the ECO's, is named by HANDOFF_TOP_RESULTS
+# and given its own HANDOFF_OUT, for example build/handoff/anc_core_eco.
 HANDOFF_DESIGN ?= anc_core
 HANDOFF_CONFIG ?= $(TOP_CONFIG)
-HANDOFF_RESULTS ?= $(TOP_RESULTS)
+HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
+HANDOFF_RESULTS ?= $(HANDOFF_TOP_RESULTS)
 HANDOFF_STAGE ?= 6_final
 HANDOFF_ODB ?= $(HANDOFF_RESULTS)/$(HANDOFF_STAGE).odb
 HANDOFF_GDS ?= $(HANDOFF_RESULTS)/$(HANDOFF_STAGE).gds
@@ -22,7 +25,7 @@ HANDOFF_BLOCK_NETLIST ?= $(HANDOFF_BLOCK_RESULTS)/6_final.v
 HANDOFF_BLOCK_SPEF ?= $(HANDOFF_BLOCK_RESULTS)/6_final.spef
 
 HANDOFF_OUT ?= $(BUILD)/handoff/$(HANDOFF_DESIGN)
-HANDOFF_WORK ?= $(BUILD)/handoff/work/$(HANDOFF_DESIGN)
+HANDOFF_WORK ?= $(BUILD)/handoff/work/$(notdir $(HANDOFF_OUT))
 HANDOFF_THREADS ?= 3
 HANDOFF_MODES = func shift capture
 
@@ -37,7 +40,7 @@ handoff_run = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	run RUN_SCRIPT=$(abspath flow/scripts/$(2)) RUN_LOG_NAME_STEM=$(3) $(4)
 
 .PHONY: handoff handoff-views handoff-gds handoff-physical handoff-spef handoff-liberty handoff-netlist handoff-sdc \
-	handoff-sdc-check handoff-chain
+	handoff-sdc-check handoff-chain handoff-build-time
 handoff:
 	$(if $(filter $(BUILD)/handoff/%,$(HANDOFF_OUT)),,$(error HANDOFF_OUT must lie under $(BUILD)/handoff))
 	rm -rf $(HANDOFF_OUT)
@@ -46,10 +49,19 @@ handoff:
 	mv $(HANDOFF_OUT)/manifest.sha256.new $(HANDOFF_OUT)/manifest.sha256
 	@echo "HANDOFF PASS: $(HANDOFF_OUT), $$(wc -l < $(HANDOFF_OUT)/manifest.sha256) files in manifest.sha256"
 
+# BUILD TIMES
+# The GDS and SPEF writers stamp the time of writing, so the views are copied with a fixed time
+# (scripts/handoff/build_time.py) to keep the manifest the same for every build from the same
+# databases. The check reads every view.
+handoff_fixed_time = $(PYTHON) scripts/handoff/build_time.py fix $(1) $(2)
+
+handoff-build-time:
+	$(PYTHON) scripts/handoff/build_time.py check $(HANDOFF_OUT)
+
 # One openroad session at a time, within HANDOFF_THREADS
 .NOTPARALLEL: handoff-views
 handoff-views: handoff-gds handoff-physical handoff-spef handoff-liberty handoff-netlist handoff-sdc \
-	handoff-sdc-check $(if $(filter anc_core,$(HANDOFF_DESIGN)),handoff-chain)
+	handoff-sdc-check $(if $(filter anc_core,$(HANDOFF_DESIGN)),handoff-chain) handoff-build-time
 
 # GDS
 # ORFS merges the block's GDS into the top's; without it the block stays an empty cell
@@ -57,7 +69,7 @@ handoff-gds:
 	$(call handoff_need,$(HANDOFF_GDS))
 	$(PYTHON) scripts/handoff/check_gds.py $(HANDOFF_GDS) --top $(HANDOFF_DESIGN) $(addprefix --block ,$(HANDOFF_BLOCK))
 	mkdir -p $(HANDOFF_OUT)/gds
-	cp $(HANDOFF_GDS) $(HANDOFF_OUT)/gds/$(HANDOFF_DESIGN).gds
+	$(call handoff_fixed_time,$(HANDOFF_GDS),$(HANDOFF_OUT)/gds/$(HANDOFF_DESIGN).gds)
 
 # LEF AND PIN ORDER
 handoff-physical:
@@ -71,14 +83,15 @@ handoff-physical:
 # SPEF
 # ORFS writes a routed level's SPEF. Where it did not, the kit's rules extract one from the
 # database, which must be routed. Arguments: design, ORFS SPEF, database, config.
-handoff_spef = $(if $(wildcard $(2)),cp $(2) $(HANDOFF_OUT)/spef/$(1).spef, \
+handoff_spef = $(if $(wildcard $(2)),$(call handoff_fixed_time,$(2),$(HANDOFF_OUT)/spef/$(1).spef), \
 	$(call handoff_run,$(4),handoff_extract.tcl,extract_$(1), \
-		VIEW_ODB=$(abspath $(3)) VIEW_SPEF=$(abspath $(HANDOFF_OUT)/spef/$(1).spef)))
+		VIEW_ODB=$(abspath $(3)) VIEW_SPEF=$(abspath $(HANDOFF_WORK)/spef/$(1).spef)) && \
+	$(call handoff_fixed_time,$(HANDOFF_WORK)/spef/$(1).spef,$(HANDOFF_OUT)/spef/$(1).spef))
 
 handoff-spef:
 	$(call handoff_need,$(firstword $(wildcard $(HANDOFF_SPEF)) $(HANDOFF_ODB)))
 	$(if $(HANDOFF_BLOCK),$(call handoff_need,$(firstword $(wildcard $(HANDOFF_BLOCK_SPEF)) $(HANDOFF_BLOCK_ODB))))
-	mkdir -p $(HANDOFF_OUT)/spef
+	mkdir -p $(HANDOFF_OUT)/spef $(HANDOFF_WORK)/spef
 	$(call handoff_spef,$(HANDOFF_DESIGN),$(HANDOFF_SPEF),$(HANDOFF_ODB),$(HANDOFF_CONFIG))
 	$(if $(HANDOFF_BLOCK),$(call handoff_spef,$(HANDOFF_BLOCK),$(HANDOFF_BLOCK_SPEF),$(HANDOFF_BLOCK_ODB),$(HANDOFF_BLOCK_CONFIG)))
 
@@ -251,13 +264,27 @@ handoff-chain:
 	$(call handoff_chain,slow,$(HANDOFF_CHAIN_WORK)/slow)
 	$(call handoff_chain,fast,$(HANDOFF_CHAIN_WORK)/fast)
 
+# RELEASE COMPARISON
+# The LEF and pin table of HANDOFF_OUT must equal those of HANDOFF_BASE, and the Liberty views'
+# differences are tabulated, for example build/handoff/anc_core_eco against build/handoff/anc_core
+HANDOFF_BASE ?= $(BUILD)/handoff/$(HANDOFF_DESIGN)
+
+.PHONY: handoff-compare
+handoff-compare:
+	$(call handoff_need,$(HANDOFF_BASE)/manifest.sha256 $(HANDOFF_OUT)/manifest.sha256)
+	$(PYTHON) scripts/handoff/compare_views.py $(HANDOFF_BASE) $(HANDOFF_OUT) --design $(HANDOFF_DESIGN)
+
 # BAD INPUTS
 # The GDS check must fail on the merged GDS with the block's cell emptied, extraction on a
-# database without detailed routing, and the mode view on a view that is already the func view
+# database without detailed routing, the mode view on a view that is already the func view, and
+# the build time check on the top's GDS and SPEF as ORFS wrote them
 .PHONY: handoff-fail
 handoff-fail:
-	$(call handoff_need,$(HANDOFF_GDS) $(PARTITION_RESULTS)/3_place.odb)
+	$(call handoff_need,$(HANDOFF_GDS) $(HANDOFF_SPEF) $(PARTITION_RESULTS)/3_place.odb)
 	mkdir -p $(HANDOFF_WORK)
+	! $(PYTHON) scripts/handoff/build_time.py check $(HANDOFF_GDS) $(HANDOFF_SPEF) > $(HANDOFF_WORK)/build_time.log
+	grep -m1 '^FAIL build time .*\.gds: BGNLIB' $(HANDOFF_WORK)/build_time.log
+	grep -m1 '^FAIL build time .*\.spef: \*DATE "[^"]' $(HANDOFF_WORK)/build_time.log
 	$(PYTHON) tests/cases/handoff/empty_block.py $(HANDOFF_GDS) $(HANDOFF_WORK)/empty_block.gds --cell $(HANDOFF_BLOCK)
 	! $(PYTHON) scripts/handoff/check_gds.py $(HANDOFF_WORK)/empty_block.gds --top $(HANDOFF_DESIGN) \
 		--block $(HANDOFF_BLOCK) > $(HANDOFF_WORK)/empty_block.log

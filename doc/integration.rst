@@ -112,7 +112,7 @@ Problem stream
   and sign-off count it from the mean clock arrival of all the top's
   registers, which ``at_mean_arrival`` finds on the layout. The stream port
   registers have a clock branch of their own, 271 ps ahead of that mean at
-  SS (303.0 against 574.3 ps; ``signoff/anc_core.toml`` lists them under
+  SS (303.0 against 574.3 ps; ``signoff/anc_core.common.toml`` lists them under
   ``[[timing.offset]]``), so the stream outputs carry hold buffers up to
   the mean. The hand-off SDC files give the mean as a number at each
   corner: 574.3 ps at SS, 419.7 ps at TT and 335.5 ps at FF. A stream

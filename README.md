@@ -80,19 +80,37 @@ checks), and every own script passes on their final databases: floorplan at
 both levels, four-state reset simulation, scan balance and shift of all 32
 chains, utilization, SLVT and hold-cell shares, insertion delay and port
 register spread, flat timing in every mode at SS, TT and FF, and shift IR
-at both levels (runs/011). `signoff run --release` passes at both levels on the same databases, and release 1.0 is tagged `v1.0`.
+at both levels (runs/011). `signoff run --release` passes at both levels on
+the same databases. Release 1.0 is commit 9319ce9.
 
-- Release 1.0 (tag `v1.0`): the run of record, p8 and t8 (runs/011), from
-  the flow inputs of 7106833 (partition) and 79f3df5 (top), which the
-  tagged commit keeps unchanged: every stage stamp of both levels matched
-  there. `signoff run --release` ends in SIGNOFF PASS at both levels on the
-  final databases: the partition with 29 checks (at fd351df), the top with
-  30 (at 9590a8c), each with the lock compared and every recorded figure
-  within 2% of `runs/signoff.csv`. The hand-off's `manifest.sha256` has
-  the sha256
-  0ac103493d015df9fc29497d711ca84599bc6bcbce373117437c070afa31ee15. Open
+- Release 1.0 is commit 9319ce9. It is built by `make signoff` from a
+  clean checkout of that commit (or of any later one, since the flow
+  inputs of 1.0 are kept unchanged): the run of record, p8 and t8
+  (runs/011), from the flow inputs of 7106833 (partition) and 79f3df5
+  (top). A second `make partition-final partition-views top-final` from a
+  fresh clone of e0e3ddf on a new machine gave the same figures (partition
+  +18.9 ps setup and +5.2 ps hold, top ECO stage reading +73.9 ps and
+  +0.8 ps). `signoff run --release` ends in SIGNOFF PASS at both levels on
+  the final databases: the partition with 29 checks (at fd351df), the top
+  with 30 (at 9590a8c), each with the lock compared and every recorded
+  figure within 2% of `runs/signoff.csv`. The hand-off as released carried
+  build times in its GDS and SPEF, so its manifest (sha256 0ac10349...ee15)
+  changes with every build. Since 8692e37 the views carry none, and two
+  hand-off builds from the run of record's databases gave the same
+  `manifest.sha256`, sha256
+  231dd25644353873c1c63f69ee8242782b635877d7ca20fc375b893c39bd5dd6. Open
   or listed at the release: the items under "Open or weak" below, and the
   three mutant survivors.
+- Release 1.1 (BEST_ITER register at 0x02C, ID 0x414E4302) is in progress
+  and not signed off. It is made as an ECO on t8: the RTL change is
+  `eco/best_iteration.patch`, which `make eco-source` applies to a copy
+  under `build/eco`, and `make eco-synth` synthesizes the patched top
+  (15,894 to 16,092 cells). Its sign-off configuration is
+  `signoff/anc_core_eco.toml`, with the locked limits, a `[frozen]` table
+  starting at t8's final database, and goals on the ECO's size set from
+  that synthesis before any ECO run (at most 198 cells added, none removed
+  or moved, 396 nets rerouted). The gate change on the routed top, its
+  sign-off, own scripts and hand-off have not been run yet.
 - The run of record started from a fresh clone at 6aec95d. It put the
   scan_clk hold budget on every top input into the flow's constraints (it
   was in t7's ECO only), a 20 ps setup margin into the partition's repair
@@ -109,10 +127,10 @@ at both levels (runs/011). `signoff run --release` passes at both levels on the 
 - The stream's port budgets count from the mean clock arrival of all the
   top's registers, as sign-off reads them, while the stream registers have
   their own branch, 271 ps earlier at SS in t8 (`[[timing.offset]]` in
-  `signoff/anc_core.toml`).
+  `signoff/anc_core.common.toml`).
 - Hand-off: `make handoff` built the core's 22 views from t8's and p8's
   final databases (runs/011; sha256 of `manifest.sha256`
-  0ac103493d015df9fc29497d711ca84599bc6bcbce373117437c070afa31ee15): the
+  0ac10349...ee15 as built then; 231dd256...5dd6 without build times): the
   merged GDS, LEF, pin table, a func and a test Liberty view at SS, TT and
   FF, both netlists and SPEF, and the SDC of each mode and corner, which
   read without the sign-off command. Each SDC file times all 432 ports as

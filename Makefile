@@ -19,18 +19,21 @@ CI_FUNCTION_JOBS ?= 3
 CI_EARLY_JOBS ?= 9
 PARTITION_PLACED := $(PARTITION_RESULTS)/3_place.odb
 
-.PHONY: ci ci-model ci-function ci-function-core ci-function-partition ci-global-place ci-flow
+.PHONY: ci ci-model ci-function ci-function-eco ci-function-core ci-function-partition ci-global-place ci-flow
 .PHONY: ci-views-slow ci-views-fast ci-views-typ ci-top-synth ci-early ci-early-partition ci-early-core
 .PHONY: ci-checks ci-check-placed ci-check-placed-case ci-check-floorplan ci-check-top-floorplan
 ci:
 	$(MAKE) -j$(CI_JOBS) --output-sync=target --no-print-directory \
-		ci-model ci-function ci-flow ci-early ci-checks NUM_CORES=$(CI_FLOW_CORES) SKIP_REPORT_METRICS=1
+		ci-model ci-function ci-function-eco ci-flow ci-early ci-checks NUM_CORES=$(CI_FLOW_CORES) SKIP_REPORT_METRICS=1
 	@echo "CI PASS"
 
 ci-model:
 	$(PYTHON) -m pytest -q model scripts/handoff
 
 ci-function: ci-function-core ci-function-partition
+
+# Release 1.1: the patched copy's bench, coverage and mutants
+ci-function-eco: eco-function
 
 ci-function-core:
 	$(SIGNOFF) run -j $(CI_FUNCTION_JOBS) signoff/anc_core.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/anc_core-function

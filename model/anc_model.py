@@ -21,6 +21,7 @@ ENERGY_BITS = 24
 
 MASK32 = (1 << 32) - 1
 MASK64 = (1 << 64) - 1
+COUNT_MASK = (1 << 24) - 1
 
 TARGET_COUPLING = 0
 TARGET_BIAS = 1
@@ -28,7 +29,8 @@ TARGET_SCHEDULE = 2
 TARGET_NONE = 3
 
 # REGISTER MAP
-ID_VALUE = 0x414E4301
+RELEASE_IDS = {"1.0": 0x414E4301, "1.1": 0x414E4302}
+ID_VALUE = RELEASE_IDS["1.0"]
 ADDRESS_ID = 0x000
 ADDRESS_CONTROL = 0x004
 ADDRESS_STATUS = 0x008
@@ -39,6 +41,7 @@ ADDRESS_ENERGY = 0x01C
 ADDRESS_BEST_ENERGY = 0x020
 ADDRESS_ITER_COUNT = 0x024
 ADDRESS_FLIP_COUNT = 0x028
+ADDRESS_BEST_ITER = 0x02C
 ADDRESS_INIT_STATE = 0x100
 ADDRESS_STATE = 0x140
 ADDRESS_BEST_STATE = 0x180
@@ -283,7 +286,10 @@ def frame_writes(words, core):
 # CORE
 
 class AnnealingCore:
-    def __init__(self, couplings=None, biases=None, schedule=None):
+    def __init__(self, couplings=None, biases=None, schedule=None, release="1.0"):
+        if release not in RELEASE_IDS:
+            raise ValueError("release %s is not one of %s" % (release, ", ".join(sorted(RELEASE_IDS))))
+        self.release = release
         if couplings is None:
             couplings = [[0] * VARIABLES for _ in range(VARIABLES)]
         self.couplings = [list(row) for row in couplings]
@@ -298,6 +304,7 @@ class AnnealingCore:
         self.energy = 0
         self.best_energy = 0
         self.best_state = [0] * VARIABLES
+        self.best_iter = 0
         self.offset = 0
         self.sources = seed_sources(0)
         self.iter_count = 0
@@ -337,6 +344,7 @@ class AnnealingCore:
         self.energy = 0
         self.best_energy = 0
         self.best_state = [0] * VARIABLES
+        self.best_iter = 0
         self.offset = 0
         self.sources = seed_sources(self.seed)
 
@@ -387,6 +395,28 @@ class AnnealingCore:
 
     # RUN
 
+    # The forced phase runs at ITER_COUNT 0, so its capture loads BEST_ITER with 0
+    def take_best(self):
+        self.best_energy = self.energy
+        self.best_state = list(self.state)
+        self.best_iter = self.iter_count & COUNT_MASK
+
+    def ordinary(self, temperature, offset_step):
+        index = self.evaluate(temperature, self.offset)
+        self.iter_count += 1
+        if index is None:
+            if self.offset + offset_step > OFFSET_LIMIT:
+                self.offset_saturations += 1
+            self.offset = next_offset(self.offset, False, offset_step)
+        else:
+            self.flip(index)
+            self.flip_count += 1
+            self.offset = next_offset(self.offset, True, offset_step)
+            self.last_flip_iteration = self.iter_count
+            if self.energy < self.best_energy:
+                self.take_best()
+        return index
+
     def run(self, trace=None):
         self.done = False
         self.iter_count = 0
@@ -402,28 +432,14 @@ class AnnealingCore:
             if trace:
                 trace(self, "forced", index)
         if forced:
-            self.best_energy = self.energy
-            self.best_state = list(self.state)
+            self.take_best()
             self.forced_energy = self.energy
 
         if self.iterations:
             for step in range(self.steps):
                 temperature, offset_step = self.schedule[step]
                 for _ in range(self.iterations):
-                    index = self.evaluate(temperature, self.offset)
-                    self.iter_count += 1
-                    if index is None:
-                        if self.offset + offset_step > OFFSET_LIMIT:
-                            self.offset_saturations += 1
-                        self.offset = next_offset(self.offset, False, offset_step)
-                    else:
-                        self.flip(index)
-                        self.flip_count += 1
-                        self.offset = next_offset(self.offset, True, offset_step)
-                        self.last_flip_iteration = self.iter_count
-                        if self.energy < self.best_energy:
-                            self.best_energy = self.energy
-                            self.best_state = list(self.state)
+                    index = self.ordinary(temperature, offset_step)
                     if trace:
                         trace(self, "ordinary", index)
         self.done = True
@@ -439,7 +455,7 @@ class AnnealingCore:
     def read(self, address):
         address &= 0x1FC
         if address == ADDRESS_ID:
-            return ID_VALUE
+            return RELEASE_IDS[self.release]
         if address == ADDRESS_STATUS:
             return STATUS_DONE if self.done else 0
         if address == ADDRESS_SEED:
@@ -450,6 +466,8 @@ class AnnealingCore:
             return self.iterations
         if ADDRESS_ENERGY <= address <= ADDRESS_FLIP_COUNT:
             return self.results()[(address - ADDRESS_ENERGY) // 4]
+        if address == ADDRESS_BEST_ITER and self.release != "1.0":
+            return self.best_iter
         if ADDRESS_INIT_STATE <= address < ADDRESS_INIT_STATE + 4 * STATE_WORDS:
             return encode_state(self.init_state)[(address - ADDRESS_INIT_STATE) // 4]
         if ADDRESS_STATE <= address < ADDRESS_BEST_STATE + 4 * STATE_WORDS:
@@ -473,9 +491,12 @@ def read_hex(path, count):
     return words
 
 
-def write_hex(path, words, digits):
+def write_hex(path, words, digits, note=None):
     with open(path, "w") as handle:
-        handle.write("// generated by model/gen_cases.py\n")
+        if note:
+            handle.write("// generated by model/gen_cases.py, %s\n" % note)
+        else:
+            handle.write("// generated by model/gen_cases.py\n")
         for word in words:
             handle.write("%0*X\n" % (digits, word))
 
@@ -499,16 +520,22 @@ def main(arguments):
     words = core.results()
     for name, word in zip(RESULT_NAMES, words):
         print("%-13s %08X" % (name, word))
-    print("energy %d, best energy %d, %d evaluations, %d flips, offset saturated %d times"
-          % (core.energy, core.best_energy, core.iter_count, core.flip_count, core.offset_saturations))
+    print("%-13s %08X" % ("BEST_ITER", core.best_iter))
+    print("energy %d, best energy %d at evaluation %d, %d evaluations, %d flips, offset saturated %d times"
+          % (core.energy, core.best_energy, core.best_iter, core.iter_count, core.flip_count,
+             core.offset_saturations))
 
-    expected_path = os.path.join(folder, "expected.hex")
-    if os.path.exists(expected_path):
-        if read_hex(expected_path, len(RESULT_NAMES)) != words:
-            print("MISMATCH with %s" % expected_path)
-            return 1
-        print("matches %s" % expected_path)
-    return 0
+    status = 0
+    for name, expected in (("expected.hex", words), ("best_iter.hex", [core.best_iter])):
+        path = os.path.join(folder, name)
+        if not os.path.exists(path):
+            continue
+        if read_hex(path, len(expected)) != expected:
+            print("MISMATCH with %s" % path)
+            status = 1
+        else:
+            print("matches %s" % path)
+    return status
 
 
 if __name__ == "__main__":

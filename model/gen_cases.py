@@ -427,11 +427,13 @@ def check_case(case, core):
     if name == "forced_only":
         require(core.iter_count == 0 and core.flip_count == 0, "forced_only: evaluations after the forced phase")
         require(core.best_energy == core.energy > 0, "forced_only: best energy is not the forced energy")
+        require(core.best_iter == 0, "forced_only: BEST_ITER is not 0")
         require(core.state == state_of(case["init"]), "forced_only: state is not the forced state")
     if name == "greedy":
         require(all(model.flip_energy(core.state[i], core.fields[i]) >= 0 for i in range(model.VARIABLES)),
                 "greedy: final state is not a local minimum")
         require(core.last_flip_iteration < core.iter_count - 100, "greedy: run does not stall")
+        require(core.best_iter == core.last_flip_iteration, "greedy: BEST_ITER is not the last flip's evaluation")
     if name == "offset_steps":
         used = case["schedule"][:case["steps"]]
         require(all(temperature == 0 for temperature, _ in used), "offset_steps: a step with T above 0")
@@ -500,7 +502,7 @@ def check_boundary(case, core):
             "%s: the winner is not the variable that flips" % name)
 
 
-def check_sequence(first, second, core, results):
+def check_sequence(first, second, core, alone):
     best_before = core.best_energy
     words = [model.SYNC_WORD]
     words += model.coupling_frame(0, 0, model.encode_couplings(second["couplings"]))
@@ -510,8 +512,8 @@ def check_sequence(first, second, core, results):
         core.write_memory(target, address, word)
     core.configure(second["seed"], second["steps"], second["iterations"], state_of(second["init"]))
     core.run()
-    require(core.results() == results, "%s after %s differs from %s alone"
-            % (second["name"], first["name"], second["name"]))
+    require(core.results() == alone.results() and core.best_iter == alone.best_iter,
+            "%s after %s differs from %s alone" % (second["name"], first["name"], second["name"]))
     require(core.best_energy > best_before, "%s: best energy not above %s's" % (second["name"], first["name"]))
     require(core.best_energy < 0, "%s: best energy not below 0" % second["name"])
 
@@ -527,6 +529,30 @@ def write_case(case, results):
     config = [case["seed"], case["steps"], case["iterations"]] + model.encode_state(state_of(case["init"]))
     model.write_hex(os.path.join(folder, "config.hex"), config, 8)
     model.write_hex(os.path.join(folder, "expected.hex"), results, 8)
+
+
+# Release 1.1 adds BEST_ITER. Its expected value goes in a file of its own, so
+# that the files of release 1.0 stay as they were.
+def write_best_iteration(case, core):
+    path = os.path.join(CASES, case["name"], "best_iter.hex")
+    model.write_hex(path, [core.best_iter], 8, "BEST_ITER after the run (release 1.1)")
+
+
+# The capture is the first point of the run at its lowest energy, counting the
+# forced phase's end (or the field load) as evaluation 0
+class EnergyRecord:
+    def __init__(self):
+        self.points = [(0, 0)]
+
+    def __call__(self, core, kind, index):
+        if kind == "forced":
+            self.points = [(0, core.energy)]
+        elif index is not None:
+            self.points.append((core.iter_count, core.energy))
+
+    def best_iteration(self):
+        lowest = min(energy for _, energy in self.points)
+        return [count for count, energy in self.points if energy == lowest][0]
 
 
 def table(header, rows):
@@ -715,14 +741,19 @@ def main():
     for case in cases:
         core = model.AnnealingCore(case["couplings"], case["biases"], case["schedule"])
         core.configure(case["seed"], case["steps"], case["iterations"], state_of(case["init"]))
+        record = EnergyRecord()
         start = time.perf_counter()
-        core.run()
+        core.run(record)
         elapsed = time.perf_counter() - start
         results = core.results()
         check_case(case, core)
+        require(core.best_iter == record.best_iteration(),
+                "%s: BEST_ITER %d, but the energy is lowest first at evaluation %d"
+                % (case["name"], core.best_iter, record.best_iteration()))
         write_case(case, results)
-        print("%-15s %5d evaluations %5d flips  best %9d  %.2f s" % (
-            case["name"], core.iter_count, core.flip_count, core.best_energy, elapsed))
+        write_best_iteration(case, core)
+        print("%-15s %5d evaluations %5d flips  best %9d at %5d  %.2f s" % (
+            case["name"], core.iter_count, core.flip_count, core.best_energy, core.best_iter, elapsed))
         outcomes[case["name"]] = core
 
     for case in cases:
@@ -731,7 +762,7 @@ def main():
             core = model.AnnealingCore(first["couplings"], first["biases"], first["schedule"])
             core.configure(first["seed"], first["steps"], first["iterations"], state_of(first["init"]))
             core.run()
-            check_sequence(first, case, core, outcomes[case["name"]].results())
+            check_sequence(first, case, core, outcomes[case["name"]])
 
     write_readme(cases, outcomes)
     return 0

@@ -273,6 +273,91 @@ def test_best_is_zero_state_when_nothing_lowers_energy():
     assert core.results()[20:36] == [0] * 16
 
 
+# BEST ITERATION
+
+def single_variable_core(bias, release="1.1"):
+    couplings, biases = empty_problem()
+    biases = [2047] * model.VARIABLES
+    biases[77] = bias
+    return model.AnnealingCore(couplings, biases, [(0, 200)] * 256, release)
+
+
+def test_best_iteration_of_the_first_evaluation():
+    core = single_variable_core(-500)
+    core.configure(0, 1, 6)
+    history = []
+    core.run(lambda core, kind, index: history.append((index, core.best_iter)))
+    assert history[:5] == [(77, 1), (None, 1), (None, 1), (None, 1), (77, 1)]
+    assert core.best_energy == -500
+    assert core.read(model.ADDRESS_BEST_ITER) == 1
+
+
+def test_best_iteration_stays_at_the_field_load():
+    core = single_variable_core(500)
+    core.configure(0, 1, 4)
+    core.run()
+    assert core.flip_count == 1
+    assert core.best_energy == 0
+    assert core.best_iter == 0
+
+
+def test_best_iteration_follows_the_lowest_energy():
+    couplings, biases = random_problem(51, -2048, 2047)
+    core = model.AnnealingCore(couplings, biases, [(50, 4), (20, 4), (0, 4)] + [(0, 0)] * 253, "1.1")
+    core.configure(9, 3, 120, state_of([1, 130, 300]))
+    energies = []
+
+    def record(core, kind, index):
+        if kind == "forced":
+            energies[:] = [core.energy]
+        else:
+            energies.append(core.energy)
+
+    core.run(record)
+    assert len(energies) == core.iter_count + 1
+    assert 0 < core.best_iter < core.iter_count
+    assert core.best_iter == energies.index(min(energies))
+    assert core.best_energy == energies[core.best_iter]
+
+
+def test_best_iteration_cleared_by_the_next_run():
+    couplings, biases = random_problem(61, -2048, 2047)
+    core = model.AnnealingCore(couplings, biases, [(30, 0)] * 256, "1.1")
+    core.configure(3, 1, 150)
+    core.run()
+    assert core.best_iter > 0
+
+    core.configure(3, 0, 150, state_of([0, 400, 511]))
+    core.run()
+    assert core.iter_count == 0
+    assert core.read(model.ADDRESS_BEST_ITER) == 0
+
+    core.configure(3, 1, 150)
+    core.run()
+    first = core.best_iter
+    core.configure(3, 2, 40, state_of([5]))
+    core.run()
+    assert core.best_iter != first
+    assert core.best_iter <= 80
+
+
+def test_best_iteration_wraps_with_iter_count():
+    core = single_variable_core(-500)
+    core.configure(0, 1, 1)
+    core.field_load()
+    core.iter_count = 16777299
+    assert core.ordinary(0, 200) == 77
+    assert core.iter_count == 16777300
+    assert core.best_iter == 84
+    assert core.read(model.ADDRESS_BEST_ITER) == 84
+
+    core = single_variable_core(-500)
+    core.field_load()
+    core.iter_count = (1 << 24) - 1
+    core.ordinary(0, 200)
+    assert core.read(model.ADDRESS_BEST_ITER) == 0
+
+
 # ENERGY AGAINST E(x)
 
 def test_incremental_energy_on_tiny_problem():
@@ -382,6 +467,26 @@ def test_registers():
     assert core.read(model.ADDRESS_STATUS) == model.STATUS_DONE
     assert core.read(model.ADDRESS_STATE + 4) == 0x100
     assert core.read(model.ADDRESS_BEST_STATE + 4) == 0x100
+    assert core.read(model.ADDRESS_BEST_ITER) == 0
+
+
+def test_registers_of_each_release():
+    for release, identification in (("1.0", 0x414E4301), ("1.1", 0x414E4302)):
+        core = single_variable_core(-500, release)
+        core.configure(0, 1, 3)
+        core.run()
+        assert core.best_iter == 1
+        assert core.read(model.ADDRESS_ID) == identification
+        assert core.read(0x200 | model.ADDRESS_BEST_ITER) == (0 if release == "1.0" else 1)
+    core.best_iter = model.COUNT_MASK
+    assert core.read(model.ADDRESS_BEST_ITER) == 0x00FFFFFF
+    assert model.AnnealingCore().read(model.ADDRESS_ID) == 0x414E4301
+    try:
+        model.AnnealingCore(release="1.2")
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("release 1.2 accepted")
 
 
 # GENERATED CASES
@@ -390,4 +495,7 @@ def test_cases_match_model():
     for name in CASE_NAMES:
         folder = os.path.join(CASES, name)
         expected = model.read_hex(os.path.join(folder, "expected.hex"), len(model.RESULT_NAMES))
-        assert model.load_case(folder).run().results() == expected, name
+        best_iter = model.read_hex(os.path.join(folder, "best_iter.hex"), 1)
+        core = model.load_case(folder).run()
+        assert core.results() == expected, name
+        assert [core.best_iter] == best_iter, name

@@ -142,11 +142,10 @@ the same databases. Release 1.0 is commit 9319ce9.
   corner and level (timing, IR, hold cells, power) are in doc/handoff.rst;
   the bump grid, copy offsets, orientations and chain timing in
   doc/integration.rst.
-- CI: one parallel make. From a clean clone with an empty HOME, `.ci/run`
-  passed at 9319ce9 in 1,180 s (19.7 minutes) on the otherwise idle
-  machine, within the aim of about 20, and at c7a958b in 1,809 s (30.2
-  minutes) beside the top's release run; the partition's synthesis and
-  placement are the critical path. Later commits change only documents.
+- CI: one parallel make, which also runs release 1.1's bench, coverage
+  and mutants on the patched copy. From a clean clone with an empty HOME,
+  `.ci/run` passed at 2d159c3 in 647 s (10.8 minutes) on this machine;
+  the partition's synthesis and placement are the critical path.
 - Mutants: directed tests put dE on, one above and one below the threshold
   in every lane (`tests/cases/boundary_*`, run by `test=forced`), read every
   SRAM wrapper's scan bypass register through the register port in capture

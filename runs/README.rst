@@ -311,3 +311,15 @@ are the .rst files beside this one.
      - 20,329 placed
      - 2,982
      - -
+   * - p8, t8 rebuilt
+     - e0e3ddf, fresh clone on a new machine
+     - both
+     - final (GDS), no sign-off run
+     - +18.9 and +73.9
+     - 0
+     - +5.2 and +0.8
+     - 0
+     - not read
+     - as p8 and t8
+     - as p8 and t8
+     - -

@@ -109,8 +109,14 @@ the same databases. Release 1.0 is commit 9319ce9.
   `signoff/anc_core_eco.toml`, with the locked limits, a `[frozen]` table
   starting at t8's final database, and goals on the ECO's size set from
   that synthesis before any ECO run (at most 198 cells added, none removed
-  or moved, 396 nets rerouted). The gate change on the routed top, its
-  sign-off, own scripts and hand-off have not been run yet.
+  or moved, 396 nets rerouted). The bench patch and the model check
+  BEST_ITER and ID on the patched copy: bench PASS, coverage 100%, mutants
+  30 of 30 and 19 of 20 (runs/012). The gate change on the routed top, its
+  sign-off, own scripts and hand-off have not been run yet. Open for 1.1:
+  the interface and specification rows for BEST_ITER and ID, including
+  that BEST_ITER can read above ITER_COUNT between START and the field
+  load's capture; the design review rows for the 1.1 findings; the 2^24
+  wrap, tested in the model only; no drawn mutant in the new logic.
 - The run of record started from a fresh clone at 6aec95d. It put the
   scan_clk hold budget on every top input into the flow's constraints (it
   was in t7's ECO only), a 20 ps setup margin into the partition's repair

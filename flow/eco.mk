@@ -52,3 +52,69 @@ $(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.sum
 
 .PHONY: eco-synth
 eco-synth: $(ECO_STAMPS)/synth.done
+
+# GATE-LEVEL ECO
+# The patch is made by flow/scripts/eco_best_iteration.tcl on a copy of release 1.0's final top
+# (make signoff's own stages build it if it is missing), then the flow's final report and GDS
+# follow on the ECO's folder. The flow's own ECO stage (top_eco.tcl) is not run: it repairs the
+# whole top with margins. The stage is redone when the script, the 1.0 top or the patched
+# synthesis changes in content.
+ECO_LAYOUT_INPUTS = flow/scripts/eco_best_iteration.tcl flow/scripts/top_final_rc.tcl \
+	flow/scripts/top_route_layers.tcl flow/eco.mk $(TOP_STAMPS)/final.sum $(ECO_STAMPS)/synth.sum
+ECO_START_FILES = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef
+# Hold margin (ps) of the repair on the patch's endpoints, judged on placement estimates
+ECO_HOLD_MARGIN := 10
+
+$(ECO_STAMPS)/layout.sum: $(TOP_STAMPS)/final.done $(ECO_STAMPS)/synth.done FORCE
+	$(call eco_stamp,$(ECO_LAYOUT_INPUTS) $(ECO_START_FILES))
+
+$(ECO_STAMPS)/layout.done: $(ECO_STAMPS)/layout.sum
+	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_LOGS) $(ECO_TOP_REPORTS)
+	rm -f $(ECO_TOP_RESULTS)/6_1_fill.odb $(ECO_TOP_RESULTS)/6_final.* $(ECO_TOP_RESULTS)/6_1_merged.gds
+	cp $(TOP_RESULTS)/6_final.odb $(ECO_TOP_RESULTS)/6_eco_start.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/6_eco_start.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/5_route.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/6_1_fill.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_best_iteration.tcl) \
+		RUN_LOG_NAME_STEM=6_eco_best_iteration ECO_VT=L ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		ECO_START_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef)
+	$(ECO_ORFS) do-6_final.sdc do-6_report elapsed
+	$(ECO_ORFS) do-gds
+	touch $@
+
+.PHONY: eco-layout
+eco-layout: $(ECO_STAMPS)/layout.done
+
+# OWN CHECKS ON THE ECO DATABASE
+# The project's own scripts, as make signoff runs them on 1.0, on the ECO's final top with p8's
+# final partition, each in a work folder of its own. The four-state reset simulation takes the
+# patched bench, which expects ID 0x414E4302.
+ECO_FINAL = $(ECO_TOP_RESULTS)/6_final
+ECO_CHECK_SETTINGS = \
+	SCAN_CORE_DESIGN="$(ECO_FINAL).v $(PARTITION_RESULTS)/6_final.v" \
+	SCAN_WORK=$(BUILD)/scan-eco \
+	REPORT_WORK=$(BUILD)/report-eco \
+	SHIFT_IR_SIMULATION=$(BUILD)/scan-ir-eco \
+	REPORT_TOP_ODB=$(ECO_FINAL).odb \
+	REPORT_CLOCK_ODB=$(ECO_FINAL).odb \
+	REPORT_CLOCK_SPEF=$(ECO_FINAL).spef \
+	REPORT_TOP_NETLIST=$(ECO_FINAL).v \
+	REPORT_TOP_SPEF=$(ECO_FINAL).spef \
+	SHIFT_IR_TOP_ODB=$(ECO_FINAL).odb
+
+.PHONY: eco-checks eco-xcheck eco-scan eco-report eco-top-check
+eco-checks: eco-top-check eco-scan eco-xcheck eco-report
+
+eco-top-check: $(ECO_STAMPS)/layout.done
+	$(call top_check,$(ECO_FINAL).odb,$(TOP_CONFIG))
+
+eco-xcheck: $(ECO_STAMPS)/layout.done eco-source
+	$(PYTHON) scripts/xcheck/xcheck.py --work $(BUILD)/xcheck/netlist-eco \
+		--bench $(ECO_SOURCE)/tb/anc_core_xcheck_tb.v $(ECO_FINAL).v $(PARTITION_RESULTS)/6_final.v
+
+eco-scan: $(ECO_STAMPS)/layout.done
+	$(MAKE) --no-print-directory scan-balance-core scan-shift-core $(ECO_CHECK_SETTINGS)
+
+eco-report: $(ECO_STAMPS)/layout.done
+	$(MAKE) --no-print-directory report-slvt report-hold report-clock report-flat report-shift-ir-core \
+		$(ECO_CHECK_SETTINGS)

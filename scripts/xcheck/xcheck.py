@@ -25,11 +25,14 @@ def main():
                         help="netlists or .odb files (the top's and the partition's), or an RTL copy; "
                              "default: the design's RTL")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "xcheck"))
+    parser.add_argument("--bench", default=BENCH,
+                        help="the bench, by default tb/anc_core_xcheck_tb.v (a release's patched copy can be named)")
     arguments = parser.parse_args()
+    bench = os.path.abspath(arguments.bench)
     work = os.path.abspath(arguments.work)
 
     sources = arguments.design or design_files()
-    missing = [path for path in sources + MEMORY_MODELS + [BENCH] if not os.path.isfile(path)]
+    missing = [path for path in sources + MEMORY_MODELS + [bench] if not os.path.isfile(path)]
     if missing:
         print(f"XCHECK FAIL: missing {' '.join(missing)}")
         return 1
@@ -45,7 +48,7 @@ def main():
     # Icarus answers the kit models' edge-sensitive ifnone paths with 'sorry' and goes on, since
     # specify blocks are not simulated here
     image = os.path.join(work, "xcheck.vvp")
-    compile_command = ["iverilog", "-g2005", "-s", "anc_core_xcheck_tb", "-o", image, BENCH] + files + MEMORY_MODELS
+    compile_command = ["iverilog", "-g2005", "-s", "anc_core_xcheck_tb", "-o", image, bench] + files + MEMORY_MODELS
     compiled = subprocess.run(compile_command, capture_output=True, text=True)
     errors = [line for line in compiled.stderr.splitlines() if "sorry: ifnone" not in line]
     if compiled.returncode != 0 or not os.path.isfile(image):

@@ -1,0 +1,506 @@
+# RELEASE 1.1 ECO: the BEST_ITER register (word 11, byte address 0x02C) and ID 0x414E4302, made by
+# hand on release 1.0's routed top (6_eco_start.odb, a copy of its 6_final.odb).
+#
+# Cells added, by name:
+#  - 24 scan flops u_energy/best_iteration[i]$_DFF_P_, named as the patched synthesis names them,
+#    on the best-capture gate's leaf nets beside best_state flops, each loaded through one
+#    inverter (eco_bi_d_i) from the QN of u_run_counters/iteration_count[i], which has no true
+#    output;
+#  - at read_hold's D inputs, bits 23 to 2: NOR2 (word 11 decode, flop QN) and OR2 with the read
+#    mux's output; bit 1: OR3 with the word-0 decode as well; bit 0: the mux output masked by the
+#    word-0 decode, then OR2. Synthesis folded ID's bits into the read mux, so 1.0's netlist has
+#    no constant to change: the word-0 decode turns 0x414E4301 into 0x414E4302;
+#  - the decodes of words 0 and 11 from the access_address flops' QN, with four copies of the
+#    inverted word-11 select for a fanout of six each.
+# The new flops join eight top scan segments, three each, ahead of a best_state flop whose
+# predecessor in the segment is a best_state flop on the same leaf net.
+#
+# Every 1.0 cell and net is dont_touch during repair, which may only buffer the patch's own nets;
+# every 1.0 cell is LOCKED during legalization. Only nets whose pins changed lose their wires.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_start.odb 6_eco_start.sdc
+source [file join [file dirname [info script]] top_final_rc.tcl]
+source [file join [file dirname [info script]] top_route_layers.tcl]
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_START_SPEF)
+}
+
+puts [format "ECO start (1.0's parasitics): top setup %.1f ps, hold %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set vt $::env(ECO_VT)
+set bits 24
+
+proc eco_error {message} {
+  utl::error FLW 960 "ECO: $message"
+}
+
+# Instances by their name without escapes, since the database may keep a backslash before a
+# bracket that is not a bus index
+set plain_names [dict create]
+foreach inst [$block getInsts] {
+  dict set plain_names [string map {\\ {}} [$inst getName]] $inst
+}
+proc find_inst {name} {
+  if {![dict exists $::plain_names $name]} {
+    eco_error "no instance $name"
+  }
+  return [dict get $::plain_names $name]
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    eco_error "[$inst getName] has no pin $pin"
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    eco_error "[$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc mean_center {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [center $inst] cx cy
+    incr x $cx
+    incr y $cy
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+# The 1.0 database as it stands: cells with master and place, nets with their pins
+set before_cells [dict create]
+set before_status [dict create]
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before_status [$inst getName] [$inst getPlacementStatus]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+  dict set before_nets [$net getName] 1
+}
+
+# Nets whose pins the patch changes, and the patch's own cells
+set touched [dict create]
+set added {}
+
+proc touch {net} {
+  dict set ::touched [$net getName] $net
+}
+
+proc new_cell {kind name location} {
+  set master [$::db findMaster ${kind}_ASAP7_75t_$::vt]
+  if {$master eq "NULL"} {
+    eco_error "no master ${kind}_ASAP7_75t_$::vt"
+  }
+  if {[$::block findInst $name] ne "NULL"} {
+    eco_error "instance $name exists already"
+  }
+  set inst [odb::dbInst_create $::block $master $name]
+  lassign $location x y
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  lappend ::added $inst
+  return $inst
+}
+
+proc new_net {name} {
+  if {[$::block findNet $name] ne "NULL"} {
+    eco_error "net $name exists already"
+  }
+  set net [odb::dbNet_create $::block $name]
+  touch $net
+  return $net
+}
+
+proc connect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    eco_error "[$inst getName] has no pin $pin"
+  }
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    touch $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  touch $net
+}
+
+# A gate with its inputs and a new output net
+proc gate {kind name location inputs} {
+  set inst [new_cell $kind $name $location]
+  foreach pin {A B C D} net $inputs {
+    if {$net ne ""} {
+      connect $inst $pin $net
+    }
+  }
+  set out [new_net ${name}_y]
+  connect $inst Y $out
+  return $out
+}
+
+# THE 1.0 CELLS THAT THE PATCH READS
+set address_n {}
+set address_insts {}
+for {set k 0} {$k < 7} {incr k} {
+  set inst [find_inst "u_register_crossing/access_address\[$k\]\$_DFF_P_"]
+  lappend address_insts $inst
+  lappend address_n [pin_net $inst QN]
+}
+set read_hold {}
+set count_n {}
+set count_insts {}
+for {set i 0} {$i < $bits} {incr i} {
+  lappend read_hold [find_inst "u_register_crossing/read_hold\[$i\]\$_DFF_P_"]
+  set inst [find_inst "u_run_counters/iteration_count\[$i\]\$_SDFFE_PP0P_"]
+  lappend count_insts $inst
+  lappend count_n [pin_net $inst QN]
+}
+
+# SCAN SEGMENTS
+# The flop that drives a scan flop's SI, through the buffers on the way, or the port that starts
+# its segment
+proc scan_source {inst} {
+  set net [pin_net $inst SI]
+  while {1} {
+    set bterms [$net getBTerms]
+    foreach bterm $bterms {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      eco_error "the scan input of [$inst getName] has no driver"
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      set net [pin_net $driver A]
+    } else {
+      return [list cell $driver]
+    }
+  }
+}
+
+set sources [dict create]
+set best_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  dict set sources [$inst getName] [scan_source $inst]
+  if {[string match "u_energy/best_state*" [$inst getName]]} {
+    lappend best_flops $inst
+  }
+}
+
+# The segment of a scan flop: the scan_in port that starts it
+set segment_of [dict create]
+proc segment {name} {
+  set trail {}
+  while {![dict exists $::segment_of $name]} {
+    lappend trail $name
+    if {![dict exists $::sources $name]} {
+      eco_error "$name is in no top segment"
+    }
+    lassign [dict get $::sources $name] kind source
+    if {$kind eq "port"} {
+      set port $source
+      break
+    }
+    set name [$source getName]
+    if {[llength $trail] > 4000} {
+      eco_error "scan loop at $name"
+    }
+  }
+  if {![info exists port]} {
+    set port [dict get $::segment_of $name]
+  }
+  foreach step $trail {
+    dict set ::segment_of $step $port
+  }
+  return $port
+}
+
+# Candidates: a best_state flop whose scan source is a best_state flop on the same leaf net
+set per_segment [dict create]
+set candidates [dict create]
+foreach inst $best_flops {
+  set port [segment [$inst getName]]
+  dict incr per_segment $port
+  lassign [dict get $sources [$inst getName]] kind source
+  if {$kind eq "cell" && [string match "u_energy/best_state*" [$source getName]]
+      && [pin_net $source CLK] eq [pin_net $inst CLK]} {
+    dict lappend candidates $port $inst
+  }
+}
+set order [lsort -integer -decreasing -stride 2 -index 1 $per_segment]
+puts "ECO: best_state flops by segment: $order"
+
+set used_leaves [dict create]
+set chosen {}
+foreach {port count} $order {
+  if {[llength $chosen] == 8} {
+    break
+  }
+  if {![dict exists $candidates $port]} {
+    continue
+  }
+  foreach inst [dict get $candidates $port] {
+    set leaf [[pin_net $inst CLK] getName]
+    if {![dict exists $used_leaves $leaf]} {
+      dict set used_leaves $leaf 1
+      lappend chosen $inst
+      puts "ECO: segment $port ($count best_state flops) takes three flops ahead of [$inst getName] on $leaf"
+      break
+    }
+  }
+}
+if {[llength $chosen] != 8} {
+  eco_error "only [llength $chosen] segments have a best_state pair on one leaf net"
+}
+
+# DECODES
+# access_address[6:0] == 11: a0 a1 ~a2 a3 ~a4 ~a5 ~a6, from QN (n = ~a)
+set decode_at [mean_center $address_insts]
+set read_at [mean_center $read_hold]
+remove_fillers
+global_route -start_incremental
+
+lassign $address_n n0 n1 n2 n3 n4 n5 n6
+set w11_low [gate NOR3x1 eco_word11_low $decode_at [list $n0 $n1 $n3]]
+set w11_high [gate AND4x1 eco_word11_high $decode_at [list $n2 $n4 $n5 $n6]]
+set w11_n {}
+for {set c 0} {$c < 4} {incr c} {
+  lappend w11_n [gate NAND2x1 eco_word11_n$c $read_at [list $w11_low $w11_high]]
+}
+# access_address == 0: every QN high
+set w0_low [gate AND4x1 eco_word0_low $decode_at [list $n0 $n1 $n2 $n3]]
+set w0_high [gate AND3x1 eco_word0_high $decode_at [list $n4 $n5 $n6]]
+set w0 [gate AND2x2 eco_word0 $read_at [list $w0_low $w0_high]]
+set w0_n [gate NAND2x1 eco_word0_n $read_at [list $w0_low $w0_high]]
+
+# THE NEW REGISTERS
+# Segment s takes bits 3s to 3s+2, ahead of its chosen flop B: B's old scan source feeds bit 3s,
+# each new flop feeds the next, and bit 3s+2 feeds B.
+# New flops take the best_state flops' form of name, escapes included
+set template [[lindex $best_flops 0] getName]
+if {![regexp {^(.*)best_state(\\?)\[[0-9]+\\?\](.*)$} $template -> prefix escape suffix]} {
+  eco_error "unexpected best_state name $template"
+}
+set flops {}
+for {set s 0} {$s < 8} {incr s} {
+  set b [lindex $chosen $s]
+  set clock [pin_net $b CLK]
+  set enable [pin_net $b SE]
+  set chain_in [pin_net $b SI]
+  lassign [center $b] bx by
+  for {set j 0} {$j < 3} {incr j} {
+    set i [expr {3 * $s + $j}]
+    set name "${prefix}best_iteration${escape}\[$i${escape}\]$suffix"
+    set flop [new_cell SDFHx1 $name [list $bx $by]]
+    connect $flop CLK $clock
+    connect $flop SE $enable
+    connect $flop SI $chain_in
+    set count [lindex $count_insts $i]
+    lassign [center $count] cx cy
+    set d [gate INVx1 eco_bi_d_$i [list [expr {($bx + $cx) / 2}] [expr {($by + $cy) / 2}]] \
+      [list [lindex $count_n $i]]]
+    connect $flop D $d
+    set q [new_net eco_bi_qn_$i]
+    connect $flop QN $q
+    set chain_in $q
+    lappend flops $flop
+  }
+  connect $b SI $chain_in
+}
+
+# READ PATH
+# read_hold[i].D = access_rdata[i] | (word11 & best_iteration[i]), with bit 0 masked and bit 1 set
+# at word 0
+for {set i 0} {$i < $bits} {incr i} {
+  set hold [lindex $read_hold $i]
+  set rdata [pin_net $hold D]
+  set at [center $hold]
+  set pick [gate NOR2x1 eco_bi_pick_$i $at [list [lindex $w11_n [expr {$i % 4}]] \
+    [pin_net [lindex $flops $i] QN]]]
+  if {$i == 0} {
+    set rdata [gate AND2x2 eco_id_mask_0 $at [list $rdata $w0_n]]
+    set out [gate OR2x2 eco_bi_read_$i $at [list $rdata $pick]]
+  } elseif {$i == 1} {
+    set out [gate OR3x1 eco_bi_read_$i $at [list $rdata $pick $w0]]
+  } else {
+    set out [gate OR2x2 eco_bi_read_$i $at [list $rdata $pick]]
+  }
+  connect $hold D $out
+}
+puts "ECO: [llength $added] cells added"
+
+# REPAIR
+# 1.0's cells and nets are dont_touch, so repair may only resize the patch's cells and buffer its
+# nets; hold cells are freed for it
+foreach inst [$block getInsts] {
+  if {[dict exists $before_cells [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[dict exists $before_nets [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+
+# Placement: only the patch's cells move, to the free sites nearest where they were put
+proc lock_old {} {
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::before_cells [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+proc unlock_old {} {
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::before_status $name]} {
+      $inst setPlacementStatus [dict get $::before_status $name]
+    }
+  }
+}
+lock_old
+detailed_placement
+# The patch's nets have no extracted parasitics, so from here on every net is estimated from
+# placement; the repair below judges only the patch's endpoints by them
+estimate_parasitics -placement
+
+proc endpoint_slack {pins kind} {
+  set worst 1e9
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      eco_error "no pin $name in timing"
+    }
+    set slack [get_property $pin [expr {$kind eq "max" ? "slack_max" : "slack_min"}]]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc patch_endpoints {} {
+  set pins {}
+  foreach flop $::flops {
+    lappend pins "[$flop getName]/D" "[$flop getName]/SI"
+  }
+  foreach hold $::read_hold {
+    lappend pins "[$hold getName]/D"
+  }
+  foreach b $::chosen {
+    lappend pins "[$b getName]/SI"
+  }
+  return $pins
+}
+
+proc state {label} {
+  set pins [patch_endpoints]
+  puts [format "ECO %s: top setup %.1f ps, hold %.1f ps; patch endpoints setup %.1f ps, hold %.1f ps" \
+    $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [endpoint_slack $pins max] [endpoint_slack $pins min]]
+}
+state "after placement"
+
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+repair_design -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+set_dont_use $delay_cells
+detailed_placement
+unlock_old
+check_placement -verbose
+state "after repair"
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_cells $name]} {
+    if {[lsearch -exact $added $inst] < 0} {
+      lappend added $inst
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          touch [$iterm getNet]
+        }
+      }
+    }
+  } elseif {[dict get $before_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    eco_error "1.0 cell $name changed or moved"
+  }
+}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+
+# ROUTING
+# Every net whose pins changed loses its wires and is routed again
+set rerouted 0
+foreach net [dict values $touched] {
+  if {[$block findNet [$net getName]] eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "ECO: [llength $added] cells added, $rerouted nets to route ([dict size $before_nets] nets in 1.0)"
+global_route -end_incremental
+
+set arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$arguments
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route {*}$arguments
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+if {![design_is_routed]} {
+  eco_error "nets are left unrouted"
+}
+
+# The patch's cells, for the record and the picture
+set file [open $::env(REPORTS_DIR)/6_eco_cells.txt w]
+foreach inst $added {
+  lassign [center $inst] x y
+  puts $file [format "%s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+close $file
+write_db $::env(RESULTS_DIR)/6_1_fill.odb

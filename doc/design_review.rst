@@ -147,3 +147,68 @@ their plusargs (``test=NAME``).
      - floorplan check script at both levels (runs/011); the outline
        recorded at RTL freeze (specification, section RTL freeze), now held
        by the locked die-area goals
+
+Release 1.1
+-----------
+
+Four faults were found in the plan of release 1.1 (the BEST_ITER register and
+ID revision, as a functional ECO on release 1.0's routed top) before the ECO
+was written. The fix of each is in the plan and in this project's ECO; the
+last column names the test or run that covers it. Rows whose run has not been
+made say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 32 15
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - The flow's timing ECO stage (flow/scripts/top_eco.tcl) repairs the
+       whole top with margins whenever anything fails. The patch's cones carry
+       none of 1.0's repair buffers, so a decode net that broke a slew limit
+       would start it; it would then put hold cells on the stream crossing at
+       +0.8 ps and resize and move 1.0 cells, and [frozen] placement and the
+       ECO's goals would fail.
+     - The ECO stage (flow/scripts/eco_best_iteration.tcl, make eco-layout)
+       does not run top_eco.tcl. Every 1.0 cell and net is dont_touch during
+       its repair and every 1.0 cell is locked during legalization, so repair
+       can only size the patch's cells and buffer its nets; the script stops
+       if a 1.0 cell changed or moved.
+     - ECO sign-off: frozen (placement) and the goals on cells_added,
+       cells_removed, cells_moved and nets_rerouted (runs/012)
+   * - E2
+     - high
+     - The read mux has no register of its own, so its first registers are
+       read_hold. Copying their fan-in cones copies the whole mux (about 62
+       inputs a bit) and strips the wires of 384 of the 512 state nets.
+     - Gates at read_hold's D inputs only: a NOR2 and an OR2 a bit, the decodes
+       of words 11 and 0. The plan's change of ID's constant bits cannot be
+       made, since synthesis folded them into the mux: the word-0 decode masks
+       bit 0 and sets bit 1 (specification, Register port).
+     - ECO sign-off: equiv against the resynthesized patched RTL and rtl
+       against the patched RTL (runs/012); BEST_ITER and ID checks in the
+       patched bench's existing runs, ID read in the four-state reset simulation on the ECO
+       netlist
+   * - E3
+     - medium
+     - STEPS is 9 bits, so 257 steps of 65,535 iterations make 16,842,495
+       evaluations, and a best at evaluation 16,777,300 reads 84 in BEST_ITER.
+     - BEST_ITER counts modulo 2^24 as ITER_COUNT does, and the interface
+       states the wrap for both.
+     - model test test_best_iteration_wraps_with_iter_count; the wrap is not
+       run in the bench (2^24 evaluations at the bench's speed)
+   * - E4
+     - medium
+     - One new flop a segment beside placed neighbours would put 15 or more of
+       the 24 new flops between flops of other clock branches, adding 15 to 30
+       shift paths across branches.
+     - The new flops join eight segments, three each, ahead of a best_state
+       flop whose predecessor is a best_state flop on the same clock leaf net,
+       so every new shift path stays on the best-capture branch.
+     - scan balance and shift simulation of all 32 chains on the ECO netlist
+       (make eco-scan, runs/012); ECO sign-off timing in shift mode

@@ -70,7 +70,7 @@ Register map
 =============  ============  ======  ==========  =================================================
 address        name          access  reset       contents
 =============  ============  ======  ==========  =================================================
-0x000          ID            RO      0x414E4301  identification
+0x000          ID            RO      0x414E4302  identification; release 1.0 reads 0x414E4301
 0x004          CONTROL       WO      -           bit 0 START, bit 1 STOP; reads 0
 0x008          STATUS        RO/W1C  0           bit 0 BUSY (RO), bit 1 DONE, bit 2 STREAM_DROP,
                                                  bit 3 WRITE_DROP (write 1 to clear each)
@@ -82,6 +82,8 @@ address        name          access  reset       contents
 0x020          BEST_ENERGY   RO      0           best E, 24 bits sign-extended
 0x024          ITER_COUNT    RO      0           bits 23:0 ordinary evaluations of this run
 0x028          FLIP_COUNT    RO      0           bits 23:0 flips from ordinary evaluations
+0x02C          BEST_ITER     RO      0           bits 23:0 ITER_COUNT at the capture that set
+                                                 BEST_ENERGY; bits 31:24 read 0 (release 1.1)
 0x030          MEM_COMMIT    WO      -           bits 12:0 address, bits 17:16 target: write the
                                                  staging word to memory
 0x034          MEM_READ      WO      -           bits 12:0 address, bits 17:16 target: read a
@@ -102,7 +104,22 @@ A write to MEM_READ is acknowledged once the word is in READ_DATA. ENERGY,
 BEST_ENERGY, STATE and BEST_STATE read the values at the moment of the
 access, so during a run they can be from different iterations. ITER_COUNT
 and FLIP_COUNT are cleared when a run starts, and 24 bits hold 256 steps of
-65,535 iterations. DONE stays set until it is cleared by a write of 1, also
+65,535 iterations. STEPS takes values up to 511; above 256 steps of 65,535
+iterations ITER_COUNT and BEST_ITER count modulo 2^24 and wrap, so a best
+found at evaluation 16,777,300 reads 84.
+
+BEST_ITER (release 1.1) is loaded at every best capture, from the same
+capture as BEST_ENERGY and BEST_STATE: a capture from an ordinary evaluation
+loads the ITER_COUNT value that counts that evaluation, so a best found by the
+first ordinary evaluation reads 1, and the captures after the field load and
+after the last forced flip load 0. A run whose best comes from the forced
+phase alone reads 0. BEST_ITER is cleared by rst_n and by a run's field load.
+ITER_COUNT clears at START and BEST_ITER only at the field load's capture,
+so between START and the end of the field load BEST_ITER can read the last
+run's value, above ITER_COUNT. After DONE, BEST_ENERGY, BEST_STATE and
+BEST_ITER come from one capture; during a run each is read at the moment of
+its access. Release 1.0 has no register at 0x02C, which reads 0 there as any
+unmapped address does. DONE stays set until it is cleared by a write of 1, also
 across a later START. A CONTROL write with both START and STOP set while idle
 starts a run. CORE can be written at any time. A coupling MEM_READ that
 arrives during the field load waits for its end (about 260 cycles), because
@@ -128,6 +145,9 @@ stream word and MEM_COMMIT in the      the stream word is written first and the 
 same cycle                             commit's data stays where both hit one address
 stream word or commit in flight at     written before the field load begins
 START
+read of BEST_ENERGY, BEST_STATE or     the value from before the capture; the new value is read from the
+BEST_ITER in the clk cycle of a best   next cycle on
+capture
 START and a STATUS write to clear      both take effect: DONE is cleared by the write and BUSY set
 DONE, one after the other
 run end and a W1C write of DONE in     DONE is set: the run's end wins

@@ -292,6 +292,33 @@ the synchronized acknowledge rises, so reg_rdata is stable while reg_ack is
 high. The register map and the outcome of each collision are in the
 interface document.
 
+Release 1.1: BEST_ITER and ID
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds one read-only register, BEST_ITER at 0x02C, and ID reads
+0x414E4302 (1.0: 0x414E4301). BEST_ITER's bits 23:0 hold ITER_COUNT at the
+best capture that set BEST_ENERGY; bits 31:24 read 0. The 24 registers are
+clocked by the best-capture clock gate with best_state, so they load at every
+capture: 0 at the captures after the field load and after the last forced
+flip, the count of the capturing evaluation at an ordinary one. They clear
+with rst_n and at a run's field load, since the capture that follows either
+one loads the cleared ITER_COUNT, and count modulo 2^24 as ITER_COUNT does. The interface document gives
+the read outcomes. The change is a functional ECO on release 1.0's routed top;
+the partitions are unchanged.
+
+Where release 1.0's netlist differs from the plan of the ECO, the netlist was
+followed:
+
+- Synthesis folded ID's constant bits into the read mux, so 1.0's netlist has
+  no constant input for bits 1:0 to change. A decode of word 0 at read_hold's
+  D inputs masks bit 0 and sets bit 1 instead.
+- The access_address and iteration_count registers are scan flops with only
+  an inverted output (QN). The word decodes take QN, and each new register is
+  loaded through one inverter from its iteration_count flop.
+- At read_hold's D inputs the ECO adds a NOR2 (inverted word-11 select and the
+  new register's QN) and an OR2 a bit, in place of one AND-OR cell, since the
+  kit's usable AND-OR cells need the true output.
+
 Clocks
 ------
 

@@ -118,3 +118,31 @@ eco-scan: $(ECO_STAMPS)/layout.done
 eco-report: $(ECO_STAMPS)/layout.done
 	$(MAKE) --no-print-directory report-slvt report-hold report-clock report-flat report-shift-ir-core \
 		$(ECO_CHECK_SETTINGS)
+
+# SIGN-OFF, HAND-OFF AND THE WHOLE RELEASE
+# The record run appends its figures to runs/signoff.csv as 1.0's did; the release run has a
+# folder of its own. 1.1's views are compared with 1.0's, built first where they are missing.
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/anc_core_eco
+ECO_HANDOFF_OUT := $(BUILD)/handoff/anc_core_eco
+
+.PHONY: eco eco-signoff eco-release eco-handoff
+eco-signoff: $(ECO_STAMPS)/layout.done eco-source
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF_OUT)
+
+eco-release: $(ECO_STAMPS)/layout.done eco-source
+	$(SIGNOFF) run $(ECO_CONFIG) --release --out $(ECO_SIGNOFF_OUT)-release
+
+eco-handoff: $(ECO_STAMPS)/layout.done
+	test -s $(BUILD)/handoff/anc_core/manifest.sha256 || $(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff HANDOFF_TOP_RESULTS=$(ECO_TOP_RESULTS) HANDOFF_OUT=$(ECO_HANDOFF_OUT)
+	$(MAKE) --no-print-directory handoff-compare HANDOFF_OUT=$(ECO_HANDOFF_OUT) \
+		HANDOFF_BASE=$(BUILD)/handoff/anc_core
+
+# Release 1.1 from a clean checkout: 1.0's top and partition by make signoff's own stages, then
+# the ECO, its sign-off, the own checks and the views
+eco:
+	$(MAKE) eco-function
+	$(MAKE) eco-layout
+	$(MAKE) eco-signoff
+	$(MAKE) eco-checks
+	$(MAKE) eco-handoff

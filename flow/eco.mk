@@ -146,3 +146,11 @@ eco:
 	$(MAKE) eco-signoff
 	$(MAKE) eco-checks
 	$(MAKE) eco-handoff
+
+# The patch's cells highlighted on the ECO's final top, near and on the whole die
+.PHONY: eco-picture
+eco-picture: $(ECO_STAMPS)/layout.done
+	PICTURE_ODB=$(ECO_FINAL).odb PICTURE_CELLS=$(ECO_TOP_REPORTS)/6_eco_cells.txt \
+		PICTURE_PNG=$(abspath $(ECO_TOP_WORK)/anc_core_eco_cells.png) \
+		PICTURE_DIE_PNG=$(abspath $(ECO_TOP_WORK)/anc_core_eco_die.png) \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_splash flow/scripts/eco_picture.tcl

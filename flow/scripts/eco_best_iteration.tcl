@@ -192,10 +192,15 @@ proc scan_source {inst} {
       eco_error "the scan input of [$inst getName] has no driver"
     }
     set master [[$driver getMaster] getName]
-    if {[regexp {^(BUF|HB)} $master]} {
+    if {[regexp {^(BUF|HB|INV)} $master]} {
       set net [pin_net $driver A]
-    } else {
+    } elseif {[string match DLL* $master]} {
+      # a lockup latch
+      set net [pin_net $driver D]
+    } elseif {[string match SDF* $master]} {
       return [list cell $driver]
+    } else {
+      eco_error "the scan input of [$inst getName] comes from a $master"
     }
   }
 }

@@ -199,6 +199,9 @@ proc scan_source {inst} {
       set net [pin_net $driver D]
     } elseif {[string match SDF* $master]} {
       return [list cell $driver]
+    } elseif {[[$driver getMaster] isBlock]} {
+      # a partition's chain output starts the segment
+      return [list port [$driver getName]]
     } else {
       eco_error "the scan input of [$inst getName] comes from a $master"
     }

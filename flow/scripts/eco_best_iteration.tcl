@@ -12,8 +12,9 @@
 #    no constant to change: the word-0 decode turns 0x414E4301 into 0x414E4302;
 #  - the decodes of words 0 and 11 from the access_address flops' QN, with four copies of the
 #    inverted word-11 select for a fanout of six each.
-# The new flops join eight top scan segments, three each, ahead of a best_state flop whose
-# predecessor in the segment is a best_state flop on the same leaf net.
+# The new flops join every top scan segment that carries best_state flops (six in 1.0, so four
+# each), ahead of a best_state flop whose predecessor in the segment is a best_state flop on the
+# same leaf net.
 #
 # Every 1.0 cell and net is dont_touch during repair, which may only buffer the patch's own nets;
 # every 1.0 cell is LOCKED during legalization. Only nets whose pins changed lose their wires.
@@ -263,12 +264,11 @@ foreach inst $best_flops {
 set order [lsort -integer -decreasing -stride 2 -index 1 $per_segment]
 puts "ECO: best_state flops by segment: $order"
 
+# Every segment that carries best_state flops takes a share of the new flops, ahead of one such
+# flop on a leaf net of its own
 set used_leaves [dict create]
 set chosen {}
 foreach {port count} $order {
-  if {[llength $chosen] == 8} {
-    break
-  }
   if {![dict exists $candidates $port]} {
     continue
   }
@@ -277,13 +277,20 @@ foreach {port count} $order {
     if {![dict exists $used_leaves $leaf]} {
       dict set used_leaves $leaf 1
       lappend chosen $inst
-      puts "ECO: segment $port ($count best_state flops) takes three flops ahead of [$inst getName] on $leaf"
       break
     }
   }
 }
-if {[llength $chosen] != 8} {
-  eco_error "only [llength $chosen] segments have a best_state pair on one leaf net"
+set segments [llength $chosen]
+if {$segments == 0} {
+  eco_error "no segment has a best_state pair on one leaf net"
+}
+set shares {}
+for {set s 0} {$s < $segments} {incr s} {
+  lappend shares [expr {$bits / $segments + ($s < $bits % $segments ? 1 : 0)}]
+}
+foreach b $chosen share $shares {
+  puts "ECO: segment [dict get $segment_of [$b getName]] takes $share flops ahead of [$b getName] on [[pin_net $b CLK] getName]"
 }
 
 # DECODES
@@ -307,22 +314,21 @@ set w0 [gate AND2x2 eco_word0 $read_at [list $w0_low $w0_high]]
 set w0_n [gate NAND2x1 eco_word0_n $read_at [list $w0_low $w0_high]]
 
 # THE NEW REGISTERS
-# Segment s takes bits 3s to 3s+2, ahead of its chosen flop B: B's old scan source feeds bit 3s,
-# each new flop feeds the next, and bit 3s+2 feeds B.
+# Each segment takes the next bits in order, ahead of its chosen flop B: B's old scan source feeds
+# the first, each new flop feeds the next, and the last feeds B.
 # New flops take the best_state flops' form of name, escapes included
 set template [[lindex $best_flops 0] getName]
 if {![regexp {^(.*)best_state(\\?)\[[0-9]+\\?\](.*)$} $template -> prefix escape suffix]} {
   eco_error "unexpected best_state name $template"
 }
 set flops {}
-for {set s 0} {$s < 8} {incr s} {
-  set b [lindex $chosen $s]
+set i 0
+foreach b $chosen share $shares {
   set clock [pin_net $b CLK]
   set enable [pin_net $b SE]
   set chain_in [pin_net $b SI]
   lassign [center $b] bx by
-  for {set j 0} {$j < 3} {incr j} {
-    set i [expr {3 * $s + $j}]
+  for {set j 0} {$j < $share} {incr j} {
     set name "${prefix}best_iteration${escape}\[$i${escape}\]$suffix"
     set flop [new_cell SDFHx1 $name [list $bx $by]]
     connect $flop CLK $clock
@@ -337,6 +343,7 @@ for {set s 0} {$s < 8} {incr s} {
     connect $flop QN $q
     set chain_in $q
     lappend flops $flop
+    incr i
   }
   connect $b SI $chain_in
 }

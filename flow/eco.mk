@@ -7,13 +7,13 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_CONFIG := signoff/anc_core_eco.toml
 
 .PHONY: eco-source eco-function
+# Each make builds its copy in a folder of its own, so that two makes side by side do not collide
 eco-source:
-	rm -rf $(ECO_SOURCE).new
-	mkdir -p $(ECO_SOURCE).new
-	cp -r rtl tb $(ECO_SOURCE).new/
-	$(foreach patch,$(ECO_PATCHES),patch -s -p1 -d $(ECO_SOURCE).new < $(patch) &&) true
-	if [ -d $(ECO_SOURCE) ] && diff -r -q $(ECO_SOURCE) $(ECO_SOURCE).new > /dev/null; then \
-		rm -rf $(ECO_SOURCE).new; else rm -rf $(ECO_SOURCE); mv $(ECO_SOURCE).new $(ECO_SOURCE); fi
+	@mkdir -p $(ECO_WORK)
+	new=$$(mktemp -d $(ECO_SOURCE).new.XXXXXX) && cp -r rtl tb $$new/ && \
+	$(foreach patch,$(ECO_PATCHES),patch -s -p1 -d $$new < $(patch) &&) \
+	if [ -d $(ECO_SOURCE) ] && diff -r -q $(ECO_SOURCE) $$new > /dev/null; then \
+		rm -rf $$new; else rm -rf $(ECO_SOURCE) && mv $$new $(ECO_SOURCE); fi
 
 eco-function: eco-source
 	$(SIGNOFF) run -j $(CI_FUNCTION_JOBS) $(ECO_CONFIG) --only lock,design,bench,coverage,mutants \
@@ -64,6 +64,8 @@ ECO_LAYOUT_INPUTS = flow/scripts/eco_best_iteration.tcl flow/scripts/top_final_r
 ECO_START_FILES = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef
 # Hold margin (ps) of the repair on the patch's endpoints, judged on placement estimates
 ECO_HOLD_MARGIN := 10
+# 1: every net that the patch leaves alone keeps its wires through detailed routing
+ECO_HOLD_WIRES := 1
 
 $(ECO_STAMPS)/layout.sum: $(TOP_STAMPS)/final.done $(ECO_STAMPS)/synth.done FORCE
 	$(call eco_stamp,$(ECO_LAYOUT_INPUTS) $(ECO_START_FILES))
@@ -77,6 +79,7 @@ $(ECO_STAMPS)/layout.done: $(ECO_STAMPS)/layout.sum
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/6_1_fill.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_best_iteration.tcl) \
 		RUN_LOG_NAME_STEM=6_eco_best_iteration ECO_VT=L ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		ECO_HOLD_WIRES=$(ECO_HOLD_WIRES) \
 		ECO_START_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef)
 	$(ECO_ORFS) do-6_final.sdc do-6_report elapsed
 	$(ECO_ORFS) do-gds

@@ -466,7 +466,8 @@ def check_top_utilization(block, density):
         area = inst.getMaster().getWidth() * inst.getMaster().getHeight()
         if inst.getMaster().isBlock():
             macro_area += area
-        else:
+        elif inst.getMaster().getType() != "CORE_SPACER":
+            # filler and decap cells fill what placement left, so a final database reads as placed
             cell_area += area
     free = core.dx() * core.dy() - macro_area
     share = cell_area / free if free > 0 else float("inf")

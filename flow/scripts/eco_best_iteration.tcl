@@ -490,11 +490,78 @@ foreach net [dict values $touched] {
 puts "ECO: [llength $added] cells added, $rerouted nets to route ([dict size $before_nets] nets in 1.0)"
 global_route -end_incremental
 
+# HELD WIRES
+# The detailed router rips up neighbours' wires where the new ones break its rules (run e1: 180
+# nets routed again by intent, 536 changed). Every other routed net is held during detailed
+# routing: its wire is detached, and a special wire with the same segments and vias stands in
+# for it, which the router keeps as it keeps the supply grid. Afterwards the special wires go
+# and the original wires are attached again unchanged. The held nets lose their global-routing
+# guides, which the router would otherwise read.
+set held {}
+proc hold_wires {} {
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  set shapes 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [dict exists $::touched [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $pshape]} {
+        set shape [odb::dbWirePathShape_shape_get $pshape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set box [$via getBBox]
+          odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] \
+            [expr {[$shape yMin] - [$box yMin]}] NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+            [$shape xMax] [$shape yMax] NONE
+        }
+        incr shapes
+      }
+    }
+    # The router reads every net's guides and stops on those of a net that it does not route
+    $net clearGuides
+    $wire detach
+    $net setSpecial
+    lappend ::held $net $wire
+  }
+  puts "ECO: [expr {[llength $::held] / 2}] routed nets held, $shapes shapes"
+}
+
+proc release_wires {} {
+  foreach {net wire} $::held {
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
+  }
+  puts "ECO: [expr {[llength $::held] / 2}] held nets given back their wires"
+  set ::held {}
+}
+
+if {[env_var_equals ECO_HOLD_WIRES 1]} {
+  hold_wires
+}
+
 set arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 detailed_route {*}$arguments
+if {[llength $held] > 0} {
+  release_wires
+}
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas

@@ -66,6 +66,8 @@ ECO_START_FILES = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RE
 ECO_HOLD_MARGIN := 10
 # 1: every net that the patch leaves alone keeps its wires through detailed routing
 ECO_HOLD_WIRES := 1
+# Passes of the router among the held wires, before the second route without them
+ECO_HELD_ROUTE_PASSES := 12
 
 $(ECO_STAMPS)/layout.sum: $(TOP_STAMPS)/final.done $(ECO_STAMPS)/synth.done FORCE
 	$(call eco_stamp,$(ECO_LAYOUT_INPUTS) $(ECO_START_FILES))
@@ -79,7 +81,7 @@ $(ECO_STAMPS)/layout.done: $(ECO_STAMPS)/layout.sum
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/6_1_fill.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_best_iteration.tcl) \
 		RUN_LOG_NAME_STEM=6_eco_best_iteration ECO_VT=L ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-		ECO_HOLD_WIRES=$(ECO_HOLD_WIRES) \
+		ECO_HOLD_WIRES=$(ECO_HOLD_WIRES) ECO_HELD_ROUTE_PASSES=$(ECO_HELD_ROUTE_PASSES) \
 		ECO_START_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef)
 	$(ECO_ORFS) do-6_final.sdc do-6_report elapsed
 	$(ECO_ORFS) do-gds

@@ -558,10 +558,14 @@ set arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route {*}$arguments
 if {[llength $held] > 0} {
+  # Routed among held wires, a few new wires can be left shorted to them (run e2: 7 shorts on M2
+  # after 12 passes). The router's passes stop there, the wires are given back, and a second
+  # route, on the whole top, mends what is left by ripping up only the wires at those markers.
+  detailed_route {*}$arguments -droute_end_iter $::env(ECO_HELD_ROUTE_PASSES)
   release_wires
 }
+detailed_route {*}$arguments
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas

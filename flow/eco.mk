@@ -64,8 +64,9 @@ ECO_LAYOUT_INPUTS = flow/scripts/eco_best_iteration.tcl flow/scripts/top_final_r
 ECO_START_FILES = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef
 # Hold margin (ps) of the repair on the patch's endpoints, judged on placement estimates
 ECO_HOLD_MARGIN := 10
-# 1: every net that the patch leaves alone keeps its wires through detailed routing
-ECO_HOLD_WIRES := 1
+# 1: every net that the patch leaves alone keeps its wires through detailed routing (run e2:
+# the router crashed writing its access points with the held nets special; 0 in the release)
+ECO_HOLD_WIRES := 0
 # Passes of the router among the held wires, before the second route without them
 ECO_HELD_ROUTE_PASSES := 12
 

@@ -498,6 +498,7 @@ global_route -end_incremental
 # and the original wires are attached again unchanged. The held nets lose their global-routing
 # guides, which the router would otherwise read.
 set held {}
+set held_guides [dict create]
 proc hold_wires {} {
   set itr [odb::dbWirePathItr]
   set path [odb::dbWirePath]
@@ -531,13 +532,38 @@ proc hold_wires {} {
         incr shapes
       }
     }
-    # The router reads every net's guides and stops on those of a net that it does not route
+    # The router reads every net's guides and stops on those of a net that it does not route, so
+    # they are kept aside and given back with the wire, for the second route to read the net
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    dict set ::held_guides [$net getName] $guides
     $net clearGuides
     $wire detach
     $net setSpecial
     lappend ::held $net $wire
   }
   puts "ECO: [expr {[llength $::held] / 2}] routed nets held, $shapes shapes"
+  # The access points that 1.0's route stored are cleared, for the router to write new ones
+  set indices [dict create]
+  foreach inst [$::block getInsts] {
+    dict set indices [$inst getPinAccessIdx] 1
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+  puts "ECO: stored pin access patterns [dict keys $indices] cleared"
+  foreach lib [$::db getLibs] {
+    foreach master [$lib getMasters] {
+      foreach index [dict keys $indices] {
+        if {$index >= 0} {
+          $master clearPinAccess $index
+        }
+      }
+    }
+  }
 }
 
 proc release_wires {} {
@@ -545,6 +571,12 @@ proc release_wires {} {
     $net destroySWires
     $net clearSpecial
     $wire attach $net
+    foreach guide [dict get $::held_guides [$net getName]] {
+      lassign $guide layer via_layer box congested jumper connected
+      set copy [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $copy setIsJumper $jumper
+      $copy setIsConnectedToTerm $connected
+    }
   }
   puts "ECO: [expr {[llength $::held] / 2}] held nets given back their wires"
   set ::held {}

@@ -60,7 +60,7 @@ eco-synth: $(ECO_STAMPS)/synth.done
 # whole top with margins. The stage is redone when the script, the 1.0 top or the patched
 # synthesis changes in content.
 ECO_LAYOUT_INPUTS = flow/scripts/eco_best_iteration.tcl flow/scripts/top_final_rc.tcl \
-	flow/scripts/top_route_layers.tcl flow/eco.mk $(TOP_STAMPS)/final.sum $(ECO_STAMPS)/synth.sum
+	flow/scripts/top_route_layers.tcl $(TOP_STAMPS)/final.sum $(ECO_STAMPS)/synth.sum
 ECO_START_FILES = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef
 # Hold margin (ps) of the repair on the patch's endpoints, judged on placement estimates
 ECO_HOLD_MARGIN := 10
@@ -70,8 +70,13 @@ ECO_HOLD_WIRES := 0
 # Passes of the router among the held wires, before the second route without them
 ECO_HELD_ROUTE_PASSES := 12
 
+ECO_LAYOUT_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_WIRES=$(ECO_HOLD_WIRES) \
+	ECO_HELD_ROUTE_PASSES=$(ECO_HELD_ROUTE_PASSES)
+
 $(ECO_STAMPS)/layout.sum: $(TOP_STAMPS)/final.done $(ECO_STAMPS)/synth.done FORCE
-	$(call eco_stamp,$(ECO_LAYOUT_INPUTS) $(ECO_START_FILES))
+	@mkdir -p $(@D)
+	@{ $(SHA256) $(ECO_LAYOUT_INPUTS) $(ECO_START_FILES); echo "$(ECO_LAYOUT_SETTINGS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 
 $(ECO_STAMPS)/layout.done: $(ECO_STAMPS)/layout.sum
 	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_LOGS) $(ECO_TOP_REPORTS)
@@ -108,20 +113,28 @@ ECO_CHECK_SETTINGS = \
 	REPORT_TOP_SPEF=$(ECO_FINAL).spef \
 	SHIFT_IR_TOP_ODB=$(ECO_FINAL).odb
 
+# The checks, sign-off, picture and hand-off read the ECO's final files as they stand and start
+# no flow stage: makes side by side that each walked the stages' content stamps collided on them
+# and restarted 1.0's synthesis. A missing file stops them.
+.PHONY: eco-final
+eco-final:
+	@for file in $(ECO_FINAL).odb $(ECO_FINAL).v $(ECO_FINAL).spef $(ECO_FINAL).gds; do \
+		test -s $$file || { echo "$$file is missing: run make eco-layout" >&2; exit 1; }; done
+
 .PHONY: eco-checks eco-xcheck eco-scan eco-report eco-top-check
 eco-checks: eco-top-check eco-scan eco-xcheck eco-report
 
-eco-top-check: $(ECO_STAMPS)/layout.done
+eco-top-check: eco-final
 	$(call top_check,$(ECO_FINAL).odb,$(TOP_CONFIG))
 
-eco-xcheck: $(ECO_STAMPS)/layout.done eco-source
+eco-xcheck: eco-final eco-source
 	$(PYTHON) scripts/xcheck/xcheck.py --work $(BUILD)/xcheck/netlist-eco \
 		--bench $(ECO_SOURCE)/tb/anc_core_xcheck_tb.v $(ECO_FINAL).v $(PARTITION_RESULTS)/6_final.v
 
-eco-scan: $(ECO_STAMPS)/layout.done
+eco-scan: eco-final
 	$(MAKE) --no-print-directory scan-balance-core scan-shift-core $(ECO_CHECK_SETTINGS)
 
-eco-report: $(ECO_STAMPS)/layout.done
+eco-report: eco-final
 	$(MAKE) --no-print-directory report-slvt report-hold report-clock report-flat report-shift-ir-core \
 		$(ECO_CHECK_SETTINGS)
 
@@ -132,13 +145,13 @@ ECO_SIGNOFF_OUT := $(BUILD)/signoff/anc_core_eco
 ECO_HANDOFF_OUT := $(BUILD)/handoff/anc_core_eco
 
 .PHONY: eco eco-signoff eco-release eco-handoff
-eco-signoff: $(ECO_STAMPS)/layout.done eco-source
+eco-signoff: eco-final eco-source
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF_OUT)
 
-eco-release: $(ECO_STAMPS)/layout.done eco-source
+eco-release: eco-final eco-source
 	$(SIGNOFF) run $(ECO_CONFIG) --release --out $(ECO_SIGNOFF_OUT)-release
 
-eco-handoff: $(ECO_STAMPS)/layout.done
+eco-handoff: eco-final
 	test -s $(BUILD)/handoff/anc_core/manifest.sha256 || $(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory handoff HANDOFF_TOP_RESULTS=$(ECO_TOP_RESULTS) HANDOFF_OUT=$(ECO_HANDOFF_OUT)
 	$(MAKE) --no-print-directory handoff-compare HANDOFF_OUT=$(ECO_HANDOFF_OUT) \
@@ -155,7 +168,7 @@ eco:
 
 # The patch's cells highlighted on the ECO's final top, near and on the whole die
 .PHONY: eco-picture
-eco-picture: $(ECO_STAMPS)/layout.done
+eco-picture: eco-final
 	PICTURE_ODB=$(ECO_FINAL).odb PICTURE_CELLS=$(ECO_TOP_REPORTS)/6_eco_cells.txt \
 		PICTURE_PNG=$(abspath $(ECO_TOP_WORK)/anc_core_eco_cells.png) \
 		PICTURE_DIE_PNG=$(abspath $(ECO_TOP_WORK)/anc_core_eco_die.png) \

@@ -19,7 +19,8 @@ set xs {}
 set ys {}
 set count 0
 while {[gets $file line] >= 0} {
-  lassign $line name master x y
+  # split, not list parsing, which would drop the backslashes of escaped names
+  lassign [split [string trim $line] " "] name master x y
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     utl::error FLW 961 "ECO picture: no instance $name in $::env(PICTURE_ODB)"

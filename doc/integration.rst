@@ -203,3 +203,29 @@ static drop from the bumps down, partition and top added, is 1.97% on VDD
 and 2.00% on VSS at 1.0 times the anneal power, 2.47% and 2.50% at 1.25
 times, and 1.55% and 1.43% at 1.25 times the shift power (hand-off
 document, section Static IR drop).
+
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on release 1.0's top (runs/012). For the
+chip team:
+
+- Changed: ID reads 0x414E4302, and BEST_ITER at 0x02C reads the iteration
+  at which BEST_ENERGY was found (interface document, register map). The
+  register port's protocol, timing budgets and every other register are
+  unchanged. Software that must tell the releases apart reads ID; 1.0 reads
+  0 at 0x02C.
+- Unchanged: the outline, the LEF and the pin table (the hand-off's
+  ``make eco-handoff`` compares them with 1.0's and fails on any
+  difference), the bump grid, the orientations and copy offsets above, the
+  scan protocol and the partitions' layouts.
+- Changed in the views: the GDS, the top's netlist and SPEF (107 cells
+  added in the spine), and timing values in the Liberty views, listed in
+  the hand-off document (section Release 1.1). The top segments of six of
+  the 32 scan chains (5, 6, 7, 19, 20 and 21) are four flops longer, so the
+  chains hold 568 to 574 flops and a tester program written for 1.0 needs
+  the new lengths. Each added flop inverts, so with four added a chain keeps
+  its polarity.
+- Release 1.1 is not signed off: one goal of the ECO (the number of
+  rerouted nets) is missed, with every sign-off check passed otherwise
+  (runs/012 and the README).

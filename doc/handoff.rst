@@ -362,3 +362,45 @@ Limits of the views
   ``make handoff-fail`` failed as listed. Before that they ran on p8 alone
   as a level of its own, and on a small routed stand-in of the core's
   ports kept outside the repository.
+
+Release 1.1
+-----------
+
+Release 1.1's views come from the ECO's final top (run e7, runs/012) and
+p8's final partition, by ``make eco-handoff``, which builds them into
+``build/handoff/anc_core_eco`` and compares them with 1.0's
+(``make handoff-compare``). On those databases:
+
+- LEF and pin table: equal to 1.0's, 0 lines differ in either.
+- Unchanged files: the partition's netlist and SPEF, the LEF and the pin
+  table. Changed: the GDS, the top's netlist and SPEF, every Liberty view
+  and every SDC file, whose mean clock arrival moved with the 24 new
+  registers and the rerouted leaf nets (clk at SS: 574.3 to 574.9 ps), and
+  with it the port budgets written from it.
+- Liberty views: the same timing groups as 1.0's in each (617 in the func
+  views, 613 in the test views; none removed or added), with changed table
+  values:
+
+  ======================  ==============  ==================  ============================================
+  view                    tables changed  largest change, ps  at
+  ======================  ==============  ==================  ============================================
+  anc_core_fast.func.lib  1,269           5.972               scan_en setup_rising clk rise_constraint
+  anc_core_fast.test.lib  1,261           5.557               scan_en setup_rising scan_clk rise_constraint
+  anc_core_slow.func.lib  1,290           8.469               scan_en setup_rising reg_clk fall_constraint
+  anc_core_slow.test.lib  1,282           7.934               scan_en setup_rising scan_clk rise_constraint
+  anc_core_typ.func.lib   1,274           6.879               scan_en setup_rising clk rise_constraint
+  anc_core_typ.test.lib   1,266           6.445               scan_en setup_rising scan_clk rise_constraint
+  ======================  ==============  ==================  ============================================
+
+  The largest changes are on scan_en, whose buffer tree drives four more
+  flops from each of six leaf nets.
+- Two copies on the chain at a 550 um pitch: setup +549.8 ps at SS, hold
+  +154.0 ps at FF (1.0: +549.9 and +153.9).
+- Every SDC file times all 432 ports as its source within 0.05 ps on the
+  ECO's layout; no view carries a build time.
+- ``manifest.sha256``: sha256 c3cb1606d9f8e4a930ddbca9a5def5bcd28de163dd4ce53ffe6fe476dad761f4
+  (1.0's, built the same way in the same session:
+  231dd25644353873c1c63f69ee8242782b635877d7ca20fc375b893c39bd5dd6).
+
+The other figures of this document are 1.0's; release 1.1's sign-off and
+own-check figures are in runs/012.

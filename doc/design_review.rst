@@ -207,8 +207,9 @@ made say so.
      - One new flop a segment beside placed neighbours would put 15 or more of
        the 24 new flops between flops of other clock branches, adding 15 to 30
        shift paths across branches.
-     - The new flops join eight segments, three each, ahead of a best_state
-       flop whose predecessor is a best_state flop on the same clock leaf net,
-       so every new shift path stays on the best-capture branch.
+     - The new flops join the segments that carry best_state flops, ahead of
+       a best_state flop whose predecessor is a best_state flop on the same
+       clock leaf net, so every new shift path stays on the best-capture
+       branch. t8 has six such segments, not eight, so each takes four.
      - scan balance and shift simulation of all 32 chains on the ECO netlist
        (make eco-scan, runs/012); ECO sign-off timing in shift mode

@@ -318,6 +318,9 @@ followed:
 - At read_hold's D inputs the ECO adds a NOR2 (inverted word-11 select and the
   new register's QN) and an OR2 a bit, in place of one AND-OR cell, since the
   kit's usable AND-OR cells need the true output.
+- The 512 best_state flops lie in six of the top's scan segments, not eight,
+  so each of the six takes four of the 24 new flops, and the chains hold 568
+  to 574 flops (spread 1.1%).
 
 Clocks
 ------

@@ -323,3 +323,39 @@ are the .rst files beside this one.
      - as p8 and t8
      - as p8 and t8
      - -
+   * - e1
+     - be55104
+     - top, ECO on t8
+     - detailed route, final
+     - -
+     - -
+     - -
+     - -
+     - 0 (7 passes)
+     - 20,436 placed
+     - -
+     - 536 nets rerouted
+   * - e2 to e6
+     - b95a0ea to 4a7408f
+     - top, ECO on t8
+     - detailed route with the other wires held
+     - -
+     - -
+     - -
+     - -
+     - 7 or 14 shorts, or stopped
+     - -
+     - -
+     - no routed database
+   * - e7
+     - 4a7408f
+     - top, ECO on t8 (release 1.1)
+     - final (GDS), sign-off
+     - +136.5
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 20,436 placed
+     - 2,997
+     - 536 nets rerouted

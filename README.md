@@ -48,6 +48,7 @@ top with 29, its lock compared. Every figure below comes from that run;
 | power, workload | none stated | partition 60.3 mW, core 254.5 mW at SS | p8 sign-off (8933052), t8 sign-off (744f7da) | - |
 | sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 27 checks; top: SIGNOFF PASS, 29 checks, lock compared | p8 sign-off (8933052), t8 sign-off (744f7da) | met |
 | release | `signoff run --release` at both levels | partition: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 30 checks; lock and record compared at both | p8 (fd351df), t8 (9590a8c) | met, release 1.0 |
+| release 1.1 (ECO on t8) | SIGNOFF PASS on `signoff/anc_core_eco.toml` with frozen, equiv and rtl; the ECO's goals, set before its first run | SIGNOFF OPEN: 29 checks passed (frozen, equiv, rtl, slack +136.5 / +0.7 ps, DRC, LVS, IR among them); cells added 107 (at most 198), none removed or moved; nets rerouted 536 against at most 396, listed in `signoff/pending` | e7 (4a7408f), sign-off at 4a7408f | not signed off |
 
 ## Using the repository
 
@@ -58,6 +59,7 @@ top with 29, its lock compared. Every figure below comes from that run;
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run --record` at both levels (the partition's beside the top's flow) and the project's own scripts; the run of record is runs/011 |
 | `make handoff` | the core's GDS, LEF, pin table, func and test Liberty views per corner, netlists, SPEF, and SDC per mode and corner that read without the sign-off command, with their checks and the two-copy chain timing, under `build/handoff/anc_core/`; `make handoff-fail` runs each check on a bad input |
 | `make core-picture`, `make top-check` | the whole-core picture; the floorplan check on the placed top |
+| `make eco` | release 1.1 from a clean checkout: the patched copy's bench, coverage and mutants (`eco-function`), the gate change on t8 (`eco-layout`, after the patched synthesis `eco-synth`), `signoff run --record` on `signoff/anc_core_eco.toml` (`eco-signoff`), the own checks on the ECO database (`eco-checks`) and its views compared with 1.0's (`eco-handoff`); `make eco-release` and `make eco-picture` apart |
 | `make report`, `make report-flat`, `make report-shift-ir-partition`, `make scan-checks` | the project's own checks of what `signoff` does not measure (flat timing in every mode at SS, TT and FF) |
 
 The sign-off command `signoff` (installed on the machine) is a tool this
@@ -81,7 +83,8 @@ both levels, four-state reset simulation, scan balance and shift of all 32
 chains, utilization, SLVT and hold-cell shares, insertion delay and port
 register spread, flat timing in every mode at SS, TT and FF, and shift IR
 at both levels (runs/011). `signoff run --release` passes at both levels on
-the same databases. Release 1.0 is commit 9319ce9.
+the same databases. Release 1.0 is commit 9319ce9. Release 1.1 (below) is
+built but not signed off.
 
 - Release 1.0 is commit 9319ce9. It is built by `make signoff` from a
   clean checkout of that commit (or of any later one, since the flow
@@ -101,22 +104,40 @@ the same databases. Release 1.0 is commit 9319ce9.
   231dd25644353873c1c63f69ee8242782b635877d7ca20fc375b893c39bd5dd6. Open
   or listed at the release: the items under "Open or weak" below, and the
   three mutant survivors.
-- Release 1.1 (BEST_ITER register at 0x02C, ID 0x414E4302) is in progress
-  and not signed off. It is made as an ECO on t8: the RTL change is
-  `eco/best_iteration.patch`, which `make eco-source` applies to a copy
-  under `build/eco`, and `make eco-synth` synthesizes the patched top
-  (15,894 to 16,092 cells). Its sign-off configuration is
-  `signoff/anc_core_eco.toml`, with the locked limits, a `[frozen]` table
-  starting at t8's final database, and goals on the ECO's size set from
-  that synthesis before any ECO run (at most 198 cells added, none removed
-  or moved, 396 nets rerouted). The bench patch and the model check
-  BEST_ITER and ID on the patched copy: bench PASS, coverage 100%, mutants
-  30 of 30 and 19 of 20 (runs/012). The gate change on the routed top, its
-  sign-off, own scripts and hand-off have not been run yet. Open for 1.1:
-  the interface and specification rows for BEST_ITER and ID, including
-  that BEST_ITER can read above ITER_COUNT between START and the field
-  load's capture; the design review rows for the 1.1 findings; the 2^24
-  wrap, tested in the model only; no drawn mutant in the new logic.
+- Release 1.1 (BEST_ITER register at 0x02C, ID 0x414E4302) is commit
+  4a7408f, whose flow inputs built its database (run e7), and is NOT signed
+  off: its sign-off ends in SIGNOFF OPEN, with
+  one goal missed and listed in `signoff/pending` (runs/012). It is an ECO
+  on t8: the RTL and bench changes are patches in `eco/`, which `make
+  eco-source` applies to a copy under `build/eco`; `make eco` then builds
+  the whole release from a clean checkout (1.0's partition and top by `make
+  signoff`'s own stages where they are missing, the patched synthesis, the
+  gate change `flow/scripts/eco_best_iteration.tcl` on a copy of t8's final
+  database, its sign-off with `signoff/anc_core_eco.toml`, the own checks and
+  the views in `build/handoff/anc_core_eco`). The patch added 107 cells (24
+  scan flops, their inverters, the read-side gates and the word decodes) with
+  no 1.0 cell removed, resized or moved, and `signoff run --record` on it
+  passed 29 checks (equiv against the patched synthesis, rtl against the
+  patched RTL, frozen ports, pins, pin order, outline and placement, slack
+  in every mode and corner with setup +136.5 ps and hold +0.7 ps, DRC, LVS,
+  IR, the partition's level) and left one goal open. The goal on
+  rerouted nets, at most 396 and committed before the first ECO run, is
+  missed: 536, since the detailed router ripped up and rerouted 356
+  neighbouring nets besides the patch's 180; five runs that held the other
+  wires during routing did not reach a routed database (runs/012). The own
+  checks pass on the ECO database: floorplan 11 of 11, four-state reset
+  simulation with ID 0x414E4302, 32 chains of 568 to 574 flops shifted
+  through (SCAN PASS), SLVT 12.8% at the top and 2.3% for the core, hold
+  cells 4.71% at the top, stream insertion delay 329.7 ps with a port
+  register spread of 4.3 ps, flat timing in every mode at SS, TT and FF
+  (setup +18.9 ps, hold +0.7 ps at FF), and shift IR at 1.25 times (not finished at this commit). Its views
+  (`make eco-handoff`) have a LEF and pin table equal to 1.0's, and two
+  builds gave the same `manifest.sha256`, sha256
+  c3cb1606d9f8e4a930ddbca9a5def5bcd28de163dd4ce53ffe6fe476dad761f4 (1.0's,
+  built again the same way: 231dd256...5dd6). `signoff run --release` on it had not finished at this commit. Open for 1.1
+  besides the goal: no drawn mutant fell in the new logic; the 2^24 wrap is
+  tested in the model only; the capture-cycle test shows BEST_ITER and
+  BEST_ENERGY switching together, not an absolute cycle.
 - The run of record started from a fresh clone at 6aec95d. It put the
   scan_clk hold budget on every top input into the flow's constraints (it
   was in t7's ECO only), a 20 ps setup margin into the partition's repair

@@ -231,7 +231,7 @@ flat timing, func                   setup +18.9 / +287.2 / +426.0 ps, hold +1.0 
                                     SS / TT / FF
 flat timing, shift                  setup +505.2 / +638.6 / +720.8 ps, hold +1.0 / +1.2 / +0.7 ps
 flat timing, capture                setup +505.2 / +638.6 / +720.8 ps, hold +1.0 / +1.2 / +0.7 ps
-shift IR at 1.25 x                  not finished at this commit
+shift IR at 1.25 x                  top 1.408% VDD, 1.289% VSS at 189.3 mW (limit 2.625%), as t8
 ==================================  ===============================================================
 
 The floorplan check's utilization item now counts no filler or decap cell,

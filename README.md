@@ -130,7 +130,7 @@ built but not signed off.
   through (SCAN PASS), SLVT 12.8% at the top and 2.3% for the core, hold
   cells 4.71% at the top, stream insertion delay 329.7 ps with a port
   register spread of 4.3 ps, flat timing in every mode at SS, TT and FF
-  (setup +18.9 ps, hold +0.7 ps at FF), and shift IR at 1.25 times (not finished at this commit). Its views
+  (setup +18.9 ps, hold +0.7 ps at FF), and shift IR at 1.25 times (top 1.408% VDD and 1.289% VSS at 189.3 mW, as 1.0). Its views
   (`make eco-handoff`) have a LEF and pin table equal to 1.0's, and two
   builds gave the same `manifest.sha256`, sha256
   c3cb1606d9f8e4a930ddbca9a5def5bcd28de163dd4ce53ffe6fe476dad761f4 (1.0's,

@@ -280,6 +280,13 @@ Open
   BEST_ITER and BEST_ENERGY switching in the same read cycle, not an
   absolute cycle.
 - Hold at the top stays thin: +0.657 ps at FF (1.0: +0.822 ps).
+- Three makes started side by side for the own checks each walked the
+  stages' content stamps and collided on the top's synthesis stamp, so one
+  restarted 1.0's synthesis, floorplan and global placement in
+  ``build/anc_core`` before it was stopped. t8's routed and final files were
+  not touched; the stamps were computed again (unchanged in content) and put
+  back in order. The ECO's checks, sign-off, picture and hand-off now read
+  its final files and walk no stamps (d1797f6).
 - Each own check's work folder for e7 is separate (``build/scan-eco``,
   ``build/report-eco``, ``build/scan-ir-eco``, ``build/xcheck/netlist-eco``),
   except that the floorplan check writes nothing.

@@ -273,7 +273,13 @@ Open
   five runs that tried to hold the other wires are above; a route that
   reaches 396 needs the patch's nets routed with every other wire fixed,
   which the detailed router did not do from the database (runs e2 to e6).
-- ``signoff run --release`` on the ECO configuration: not finished at this commit.
+- ``signoff run --release`` on the ECO configuration (``make eco-release``,
+  at 1d11d45's inputs, 30 minutes) ended, as it must with a goal missed::
+
+      PASS  drc          3 of 3 items passed, 1619 s
+      FAIL  goals        5 of 6 items passed, 0 s
+      PASS  record       18 of 18 items passed, 0 s
+      SIGNOFF FAIL anc_core_eco (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, faults
 - No drawn mutant fell in the new logic; the new checks were seen to fail
   only on hand-broken copies of the patched RTL, which are not committed.
 - The 2^24 wrap is tested in the model only; the capture-cycle test shows

@@ -134,7 +134,9 @@ built but not signed off.
   (`make eco-handoff`) have a LEF and pin table equal to 1.0's, and two
   builds gave the same `manifest.sha256`, sha256
   c3cb1606d9f8e4a930ddbca9a5def5bcd28de163dd4ce53ffe6fe476dad761f4 (1.0's,
-  built again the same way: 231dd256...5dd6). `signoff run --release` on it had not finished at this commit. Open for 1.1
+  built again the same way: 231dd256...5dd6). `signoff run --release` on it (make eco-release) ends in SIGNOFF FAIL
+  with 30 checks passed, its record compared (18 of 18 figures within 2%),
+  and the goal failed, since a release allows nothing open. Open for 1.1
   besides the goal: no drawn mutant fell in the new logic; the 2^24 wrap is
   tested in the model only; the capture-cycle test shows BEST_ITER and
   BEST_ENERGY switching together, not an absolute cycle.

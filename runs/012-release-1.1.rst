@@ -274,7 +274,7 @@ Open
   reaches 396 needs the patch's nets routed with every other wire fixed,
   which the detailed router did not do from the database (runs e2 to e6).
 - ``signoff run --release`` on the ECO configuration (``make eco-release``,
-  at 1d11d45's inputs, 30 minutes) ended, as it must with a goal missed::
+  on the record run's inputs, 30 minutes) ended, as it must with a goal missed::
 
       PASS  drc          3 of 3 items passed, 1619 s
       FAIL  goals        5 of 6 items passed, 0 s

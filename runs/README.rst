@@ -323,6 +323,18 @@ are the .rst files beside this one.
      - as p8 and t8
      - as p8 and t8
      - -
+   * - p8, t8 rebuilt again
+     - 9d043aa, on the next new machine
+     - both
+     - final (GDS); partition sign-off without --record
+     - +18.9 and +73.9
+     - 0
+     - +5.2 and +0.8
+     - 0
+     - partition sign-off PASS
+     - as p8 and t8
+     - as p8 and t8
+     - -
    * - e1
      - be55104
      - top, ECO on t8

@@ -48,7 +48,7 @@ top with 29, its lock compared. Every figure below comes from that run;
 | power, workload | none stated | partition 60.3 mW, core 254.5 mW at SS | p8 sign-off (8933052), t8 sign-off (744f7da) | - |
 | sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 27 checks; top: SIGNOFF PASS, 29 checks, lock compared | p8 sign-off (8933052), t8 sign-off (744f7da) | met |
 | release | `signoff run --release` at both levels | partition: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 30 checks; lock and record compared at both | p8 (fd351df), t8 (9590a8c) | met, release 1.0 |
-| release 1.1 (ECO on t8) | SIGNOFF PASS on `signoff/anc_core_eco.toml` with frozen, equiv and rtl; the ECO's goals, set before its first run | SIGNOFF OPEN: 29 checks passed (frozen, equiv, rtl, slack +136.5 / +0.7 ps, DRC, LVS, IR among them); cells added 107 (at most 198), none removed or moved; nets rerouted 536 against at most 396, listed in `signoff/pending` | e7 (4a7408f), sign-off at 4a7408f | not signed off |
+| release 1.1 (ECO on t8) | SIGNOFF PASS on `signoff/anc_core_eco.toml` with frozen, equiv and rtl; the ECO's goals, set before its first run | SIGNOFF OPEN: 29 checks passed (frozen, equiv, rtl, slack +136.5 / +0.7 ps, DRC, LVS, IR among them); cells added 107 (at most 198), none removed or moved; nets rerouted 536 against at most 396, listed in `signoff/pending`; `--release`: SIGNOFF FAIL on that goal alone, 30 checks passed, record compared | e7 (4a7408f), sign-off and release run at 4a7408f's inputs | not signed off |
 
 ## Using the repository
 

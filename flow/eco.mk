@@ -54,46 +54,64 @@ $(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.sum
 eco-synth: $(ECO_STAMPS)/synth.done
 
 # GATE-LEVEL ECO
-# The patch is made by flow/scripts/eco_best_iteration.tcl on a copy of release 1.0's final top
-# (make signoff's own stages build it if it is missing), then the flow's final report and GDS
-# follow on the ECO's folder. The flow's own ECO stage (top_eco.tcl) is not run: it repairs the
-# whole top with margins. The stage is redone when the script, the 1.0 top or the patched
-# synthesis changes in content.
-ECO_LAYOUT_INPUTS = flow/scripts/eco_best_iteration.tcl flow/scripts/top_final_rc.tcl \
-	flow/scripts/top_route_layers.tcl $(TOP_STAMPS)/final.sum $(ECO_STAMPS)/synth.sum
+# Three stages on a copy of release 1.0's final top (make signoff's own stages build it if it is
+# missing), each redone when its inputs change in content:
+#  place: flow/scripts/eco_best_iteration.tcl adds the patch, places it among 1.0's locked cells,
+#         routes it globally and writes the placed database, the patch's nets and guides, and the
+#         held DEF, in which every other routed net is special with its wires as special wires;
+#  route: flow/scripts/eco_route_patch.tcl routes the patch's nets in a scratch session read from
+#         the held DEF;
+#  splice: flow/scripts/eco_splice.tcl appends those wires to the placed database, then fill; the
+#         flow's final report and GDS follow on the ECO's folder.
+# The flow's own ECO stage (top_eco.tcl) is not run: it repairs the whole top with margins.
+# 1.0 nets that the patch route may move, each with its reason
+ECO_FREE_NETS := eco/free_nets.txt
+ECO_PLACE_INPUTS = flow/scripts/eco_best_iteration.tcl flow/scripts/top_final_rc.tcl \
+	flow/scripts/top_route_layers.tcl $(ECO_FREE_NETS) $(TOP_STAMPS)/final.sum $(ECO_STAMPS)/synth.sum
 ECO_START_FILES = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef
 # Hold margin (ps) of the repair on the patch's endpoints, judged on placement estimates
 ECO_HOLD_MARGIN := 10
-# 1: every net that the patch leaves alone keeps its wires through detailed routing (run e2:
-# the router crashed writing its access points with the held nets special; 0 in the release)
-ECO_HOLD_WIRES := 0
-# Passes of the router among the held wires, before the second route without them
-ECO_HELD_ROUTE_PASSES := 12
 
-ECO_LAYOUT_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_WIRES=$(ECO_HOLD_WIRES) \
-	ECO_HELD_ROUTE_PASSES=$(ECO_HELD_ROUTE_PASSES)
-
-$(ECO_STAMPS)/layout.sum: $(TOP_STAMPS)/final.done $(ECO_STAMPS)/synth.done FORCE
+$(ECO_STAMPS)/place.sum: $(TOP_STAMPS)/final.done $(ECO_STAMPS)/synth.done FORCE
 	@mkdir -p $(@D)
-	@{ $(SHA256) $(ECO_LAYOUT_INPUTS) $(ECO_START_FILES); echo "$(ECO_LAYOUT_SETTINGS)"; } > $@.new
+	@{ $(SHA256) $(ECO_PLACE_INPUTS) $(ECO_START_FILES); echo "ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 
-$(ECO_STAMPS)/layout.done: $(ECO_STAMPS)/layout.sum
+$(ECO_STAMPS)/place.done: $(ECO_STAMPS)/place.sum
 	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_LOGS) $(ECO_TOP_REPORTS)
-	rm -f $(ECO_TOP_RESULTS)/6_1_fill.odb $(ECO_TOP_RESULTS)/6_final.* $(ECO_TOP_RESULTS)/6_1_merged.gds
+	rm -f $(ECO_TOP_RESULTS)/6_eco_* $(ECO_TOP_RESULTS)/6_1_fill.odb $(ECO_TOP_RESULTS)/6_final.* \
+		$(ECO_TOP_RESULTS)/6_1_merged.gds
 	cp $(TOP_RESULTS)/6_final.odb $(ECO_TOP_RESULTS)/6_eco_start.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/6_eco_start.sdc
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/5_route.sdc
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/6_1_fill.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_best_iteration.tcl) \
 		RUN_LOG_NAME_STEM=6_eco_best_iteration ECO_VT=L ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-		ECO_HOLD_WIRES=$(ECO_HOLD_WIRES) ECO_HELD_ROUTE_PASSES=$(ECO_HELD_ROUTE_PASSES) \
-		ECO_START_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef)
+		ECO_START_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) ECO_FREE_NETS=$(abspath $(ECO_FREE_NETS))
+	touch $@
+
+$(ECO_STAMPS)/route.sum: $(ECO_STAMPS)/place.done FORCE
+	$(call eco_stamp,flow/scripts/eco_route_patch.tcl flow/scripts/top_route_layers.tcl $(ECO_STAMPS)/place.sum)
+
+$(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.sum
+	rm -f $(ECO_TOP_RESULTS)/6_eco_patch_routed.odb $(ECO_TOP_RESULTS)/6_1_fill.odb $(ECO_TOP_RESULTS)/6_final.*
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_route_patch.tcl) \
+		RUN_LOG_NAME_STEM=6_eco_route_patch
+	touch $@
+
+$(ECO_STAMPS)/layout.sum: $(ECO_STAMPS)/route.done FORCE
+	$(call eco_stamp,flow/scripts/eco_splice.tcl $(ECO_STAMPS)/route.sum)
+
+$(ECO_STAMPS)/layout.done: $(ECO_STAMPS)/layout.sum
+	rm -f $(ECO_TOP_RESULTS)/6_1_fill.odb $(ECO_TOP_RESULTS)/6_final.* $(ECO_TOP_RESULTS)/6_1_merged.gds
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_splice.tcl) RUN_LOG_NAME_STEM=6_eco_splice
 	$(ECO_ORFS) do-6_final.sdc do-6_report elapsed
 	$(ECO_ORFS) do-gds
 	touch $@
 
-.PHONY: eco-layout
+.PHONY: eco-place eco-route eco-layout
+eco-place: $(ECO_STAMPS)/place.done
+eco-route: $(ECO_STAMPS)/route.done
 eco-layout: $(ECO_STAMPS)/layout.done
 
 # OWN CHECKS ON THE ECO DATABASE
@@ -166,10 +184,14 @@ eco:
 	$(MAKE) eco-checks
 	$(MAKE) eco-handoff
 
-# The patch's cells highlighted on the ECO's final top, near and on the whole die
+# The patch's cells highlighted on the ECO's final top, near and on the whole die, and its wires
 .PHONY: eco-picture
 eco-picture: eco-final
 	PICTURE_ODB=$(ECO_FINAL).odb PICTURE_CELLS=$(ECO_TOP_REPORTS)/6_eco_cells.txt \
 		PICTURE_PNG=$(abspath $(ECO_TOP_WORK)/anc_core_eco_cells.png) \
 		PICTURE_DIE_PNG=$(abspath $(ECO_TOP_WORK)/anc_core_eco_die.png) \
+		PICTURE_NETS=$(ECO_TOP_RESULTS)/6_eco_patch_nets.txt \
+		PICTURE_FREE_NETS=$(ECO_TOP_RESULTS)/6_eco_free_nets.txt \
+		PICTURE_WIRES_PNG=$(abspath $(ECO_TOP_WORK)/anc_core_eco_wires.png) \
+		PICTURE_ZOOM_CELL=eco_bi_read_7 PICTURE_ZOOM_PNG=$(abspath $(ECO_TOP_WORK)/anc_core_eco_zoom.png) \
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_splash flow/scripts/eco_picture.tcl

@@ -1,23 +1,23 @@
-# RELEASE 1.1 ECO: the BEST_ITER register (word 11, byte address 0x02C) and ID 0x414E4302, made by
-# hand on release 1.0's routed top (6_eco_start.odb, a copy of its 6_final.odb).
-#
-# Cells added, by name:
-#  - 24 scan flops u_energy/best_iteration[i]$_DFF_P_, named as the patched synthesis names them,
-#    on the best-capture gate's leaf nets beside best_state flops, each loaded through one
-#    inverter (eco_bi_d_i) from the QN of u_run_counters/iteration_count[i], which has no true
-#    output;
-#  - at read_hold's D inputs, bits 23 to 2: NOR2 (word 11 decode, flop QN) and OR2 with the read
-#    mux's output; bit 1: OR3 with the word-0 decode as well; bit 0: the mux output masked by the
-#    word-0 decode, then OR2. Synthesis folded ID's bits into the read mux, so 1.0's netlist has
-#    no constant to change: the word-0 decode turns 0x414E4301 into 0x414E4302;
-#  - the decodes of words 0 and 11 from the access_address flops' QN, with four copies of the
-#    inverted word-11 select for a fanout of six each.
-# The new flops join every top scan segment that carries best_state flops (six in 1.0, so four
-# each), ahead of a best_state flop whose predecessor in the segment is a best_state flop on the
-# same leaf net.
-#
-# Every 1.0 cell and net is dont_touch during repair, which may only buffer the patch's own nets;
-# every 1.0 cell is LOCKED during legalization. Only nets whose pins changed lose their wires.
+# Release 1.1 ECO, place stage: BEST_ITER (word 11, byte 0x02C) and ID 0x414E4302 on release
+# 1.0's routed top (6_eco_start.odb, a copy of its 6_final.odb).
+#  1. Reads the 1.0 cells that the patch uses: access_address[6:0], read_hold[23:0] and
+#     iteration_count[23:0] (QN only).
+#  2. Finds the top scan segments that carry best_state flops; each takes an equal share of the
+#     24 new flops, ahead of a best_state flop on its own leaf net.
+#  3. Adds the decodes of words 0 and 11, 24 SDFHx1 u_energy/best_iteration[i]$_DFF_P_ (named as
+#     the patched synthesis names them) with an inverter on D, and a NOR2 and OR2 a bit at
+#     read_hold's D (OR3 at bit 1 sets ID's bit 1, an AND2 masks bit 0 at word 0).
+#  4. Places the new cells with every 1.0 cell LOCKED; repair may touch only the patch.
+#  5. Destroys the wires of every net whose pins changed and routes them globally.
+#  6. Writes 6_eco_placed.odb, the patch's nets and guides, and 6_eco_held.def, in which every
+#     other routed net is special, its wire replaced by special wires of the same shapes.
+# Nets listed in ECO_FREE_NETS stay regular with their wires, for the patch route to move.
+# The patch route (eco_route_patch.tcl) reads the held DEF in a scratch session, and the splice
+# (eco_splice.tcl) appends the routed wires to the placed database.
+# Inputs: ECO_VT (cell flavor), ECO_HOLD_MARGIN (ps), ECO_START_SPEF, ECO_FREE_NETS (a file of
+# net names, # starts a comment).
+# Outputs in RESULTS_DIR: 6_eco_placed.odb, 6_eco_patch_nets.txt, 6_eco_free_nets.txt,
+# 6_eco_patch.guide, 6_eco_held.def; REPORTS_DIR: 6_eco_cells.txt.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
 source [file join [file dirname [info script]] top_final_rc.tcl]
@@ -40,8 +40,7 @@ proc eco_error {message} {
   utl::error FLW 960 "ECO: $message"
 }
 
-# Instances by their name without escapes, since the database may keep a backslash before a
-# bracket that is not a bus index
+# Instances by unescaped name
 set plain_names [dict create]
 foreach inst [$block getInsts] {
   dict set plain_names [string map {\\ {}} [$inst getName]] $inst
@@ -81,7 +80,7 @@ proc mean_center {insts} {
   return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
 }
 
-# The 1.0 database as it stands: cells with master and place, nets with their pins
+# 1.0 as it stands
 set before_cells [dict create]
 set before_status [dict create]
 foreach inst [$block getInsts] {
@@ -93,7 +92,7 @@ foreach net [$block getNets] {
   dict set before_nets [$net getName] 1
 }
 
-# Nets whose pins the patch changes, and the patch's own cells
+# Nets whose pins change, and new cells
 set touched [dict create]
 set added {}
 
@@ -172,8 +171,7 @@ for {set i 0} {$i < $bits} {incr i} {
 }
 
 # SCAN SEGMENTS
-# The flop that drives a scan flop's SI, through the buffers on the way, or the port that starts
-# its segment
+# Driver of a scan flop's SI: a flop, or the port that starts its segment
 proc scan_source {inst} {
   set net [pin_net $inst SI]
   while {1} {
@@ -221,7 +219,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The segment of a scan flop: the scan_in port that starts it
+# Segment of a scan flop, by its scan_in port
 set segment_of [dict create]
 proc segment {name} {
   set trail {}
@@ -249,7 +247,7 @@ proc segment {name} {
   return $port
 }
 
-# Candidates: a best_state flop whose scan source is a best_state flop on the same leaf net
+# Candidates: best_state flops fed by a best_state flop on the same leaf net
 set per_segment [dict create]
 set candidates [dict create]
 foreach inst $best_flops {
@@ -264,8 +262,7 @@ foreach inst $best_flops {
 set order [lsort -integer -decreasing -stride 2 -index 1 $per_segment]
 puts "ECO: best_state flops by segment: $order"
 
-# Every segment that carries best_state flops takes a share of the new flops, ahead of one such
-# flop on a leaf net of its own
+# One chosen flop a segment, each on its own leaf net
 set used_leaves [dict create]
 set chosen {}
 foreach {port count} $order {
@@ -294,7 +291,7 @@ foreach b $chosen share $shares {
 }
 
 # DECODES
-# access_address[6:0] == 11: a0 a1 ~a2 a3 ~a4 ~a5 ~a6, from QN (n = ~a)
+# word 11: a0 a1 ~a2 a3 ~a4 ~a5 ~a6, from QN
 set decode_at [mean_center $address_insts]
 set read_at [mean_center $read_hold]
 remove_fillers
@@ -307,16 +304,14 @@ set w11_n {}
 for {set c 0} {$c < 4} {incr c} {
   lappend w11_n [gate NAND2x1 eco_word11_n$c $read_at [list $w11_low $w11_high]]
 }
-# access_address == 0: every QN high
+# word 0: every QN high
 set w0_low [gate AND4x1 eco_word0_low $decode_at [list $n0 $n1 $n2 $n3]]
 set w0_high [gate AND3x1 eco_word0_high $decode_at [list $n4 $n5 $n6]]
 set w0 [gate AND2x2 eco_word0 $read_at [list $w0_low $w0_high]]
 set w0_n [gate NAND2x1 eco_word0_n $read_at [list $w0_low $w0_high]]
 
 # THE NEW REGISTERS
-# Each segment takes the next bits in order, ahead of its chosen flop B: B's old scan source feeds
-# the first, each new flop feeds the next, and the last feeds B.
-# New flops take the best_state flops' form of name, escapes included
+# Next bits in order ahead of each chosen flop B; names in the best_state form
 set template [[lindex $best_flops 0] getName]
 if {![regexp {^(.*)best_state(\\?)\[[0-9]+\\?\](.*)$} $template -> prefix escape suffix]} {
   eco_error "unexpected best_state name $template"
@@ -349,8 +344,7 @@ foreach b $chosen share $shares {
 }
 
 # READ PATH
-# read_hold[i].D = access_rdata[i] | (word11 & best_iteration[i]), with bit 0 masked and bit 1 set
-# at word 0
+# read_hold[i].D = access_rdata[i] | (word11 & best_iteration[i]); bit 0 masked, bit 1 set at word 0
 for {set i 0} {$i < $bits} {incr i} {
   set hold [lindex $read_hold $i]
   set rdata [pin_net $hold D]
@@ -370,8 +364,7 @@ for {set i 0} {$i < $bits} {incr i} {
 puts "ECO: [llength $added] cells added"
 
 # REPAIR
-# 1.0's cells and nets are dont_touch, so repair may only resize the patch's cells and buffer its
-# nets; hold cells are freed for it
+# 1.0's cells and nets dont_touch
 foreach inst [$block getInsts] {
   if {[dict exists $before_cells [$inst getName]]} {
     $inst setDoNotTouch 1
@@ -383,7 +376,7 @@ foreach net [$block getNets] {
   }
 }
 
-# Placement: only the patch's cells move, to the free sites nearest where they were put
+# Only new cells move
 proc lock_old {} {
   foreach inst [$::block getInsts] {
     if {[dict exists $::before_cells [$inst getName]]} {
@@ -401,8 +394,7 @@ proc unlock_old {} {
 }
 lock_old
 detailed_placement
-# The patch's nets have no extracted parasitics, so from here on every net is estimated from
-# placement; the repair below judges only the patch's endpoints by them
+# Estimates from here on; the patch's endpoints are judged by them
 estimate_parasitics -placement
 
 proc endpoint_slack {pins kind} {
@@ -474,8 +466,7 @@ foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
 
-# ROUTING
-# Every net whose pins changed loses its wires and is routed again
+# GLOBAL ROUTE OF THE PATCH
 set rerouted 0
 foreach net [dict values $touched] {
   if {[$block findNet [$net getName]] eq "NULL"} {
@@ -490,130 +481,40 @@ foreach net [dict values $touched] {
 puts "ECO: [llength $added] cells added, $rerouted nets to route ([dict size $before_nets] nets in 1.0)"
 global_route -end_incremental
 
-# HELD WIRES
-# The detailed router rips up neighbours' wires where the new ones break its rules (run e1: 180
-# nets routed again by intent, 536 changed). Every other routed net is held during detailed
-# routing: its wire is detached, and a special wire with the same segments and vias stands in
-# for it, which the router keeps as it keeps the supply grid. Afterwards the special wires go
-# and the original wires are attached again unchanged. The held nets lose their global-routing
-# guides, which the router would otherwise read.
-set held {}
-set held_guides [dict create]
-proc hold_wires {} {
-  set itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set pshape [odb::dbWirePathShape]
-  set shapes 0
-  foreach net [$::block getNets] {
-    if {[$net isSpecial] || [dict exists $::touched [$net getName]]} {
+# OUTPUTS
+set patch_nets {}
+foreach name [lsort [dict keys $touched]] {
+  if {[$block findNet $name] ne "NULL"} {
+    lappend patch_nets $name
+  }
+}
+set file [open $::env(RESULTS_DIR)/6_eco_patch_nets.txt w]
+puts $file [join $patch_nets \n]
+close $file
+
+# Freed nets
+set free [dict create]
+if {[env_var_exists_and_non_empty ECO_FREE_NETS]} {
+  set file [open $::env(ECO_FREE_NETS) r]
+  foreach line [split [read $file] \n] {
+    set name [string trim [lindex [split $line #] 0]]
+    if {$name eq ""} {
       continue
     }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"
+        || [dict exists $touched $name]} {
+      eco_error "free net $name is not a routed 1.0 net outside the patch"
     }
-    set swire [odb::dbSWire_create $net ROUTED]
-    $itr begin $wire
-    while {[$itr getNextPath $path]} {
-      while {[$itr getNextShape $pshape]} {
-        set shape [odb::dbWirePathShape_shape_get $pshape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          set box [$via getBBox]
-          odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] \
-            [expr {[$shape yMin] - [$box yMin]}] NONE
-        } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-            [$shape xMax] [$shape yMax] NONE
-        }
-        incr shapes
-      }
-    }
-    # The router reads every net's guides and stops on those of a net that it does not route, so
-    # they are kept aside and given back with the wire, for the second route to read the net
-    set guides {}
-    foreach guide [$net getGuides] {
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    dict set ::held_guides [$net getName] $guides
-    $net clearGuides
-    $wire detach
-    $net setSpecial
-    lappend ::held $net $wire
+    dict set free $name $net
   }
-  puts "ECO: [expr {[llength $::held] / 2}] routed nets held, $shapes shapes"
-  # The access points that 1.0's route stored are cleared, for the router to write new ones
-  set indices [dict create]
-  foreach inst [$::block getInsts] {
-    dict set indices [$inst getPinAccessIdx] 1
-    foreach iterm [$inst getITerms] {
-      $iterm clearPrefAccessPoints
-    }
-  }
-  puts "ECO: stored pin access patterns [dict keys $indices] cleared"
-  foreach lib [$::db getLibs] {
-    foreach master [$lib getMasters] {
-      foreach index [dict keys $indices] {
-        if {$index >= 0} {
-          $master clearPinAccess $index
-        }
-      }
-    }
-  }
+  close $file
 }
+set file [open $::env(RESULTS_DIR)/6_eco_free_nets.txt w]
+puts $file [join [lsort [dict keys $free]] \n]
+close $file
+puts "ECO: [llength $patch_nets] patch nets, [dict size $free] freed nets"
 
-proc release_wires {} {
-  foreach {net wire} $::held {
-    $net destroySWires
-    $net clearSpecial
-    $wire attach $net
-    foreach guide [dict get $::held_guides [$net getName]] {
-      lassign $guide layer via_layer box congested jumper connected
-      set copy [odb::dbGuide_create $net $layer $via_layer $box $congested]
-      $copy setIsJumper $jumper
-      $copy setIsConnectedToTerm $connected
-    }
-  }
-  puts "ECO: [expr {[llength $::held] / 2}] held nets given back their wires"
-  set ::held {}
-}
-
-if {[env_var_equals ECO_HOLD_WIRES 1]} {
-  hold_wires
-}
-
-set arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-if {[llength $held] > 0} {
-  # Routed among held wires, a few new wires can be left shorted to them (run e2: 7 shorts on M2
-  # after 12 passes). The router's passes stop there, the wires are given back, and a second
-  # route, on the whole top, mends what is left by ripping up only the wires at those markers.
-  detailed_route {*}$arguments -droute_end_iter $::env(ECO_HELD_ROUTE_PASSES)
-  release_wires
-}
-detailed_route {*}$arguments
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
-  detailed_route {*}$arguments
-  incr rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-if {![design_is_routed]} {
-  eco_error "nets are left unrouted"
-}
-
-# The patch's cells, for the record and the picture
 set file [open $::env(REPORTS_DIR)/6_eco_cells.txt w]
 foreach inst $added {
   lassign [center $inst] x y
@@ -621,4 +522,76 @@ foreach inst $added {
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 close $file
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# Guides of patch and freed nets only
+write_guides $::env(OBJECTS_DIR)/6_eco_all.guide
+set in [open $::env(OBJECTS_DIR)/6_eco_all.guide r]
+set out [open $::env(RESULTS_DIR)/6_eco_patch.guide w]
+set keep 0
+set kept 0
+while {[gets $in line] >= 0} {
+  if {$line ne "(" && $line ne ")" && [string first " " $line] < 0} {
+    set keep [expr {[dict exists $touched $line] || [dict exists $free $line]}]
+    incr kept $keep
+  }
+  if {$keep} {
+    puts $out $line
+  }
+}
+close $in
+close $out
+file delete $::env(OBJECTS_DIR)/6_eco_all.guide
+if {$kept != [llength $patch_nets] + [dict size $free]} {
+  eco_error "guides for $kept of [expr {[llength $patch_nets] + [dict size $free]}] nets"
+}
+
+write_db $::env(RESULTS_DIR)/6_eco_placed.odb
+
+# HELD DEF
+set shapes 0
+set held 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $touched $name] || [dict exists $free $name]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $pshape]} {
+      set shape [odb::dbWirePathShape_shape_get $pshape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set box [$via getBBox]
+        odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] \
+          [expr {[$shape yMin] - [$box yMin]}] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax] NONE
+      }
+      incr shapes
+    }
+  }
+  odb::dbWire_destroy $wire
+  $net clearGuides
+  $net setSpecial
+  foreach iterm [$net getITerms] {
+    $iterm setSpecial
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm setSpecial
+  }
+  incr held
+}
+puts "ECO: $held routed nets held as special, $shapes shapes"
+write_def $::env(RESULTS_DIR)/6_eco_held.def

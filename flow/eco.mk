@@ -66,8 +66,11 @@ eco-synth: $(ECO_STAMPS)/synth.done
 # The flow's own ECO stage (top_eco.tcl) is not run: it repairs the whole top with margins.
 # 1.0 nets that the patch route may move, each with its reason
 ECO_FREE_NETS := eco/free_nets.txt
+# Hold cells ahead of 1.0 pins, from flat timing of the routed ECO, each with its reason
+ECO_HOLD_FIXES := eco/hold_fixes.txt
 ECO_PLACE_INPUTS = flow/scripts/eco_best_iteration.tcl flow/scripts/top_final_rc.tcl \
-	flow/scripts/top_route_layers.tcl $(ECO_FREE_NETS) $(TOP_STAMPS)/final.sum $(ECO_STAMPS)/synth.sum
+	flow/scripts/top_route_layers.tcl $(ECO_FREE_NETS) $(ECO_HOLD_FIXES) $(TOP_STAMPS)/final.sum \
+	$(ECO_STAMPS)/synth.sum
 ECO_START_FILES = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef
 # Hold margin (ps) of the repair on the patch's endpoints, judged on placement estimates
 ECO_HOLD_MARGIN := 10
@@ -87,7 +90,8 @@ $(ECO_STAMPS)/place.done: $(ECO_STAMPS)/place.sum
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/6_1_fill.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_best_iteration.tcl) \
 		RUN_LOG_NAME_STEM=6_eco_best_iteration ECO_VT=L ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-		ECO_START_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) ECO_FREE_NETS=$(abspath $(ECO_FREE_NETS))
+		ECO_START_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) ECO_FREE_NETS=$(abspath $(ECO_FREE_NETS)) \
+		ECO_HOLD_FIXES=$(abspath $(ECO_HOLD_FIXES))
 	touch $@
 
 $(ECO_STAMPS)/route.sum: $(ECO_STAMPS)/place.done FORCE

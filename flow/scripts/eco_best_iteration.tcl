@@ -1,7 +1,6 @@
 # Release 1.1 ECO, place stage: BEST_ITER (word 11, byte 0x02C) and ID 0x414E4302 on release
 # 1.0's routed top (6_eco_start.odb, a copy of its 6_final.odb).
-#  1. Reads the 1.0 cells that the patch uses: access_address[6:0], read_hold[23:0] and
-#     iteration_count[23:0] (QN only).
+#  1. Reads the 1.0 cells used: access_address[6:0], read_hold[23:0], iteration_count[23:0].
 #  2. Finds the top scan segments that carry best_state flops; each takes an equal share of the
 #     24 new flops, ahead of a best_state flop on its own leaf net.
 #  3. Adds the decodes of words 0 and 11, 24 SDFHx1 u_energy/best_iteration[i]$_DFF_P_ (named as
@@ -10,14 +9,13 @@
 #  4. Places the new cells with every 1.0 cell LOCKED; repair may touch only the patch.
 #  5. Destroys the wires of every net whose pins changed and routes them globally.
 #  6. Writes 6_eco_placed.odb, the patch's nets and guides, and 6_eco_held.def, in which every
-#     other routed net is special, its wire replaced by special wires of the same shapes.
-# Nets listed in ECO_FREE_NETS stay regular with their wires, for the patch route to move.
-# The patch route (eco_route_patch.tcl) reads the held DEF in a scratch session, and the splice
-# (eco_splice.tcl) appends the routed wires to the placed database.
-# Inputs: ECO_VT (cell flavor), ECO_HOLD_MARGIN (ps), ECO_START_SPEF, ECO_FREE_NETS (a file of
-# net names, # starts a comment).
-# Outputs in RESULTS_DIR: 6_eco_placed.odb, 6_eco_patch_nets.txt, 6_eco_free_nets.txt,
-# 6_eco_patch.guide, 6_eco_held.def; REPORTS_DIR: 6_eco_cells.txt.
+#     other routed net is special, its wire replaced by special wires of the same shapes
+#     (grown by the extra spacing of a net's non-default rule).
+# Nets in ECO_FREE_NETS (unescaped names) stay regular with their wires, for the route to move.
+# eco_route_patch.tcl routes them in a scratch session; eco_splice.tcl appends the wires.
+# Inputs: ECO_VT, ECO_HOLD_MARGIN (ps), ECO_START_SPEF; files ECO_FREE_NETS (net names) and
+# ECO_HOLD_FIXES (a hold cell ahead of a 1.0 pin, from flat timing of the routed ECO).
+# Outputs: 6_eco_placed.odb, 6_eco_{patch,free}_nets.txt, 6_eco_patch.guide, 6_eco_held.def.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
 source [file join [file dirname [info script]] top_final_rc.tcl]
@@ -363,6 +361,45 @@ for {set i 0} {$i < $bits} {incr i} {
 }
 puts "ECO: [llength $added] cells added"
 
+# HOLD CELLS ON 1.0 PINS
+# ECO_HOLD_FIXES: lines "instance/pin master", by unescaped name
+set hold_fixes 0
+if {[env_var_exists_and_non_empty ECO_HOLD_FIXES]} {
+  set file [open $::env(ECO_HOLD_FIXES) r]
+  foreach line [split [read $file] \n] {
+    set fields [split [string trim [lindex [split $line #] 0]]]
+    set fields [lsearch -all -inline -not -exact $fields ""]
+    if {[llength $fields] == 0} {
+      continue
+    }
+    if {[llength $fields] != 2} {
+      eco_error "unread hold fix: $line"
+    }
+    lassign $fields pin_name master_name
+    set cut [string last / $pin_name]
+    set inst [find_inst [string range $pin_name 0 [expr {$cut - 1}]]]
+    set pin [string range $pin_name [expr {$cut + 1}] end]
+    set old_net [pin_net $inst $pin]
+    set name eco_hold_$hold_fixes
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      eco_error "no master $master_name"
+    }
+    set cell [odb::dbInst_create $block $master $name]
+    lassign [center $inst] x y
+    $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $cell setPlacementStatus PLACED
+    lappend added $cell
+    connect $cell A $old_net
+    set out [new_net ${name}_y]
+    connect $cell Y $out
+    connect $inst $pin $out
+    puts "ECO: $master_name $name ahead of $pin_name"
+    incr hold_fixes
+  }
+  close $file
+}
+
 # REPAIR
 # 1.0's cells and nets dont_touch
 foreach inst [$block getInsts] {
@@ -492,8 +529,12 @@ set file [open $::env(RESULTS_DIR)/6_eco_patch_nets.txt w]
 puts $file [join $patch_nets \n]
 close $file
 
-# Freed nets
+# Freed nets, by unescaped name
 set free [dict create]
+set plain_nets [dict create]
+foreach net [$block getNets] {
+  dict set plain_nets [string map {\\ {}} [$net getName]] $net
+}
 if {[env_var_exists_and_non_empty ECO_FREE_NETS]} {
   set file [open $::env(ECO_FREE_NETS) r]
   foreach line [split [read $file] \n] {
@@ -501,12 +542,14 @@ if {[env_var_exists_and_non_empty ECO_FREE_NETS]} {
     if {$name eq ""} {
       continue
     }
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"
-        || [dict exists $touched $name]} {
+    if {![dict exists $plain_nets $name]} {
+      eco_error "no free net $name"
+    }
+    set net [dict get $plain_nets $name]
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
       eco_error "free net $name is not a routed 1.0 net outside the patch"
     }
-    dict set free $name $net
+    dict set free [$net getName] $net
   }
   close $file
 }
@@ -548,6 +591,24 @@ if {$kept != [llength $patch_nets] + [dict size $free]} {
 write_db $::env(RESULTS_DIR)/6_eco_placed.odb
 
 # HELD DEF
+# A net with a non-default rule also holds its shapes grown by the rule's extra spacing
+set ndr_shapes 0
+proc ndr_margin {swire rule layer x0 y0 x1 y1} {
+  if {[$layer getType] ne "ROUTING"} {
+    return
+  }
+  set layer_rule [$rule getLayerRule $layer]
+  if {$layer_rule eq "NULL"} {
+    return
+  }
+  set grow [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+  if {$grow <= 0} {
+    return
+  }
+  odb::dbSBox_create $swire $layer [expr {$x0 - $grow}] [expr {$y0 - $grow}] \
+    [expr {$x1 + $grow}] [expr {$y1 + $grow}] NONE
+  incr ::ndr_shapes
+}
 set shapes 0
 set held 0
 foreach net [$block getNets] {
@@ -560,6 +621,7 @@ foreach net [$block getNets] {
     continue
   }
   set swire [odb::dbSWire_create $net ROUTED]
+  set rule [$net getNonDefaultRule]
   set itr [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set pshape [odb::dbWirePathShape]
@@ -573,11 +635,22 @@ foreach net [$block getNets] {
           set via [$shape getVia]
         }
         set box [$via getBBox]
-        odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] \
-          [expr {[$shape yMin] - [$box yMin]}] NONE
+        set dx [expr {[$shape xMin] - [$box xMin]}]
+        set dy [expr {[$shape yMin] - [$box yMin]}]
+        odb::dbSBox_create $swire $via $dx $dy NONE
+        if {$rule ne "NULL"} {
+          foreach metal [$via getBoxes] {
+            ndr_margin $swire $rule [$metal getTechLayer] [expr {[$metal xMin] + $dx}] \
+              [expr {[$metal yMin] + $dy}] [expr {[$metal xMax] + $dx}] [expr {[$metal yMax] + $dy}]
+          }
+        }
       } else {
         odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
           [$shape xMax] [$shape yMax] NONE
+        if {$rule ne "NULL"} {
+          ndr_margin $swire $rule [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] \
+            [$shape yMax]
+        }
       }
       incr shapes
     }
@@ -593,5 +666,5 @@ foreach net [$block getNets] {
   }
   incr held
 }
-puts "ECO: $held routed nets held as special, $shapes shapes"
+puts "ECO: $held routed nets held as special, $shapes shapes, $ndr_shapes grown by a non-default rule"
 write_def $::env(RESULTS_DIR)/6_eco_held.def

@@ -118,3 +118,18 @@ u_register_file/_2700_                       # Corner Spacing M3 with u_run_coun
 u_register_file/_3098_                       # Corner Spacing M2 with u_register_file/net5476 at 271.793 164.025 (e10)
 u_register_file/_3453_                       # Corner Spacing M3 with u_register_file/net5474 at 263.367 178.608 (e10)
 u_register_file/_3779_                       # Corner Spacing M2 with eco_bi_qn_2 at 266.213 171.621 (e10)
+# e11 (the e10 nets freed as well): named in corner spacing and end-of-line rules:
+clknet_2_0__leaf_u_energy/mirror_words[14].mirror_clock # Corner Spacing M3 with eco_bi_qn_22 at 262.071 159.541 (e11)
+clknet_2_0__leaf_u_energy/mirror_words[3].mirror_clock # Corner Spacing M2 with u_register_file/net5477 at 255.337 159.201 (e11)
+net6714                                      # Corner Spacing M4 with u_register_file/net5476 at 271.124 165.876 (e11)
+read_hold[18]                                # Corner Spacing M4 with net6717 at 286.822 146.196 (e11)
+u_bias_memory/net6935                        # Lef58EolKeepOut M5 with clknet_0_u_energy/mirror_words[14].mirror_clock at 281.424 166.175 (e11)
+u_energy/_0343_                              # Corner Spacing M3 with eco_word11_n1_y at 289.035 152.688 (e11)
+u_energy/_1303_                              # Corner Spacing M3 with eco_bi_qn_14 at 287.343 170.399 (e11)
+u_energy/_2339_                              # Corner Spacing M3 with u_energy/_1710_ at 267.507 163.531 (e11)
+u_energy/net5432                             # Corner Spacing M3 with u_register_file/_2014_ at 266.787 163.919 (e11)
+u_memory_access/net5542                      # Corner Spacing M3 with net6716 at 265.023 164.285 (e11)
+u_register_crossing/net8956                  # Corner Spacing M2 with access_rdata[4] at 307.073 153.423 (e11)
+u_register_file/_2572_                       # Corner Spacing M3 with eco_bi_qn_0 at 285.903 161.161 (e11)
+u_register_file/_3095_                       # Corner Spacing M3 with u_register_file/net5476 at 270.819 166.253 (e11)
+u_register_file/_4168_                       # Corner Spacing M3 with eco_word0_y at 298.143 153.870 (e11)

@@ -133,3 +133,8 @@ u_register_crossing/net8956                  # Corner Spacing M2 with access_rda
 u_register_file/_2572_                       # Corner Spacing M3 with eco_bi_qn_0 at 285.903 161.161 (e11)
 u_register_file/_3095_                       # Corner Spacing M3 with u_register_file/net5476 at 270.819 166.253 (e11)
 u_register_file/_4168_                       # Corner Spacing M3 with eco_word0_y at 298.143 153.870 (e11)
+# e13 (the e11 nets freed as well): named in corner spacing:
+state[360]                                   # Corner Spacing M2 with eco_word11_high_y at 288.457 153.153 (e13)
+u_energy/_0088_                              # Corner Spacing M3 with eco_bi_qn_0 at 281.619 160.981 (e13)
+u_energy/_0737_                              # Corner Spacing M3 with net6714 at 267.363 167.070 (e13)
+u_register_file/_3052_                       # Corner Spacing M3 with net6714 at 267.327 167.070 (e13)

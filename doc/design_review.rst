@@ -174,13 +174,16 @@ made say so.
        would start it; it would then put hold cells on the stream crossing at
        +0.8 ps and resize and move 1.0 cells, and [frozen] placement and the
        ECO's goals would fail.
-     - The ECO stage (flow/scripts/eco_best_iteration.tcl, make eco-layout)
-       does not run top_eco.tcl. Every 1.0 cell and net is dont_touch during
-       its repair and every 1.0 cell is locked during legalization, so repair
-       can only size the patch's cells and buffer its nets; the script stops
-       if a 1.0 cell changed or moved.
+     - The ECO's place stage (flow/scripts/eco_best_iteration.tcl, make
+       eco-place) does not run top_eco.tcl. Every 1.0 cell and net is
+       dont_touch during its repair and every 1.0 cell is locked during
+       legalization, so repair can only size the patch's cells and buffer its
+       nets; the script stops if a 1.0 cell changed or moved. The patch is
+       routed in a scratch session with every other 1.0 wire held, and only
+       its wires are spliced in (make eco-route, eco-layout).
      - ECO sign-off: frozen (placement) and the goals on cells_added,
-       cells_removed, cells_moved and nets_rerouted (runs/012)
+       cells_removed, cells_moved and nets_rerouted, on run e7 (runs/012) and
+       run E1RUN (Release 1.1: the patch routed with 1.0's wires held)
    * - E2
      - high
      - The read mux has no register of its own, so its first registers are

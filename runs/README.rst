@@ -371,3 +371,75 @@ are the .rst files beside this one.
      - 20,436 placed
      - 2,997
      - 536 nets rerouted
+   * - e8
+     - f54b2dd's scripts, no freed net
+     - top, ECO on t8, patch routed with 1.0's wires held (runs/013)
+     - detailed route in the scratch session
+     - -
+     - -
+     - -
+     - -
+     - 7 M2 shorts after 64 passes
+     - -
+     - -
+     - not spliced
+   * - e9
+     - f54b2dd
+     - top, ECO on t8, 6 nets freed
+     - final (GDS), sign-off without --record
+     - +139.2
+     - 0
+     - +1.1
+     - 0
+     - router 0; sign-off routing 130, LVS 25 shorts
+     - 20,436 placed
+     - 2,997
+     - 185 nets rerouted
+   * - e10
+     - b9fb2af's free list, e9's scripts
+     - top, ECO on t8, 96 nets freed
+     - final (GDS), routing, LVS, frozen, goals, slack
+     - +141.6
+     - 0
+     - +1.1
+     - 0
+     - router 0; sign-off routing 14, LVS clean
+     - 20,436 placed
+     - -
+     - 245 nets rerouted; flat shift hold -1.4 ps
+   * - e11
+     - b9fb2af
+     - top, ECO on t8, 110 freed, held rule-spaced wires grown, one hold cell
+     - final (GDS), routing, LVS, frozen, goals, slack
+     - +142.5
+     - 0
+     - +1.1
+     - 0
+     - router 0; sign-off routing 16, LVS clean
+     - 20,437 placed
+     - -
+     - 260 nets rerouted
+   * - e12
+     - b9fb2af and a repair route (not kept)
+     - top, ECO on t8
+     - repair route of the whole top after the splice
+     - -
+     - -
+     - -
+     - -
+     - 394 at the first pass; stopped
+     - -
+     - -
+     - -
+   * - e13
+     - 9392cb6
+     - top, ECO on t8, 124 nets freed
+     - final (GDS), sign-off --record stopped after LVS and routing
+     - -
+     - -
+     - -
+     - 0
+     - router 0; sign-off routing 4, LVS clean
+     - 20,437 placed
+     - -
+     - 260 nets rerouted (own count)

@@ -138,3 +138,5 @@ state[360]                                   # Corner Spacing M2 with eco_word11
 u_energy/_0088_                              # Corner Spacing M3 with eco_bi_qn_0 at 281.619 160.981 (e13)
 u_energy/_0737_                              # Corner Spacing M3 with net6714 at 267.363 167.070 (e13)
 u_register_file/_3052_                       # Corner Spacing M3 with net6714 at 267.327 167.070 (e13)
+# e14 (the e13 nets freed as well): named in corner spacing:
+clknet_leaf_42_top_clock_regs                # Corner Spacing M3 with eco_bi_qn_14 at 306.459 154.110 (e14)

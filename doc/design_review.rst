@@ -183,7 +183,7 @@ made say so.
        its wires are spliced in (make eco-route, eco-layout).
      - ECO sign-off: frozen (placement) and the goals on cells_added,
        cells_removed, cells_moved and nets_rerouted, on run e7 (runs/012) and
-       run E1RUN (Release 1.1: the patch routed with 1.0's wires held)
+       run e15 (runs/013, Release 1.1: the patch routed with 1.0's wires held)
    * - E2
      - high
      - The read mux has no register of its own, so its first registers are

@@ -98,7 +98,15 @@ e12     (not kept)   e11 with a detailed route of the whole   stopped: the route
                      top after the splice                     (124 M1 and 265 M2 spacing) that sign-off's routing
                                                               check does not name, and began to rip up 1.0's wires
                                                               as in e7
-e13     RESULT       16 more freed                            RESULT
+e13     9392cb6      14 more freed (124 in all)               LVS clean, flat timing met; routing: 4 corner spacing;
+                                                              sign-off stopped after LVS
+e14     617495f      4 more freed (128)                       LVS clean, own checks pass; routing: 1 corner spacing
+                                                              (clknet_leaf_42_top_clock_regs beside eco_bi_qn_14);
+                                                              sign-off stopped after LVS
+e15     ffdd52d      1 more freed (129)                       LVS clean, own checks below; routing: 1 corner spacing
+                                                              on M3 (eco_word0_n_y beside u_register_file/net5462
+                                                              at 288.747, 152.579 um); the database that make eco
+                                                              now builds
 ======  ===========  =======================================  ========================================================
 
 A commit in brackets is the one that recorded the run's inputs afterwards;
@@ -118,7 +126,7 @@ router move that wire as its own. The list in ``eco/free_nets.txt`` was
 written by ``flow/scripts/eco_free_from_violations.py`` from each run's
 ``routing/violations.txt``, with the violation that names each net. Each
 round of freeing moved a few other wires and found a few new places (130,
-then 14, then 16).
+then 14, 16, 4 and 1).
 
 A net with a non-default rule, held at single spacing, let the patch's
 wires run beside it at single spacing: in e10, register_clock (double
@@ -134,3 +142,148 @@ database, every net regular. Its first pass read 394 spacing violations on
 M1 and M2 around the new cells, which sign-off's routing check does not
 name, and would have rerouted 1.0's wires as e7 did, so it was stopped and
 left out.
+
+Outcome
+-------
+
+The third attempt met the goal on rerouted nets and did not reach a clean
+route. On e15 (``make eco-signoff``, ``signoff run signoff/anc_core_eco.toml
+--record``, at ffdd52d's flow inputs)::
+
+    PASS  lvs          7 of 7 items passed, 1022 s
+    FAIL  routing      5 of 6 items passed, 1131 s
+            fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: eco_word0_n_y and
+            u_register_file/net5462 at 288.747 152.579 um
+    PASS  mutants      2 of 2 items passed, 1003 s
+    PASS  ir           2 of 2 items passed, 804 s
+
+The other checks that had ended when this record was written (slack 54 of
+54 items, frozen, equiv, placement, electrical, gatesim, bench, coverage,
+power and the rest before routing) passed; DRC and the goals had not ended,
+so the run's verdict, its recorded figures and the sign-off count of
+rerouted nets are not in this record. It cannot end in SIGNOFF PASS with the
+routing check failed.
+
+Each round of freeing left fewer such places (130, 14, 16, 4, 1), in other
+places each time, since the freed nets and the patch are routed anew in
+each round. One more round (freeing u_register_file/net5462) and a sign-off
+run did not fit in the session, so release 1.1 is not signed off, and the
+release stands as built from e7 (runs/012): its hand-off (manifest sha256
+c3cb1606...61f4) is what a chip team takes. ``make eco`` now builds e15's
+route from a clean checkout.
+
+Own checks on e15
+~~~~~~~~~~~~~~~~~
+
+``make eco-checks`` on e15 with p8's final partition:
+
+==================================  ===============================================================
+check                               e15 with p8
+==================================  ===============================================================
+floorplan (``eco-top-check``)       11 of 11 items pass
+four-state reset simulation         XCHECK PASS, ID read 0x414E4302
+chain balance                       32 chains of 568 to 574 flops, spread 1.1% (limit 5%)
+shift simulation                    SCAN PASS on the final netlists
+SLVT share                          top 2,622 of 20,437 cells (12.8%), core 2.3%
+hold cells, top                     1,433 cells, 4.72% of standard-cell area (limit under 8%)
+stream insertion delay              329.5 ps (limit 350 ps); stream port register spread 4.3 ps,
+                                    register port 3.5 ps
+flat timing, func                   setup +18.9 / +287.2 / +426.0 ps, hold +1.0 / +1.3 / +0.8 ps at
+                                    SS / TT / FF
+flat timing, shift                  setup +505.3 / +720.8 ps, hold +1.0 / +0.8 ps at SS / FF (the
+                                    other modes and corners, chain-shift IR: not ended when this
+                                    record was written)
+==================================  ===============================================================
+
+Views from e15
+~~~~~~~~~~~~~~
+
+``make eco-handoff`` built the 22 views from e15 and p8 (HANDOFF PASS) and
+compared them with 1.0's::
+
+    PASS compare lef/anc_core.lef: 0 lines differ
+    PASS compare anc_core.pins.rst: 0 lines differ
+    HANDOFF COMPARE PASS: build/handoff/anc_core_eco against build/handoff/anc_core
+
+The Liberty views keep 1.0's timing groups (617 func, 613 test); the largest
+change of a table value is on reg_wdata[17]'s setup arcs, from the hold
+cell: 22.8 ps at SS, 16.0 ps at TT and 12.1 ps at FF in the func views.
+e15's ``manifest.sha256`` has sha256
+81088d786b44091739a274f89a0faf379be29ce063599d54031f311c8443a493. A second
+build of e15's views, to compare digests, was not run in the session. These
+views are not a release: release 1.1's views remain e7's (c3cb1606...61f4).
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+=============================================  ============  ============  ============
+item                                           t8 (1.0)      e7 (1.1)      e15
+=============================================  ============  ============  ============
+cells added (sign-off)                         -             107           108
+nets rerouted (sign-off; goal at most 396)     -             536           261 (own count)
+neighbours rerouted (eco_cause.py)             -             346           79
+clock nets among them                          -             162           12
+setup, SS, worst mode (sign-off)               +143.4 ps     +136.5 ps     met (slack check)
+hold, FF, worst mode (sign-off)                +0.822 ps     +0.657 ps     met (slack check)
+flat timing, hold (own check)                  +0.8 ps       +0.7 ps       +0.8 ps (func, FF)
+stream insertion delay, SS                     329.2 ps      329.7 ps      329.5 ps
+stream port register spread                    4.2 ps        4.3 ps        4.3 ps
+scan chains                                    568 to 570    568 to 574    568 to 574
+hold cells, top                                4.74%         4.71%         4.72%
+SLVT, top / whole core                         12.9% / 2.3%  12.8% / 2.3%  12.8% / 2.3%
+routing check                                  pass          pass          1 corner spacing
+=============================================  ============  ============  ============
+
+The stream crossing's hold at FF was +0.822 ps at t8 and +0.657 ps at e7;
+sign-off's figure for e15 was not in hand when this record was written
+(its slack check passed every item). Flat timing reads +0.8 ps at FF in
+func and shift on e15, against +0.7 ps on e7.
+
+Layout pictures
+~~~~~~~~~~~~~~~
+
+Made by ``make eco-picture`` (``flow/scripts/eco_picture.tcl``) on e15's
+final database: ``runs/anc_core_eco_cells.png`` has the 108 new cells
+highlighted around the spine; ``runs/anc_core_eco_wires.png`` has only the
+wires of the 182 patch nets (group 0) and the 129 freed nets (group 1) in
+the same area; ``runs/anc_core_eco_zoom.png`` shows 6 x 4 um around
+eco_bi_read_7, with 1.0's M1 and M2 wires (M2 red) and the patch's wires
+highlighted over them.
+
+Open
+----
+
+- e15 leaves one corner-spacing error (M3, eco_word0_n_y beside
+  u_register_file/net5462); release 1.1 is not signed off, and the release
+  stands as built from e7, which misses the rerouted-nets goal (536 against
+  396). signoff/pending has no row: e15 meets that goal, and its routing
+  error is not a pending item but an unmet check.
+- The scratch route does not check a new cell's own shapes against held
+  wires, nor corner-spacing and end-of-line rules against special wires;
+  freeing the nets named by sign-off's routing check is a loop of runs, not
+  a route that is right first time. A placement of the new cells that keeps
+  their M2 off held wires, or a route that reads held wires as fixed
+  regular wires, would cut the loop; neither was tried.
+- The hold cell ahead of request_wdata[17]/D changes reg_wdata[17]'s setup
+  arcs in the Liberty views (below); the pin's budget for the chip grows by
+  up to 22.8 ps at SS.
+
+Mutants in the new logic
+------------------------
+
+``signoff run -j 3 signoff/anc_core_eco.toml --only lock,design,bench,coverage,mutants
+--seed N`` for N = 1 to 35, each with its own ``--out``, drew two mutants in
+the new logic:
+
+=====  ===========================================================  ========================
+seed   mutant (place and change)                                    verdict
+=====  ===========================================================  ========================
+6      anc_energy.v:98, u_energy.best_iteration[0] stuck at 0       caught (test=workload)
+19     anc_energy.v:98, u_energy.best_iteration[21] stuck at 0      survived
+=====  ===========================================================  ========================
+
+Six were asked for and two were drawn in 35 seeds, since the draw covers
+the whole core and the new logic is a few lines of it. The survivor needs a
+BEST_ITER value of 2^21 or more, that is over two million evaluations,
+which no bench run reaches in its time; it has no better test yet and is
+listed as a miss. The default draw, which CI runs, is unchanged.

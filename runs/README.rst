@@ -443,3 +443,27 @@ are the .rst files beside this one.
      - 20,437 placed
      - -
      - 260 nets rerouted (own count)
+   * - e14
+     - 617495f
+     - top, ECO on t8, 128 nets freed
+     - final (GDS), sign-off --record stopped after LVS and routing; own checks
+     - -
+     - -
+     - -
+     - 0
+     - router 0; sign-off routing 1, LVS clean
+     - 20,437 placed
+     - 2,997
+     - 261 nets rerouted (own count)
+   * - e15
+     - ffdd52d
+     - top, ECO on t8, 129 nets freed (what make eco builds)
+     - final (GDS), sign-off --record, own checks, views
+     - met
+     - 0
+     - met
+     - 0
+     - router 0; sign-off routing 1 (corner spacing, M3), LVS clean
+     - 20,437 placed
+     - 2,997
+     - 261 nets rerouted (own count)

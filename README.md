@@ -48,7 +48,7 @@ top with 29, its lock compared. Every figure below comes from that run;
 | power, workload | none stated | partition 60.3 mW, core 254.5 mW at SS | p8 sign-off (8933052), t8 sign-off (744f7da) | - |
 | sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 27 checks; top: SIGNOFF PASS, 29 checks, lock compared | p8 sign-off (8933052), t8 sign-off (744f7da) | met |
 | release | `signoff run --release` at both levels | partition: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 30 checks; lock and record compared at both | p8 (fd351df), t8 (9590a8c) | met, release 1.0 |
-| release 1.1 (ECO on t8) | SIGNOFF PASS on `signoff/anc_core_eco.toml` with frozen, equiv and rtl; the ECO's goals, set before its first run | SIGNOFF OPEN: 29 checks passed (frozen, equiv, rtl, slack +136.5 / +0.7 ps, DRC, LVS, IR among them); cells added 107 (at most 198), none removed or moved; nets rerouted 536 against at most 396, listed in `signoff/pending`; `--release`: SIGNOFF FAIL on that goal alone, 30 checks passed, record compared | e7 (4a7408f), sign-off and release run at 4a7408f's inputs | not signed off |
+| release 1.1 (ECO on t8) | SIGNOFF PASS on `signoff/anc_core_eco.toml` with frozen, equiv and rtl; the ECO's goals, set before its first run | released database e7: SIGNOFF OPEN, 29 checks passed, nets rerouted 536 against at most 396. Third attempt e15 (patch routed with 1.0's wires held, `make eco` now builds it): nets rerouted within the goal (261 by own count), LVS clean, flat timing met, but sign-off's routing check finds one corner-spacing error on M3; SIGNOFF FAIL (runs/013) | e7 (4a7408f); e15 (ffdd52d), sign-off at ffdd52d's inputs | not signed off |
 
 ## Using the repository
 
@@ -59,7 +59,7 @@ top with 29, its lock compared. Every figure below comes from that run;
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run --record` at both levels (the partition's beside the top's flow) and the project's own scripts; the run of record is runs/011 |
 | `make handoff` | the core's GDS, LEF, pin table, func and test Liberty views per corner, netlists, SPEF, and SDC per mode and corner that read without the sign-off command, with their checks and the two-copy chain timing, under `build/handoff/anc_core/`; `make handoff-fail` runs each check on a bad input |
 | `make core-picture`, `make top-check` | the whole-core picture; the floorplan check on the placed top |
-| `make eco` | release 1.1 from a clean checkout: the patched copy's bench, coverage and mutants (`eco-function`), the gate change on t8 (`eco-layout`, after the patched synthesis `eco-synth`), `signoff run --record` on `signoff/anc_core_eco.toml` (`eco-signoff`), the own checks on the ECO database (`eco-checks`) and its views compared with 1.0's (`eco-handoff`); `make eco-release` and `make eco-picture` apart |
+| `make eco` | release 1.1's ECO from a clean checkout: the patched copy's bench, coverage and mutants (`eco-function`), the gate change on t8 in three stages (`eco-place`, `eco-route`, `eco-layout`, after the patched synthesis `eco-synth`), `signoff run --record` on `signoff/anc_core_eco.toml` (`eco-signoff`), the own checks on the ECO database (`eco-checks`) and its views compared with 1.0's (`eco-handoff`); `make eco-release` and `make eco-picture` apart |
 | `make report`, `make report-flat`, `make report-shift-ir-partition`, `make scan-checks` | the project's own checks of what `signoff` does not measure (flat timing in every mode at SS, TT and FF) |
 
 The sign-off command `signoff` (installed on the machine) is a tool this
@@ -104,42 +104,31 @@ built but not signed off.
   231dd25644353873c1c63f69ee8242782b635877d7ca20fc375b893c39bd5dd6. Open
   or listed at the release: the items under "Open or weak" below, and the
   three mutant survivors.
-- Release 1.1 (BEST_ITER register at 0x02C, ID 0x414E4302) is commit
-  4a7408f, whose flow inputs built its database (run e7), and is NOT signed
-  off: its sign-off ends in SIGNOFF OPEN, with
-  one goal missed and listed in `signoff/pending` (runs/012). It is an ECO
-  on t8: the RTL and bench changes are patches in `eco/`, which `make
-  eco-source` applies to a copy under `build/eco`; `make eco` then builds
-  the whole release from a clean checkout (1.0's partition and top by `make
-  signoff`'s own stages where they are missing, the patched synthesis, the
-  gate change `flow/scripts/eco_best_iteration.tcl` on a copy of t8's final
-  database, its sign-off with `signoff/anc_core_eco.toml`, the own checks and
-  the views in `build/handoff/anc_core_eco`). The patch added 107 cells (24
-  scan flops, their inverters, the read-side gates and the word decodes) with
-  no 1.0 cell removed, resized or moved, and `signoff run --record` on it
-  passed 29 checks (equiv against the patched synthesis, rtl against the
-  patched RTL, frozen ports, pins, pin order, outline and placement, slack
-  in every mode and corner with setup +136.5 ps and hold +0.7 ps, DRC, LVS,
-  IR, the partition's level) and left one goal open. The goal on
-  rerouted nets, at most 396 and committed before the first ECO run, is
-  missed: 536, since the detailed router ripped up and rerouted 356
-  neighbouring nets besides the patch's 180; five runs that held the other
-  wires during routing did not reach a routed database (runs/012). The own
-  checks pass on the ECO database: floorplan 11 of 11, four-state reset
-  simulation with ID 0x414E4302, 32 chains of 568 to 574 flops shifted
-  through (SCAN PASS), SLVT 12.8% at the top and 2.3% for the core, hold
-  cells 4.71% at the top, stream insertion delay 329.7 ps with a port
-  register spread of 4.3 ps, flat timing in every mode at SS, TT and FF
-  (setup +18.9 ps, hold +0.7 ps at FF), and shift IR at 1.25 times (top 1.408% VDD and 1.289% VSS at 189.3 mW, as 1.0). Its views
-  (`make eco-handoff`) have a LEF and pin table equal to 1.0's, and two
-  builds gave the same `manifest.sha256`, sha256
-  c3cb1606d9f8e4a930ddbca9a5def5bcd28de163dd4ce53ffe6fe476dad761f4 (1.0's,
-  built again the same way: 231dd256...5dd6). `signoff run --release` on it (make eco-release) ends in SIGNOFF FAIL
-  with 30 checks passed, its record compared (18 of 18 figures within 2%),
-  and the goal failed, since a release allows nothing open. Open for 1.1
-  besides the goal: no drawn mutant fell in the new logic; the 2^24 wrap is
-  tested in the model only; the capture-cycle test shows BEST_ITER and
-  BEST_ENERGY switching together, not an absolute cycle.
+- Release 1.1 (BEST_ITER register at 0x02C, ID 0x414E4302) is NOT signed
+  off. As released it is commit 4a7408f and run e7 (runs/012): its sign-off
+  ends in SIGNOFF OPEN, 29 checks passed and one goal missed, 536 nets
+  rerouted against at most 396; its views (`make eco-handoff` on e7) have a
+  LEF and pin table equal to 1.0's and `manifest.sha256` sha256
+  c3cb1606d9f8e4a930ddbca9a5def5bcd28de163dd4ce53ffe6fe476dad761f4, and that
+  release stands as built. A third attempt (runs/013) routes the patch in a
+  scratch session read from a DEF in which every other 1.0 wire is held as
+  a special wire, and splices only the patch's wires into the placed
+  database (`make eco-place`, `eco-route`, `eco-layout`); the 1.0 nets that
+  sign-off's routing check named against the patch are listed with their
+  reasons in `eco/free_nets.txt` and routed with it, and one hold cell
+  (`eco/hold_fixes.txt`) mends a 1.4 ps flat hold miss. Its last run, e15
+  (ffdd52d), is what `make eco` now builds from a clean checkout: 108 cells
+  added, none removed, resized or moved, 261 (own count) nets rerouted (goal at most
+  396), LVS clean, slack met in every mode and corner, the own checks passing
+  (floorplan, four-state reset with ID 0x414E4302, 32 chains of 568 to 574
+  flops shifted through, SLVT, hold cells 4.72%, insertion delay 329.5 ps,
+  flat timing), but its routing check finds one corner-spacing error on M3
+  (eco_word0_n_y beside u_register_file/net5462), so its sign-off ends in
+  SIGNOFF FAIL. Open for 1.1 besides that: the 2^24 wrap is tested in the
+  model only; the capture-cycle test shows BEST_ITER and BEST_ENERGY
+  switching together, not an absolute cycle; 35 other draws put only two
+  mutants in the new logic, and best_iteration[21] stuck at 0 survives
+  (runs/013).
 - The run of record started from a fresh clone at 6aec95d. It put the
   scan_clk hold budget on every top input into the flow's constraints (it
   was in t7's ECO only), a 20 ps setup margin into the partition's repair

@@ -157,12 +157,17 @@ route. On e15 (``make eco-signoff``, ``signoff run signoff/anc_core_eco.toml
     PASS  mutants      2 of 2 items passed, 1003 s
     PASS  ir           2 of 2 items passed, 804 s
 
-The other checks that had ended when this record was written (slack 54 of
-54 items, frozen, equiv, placement, electrical, gatesim, bench, coverage,
-power and the rest before routing) passed; DRC and the goals had not ended,
-so the run's verdict, its recorded figures and the sign-off count of
-rerouted nets are not in this record. It cannot end in SIGNOFF PASS with the
-routing check failed.
+    FAIL  drc          3 of 4 items passed, 2731 s
+            fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at
+            (288.75, 152.58) in anc_core; stock blocks have none
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF FAIL anc_core_eco (not signed off): 28 passed; failed: routing, drc; not applicable: antenna, rebuilt, faults, record
+
+Its goals: cells_added 108 (at most 198), cells_removed 0, cells_moved 0,
+cells_resized 0, nets_rerouted 268 (at most 396). Setup +145.6 ps and hold
++0.820 ps (FF) in the worst mode; 254.5 mW. The run's figures replaced e7's
+under anc_core_eco in ``runs/signoff.csv``.
 
 Each round of freeing left fewer such places (130, 14, 16, 4, 1), in other
 places each time, since the freed nets and the patch are routed anew in
@@ -220,24 +225,22 @@ Before and after
 item                                           t8 (1.0)      e7 (1.1)      e15
 =============================================  ============  ============  ============
 cells added (sign-off)                         -             107           108
-nets rerouted (sign-off; goal at most 396)     -             536           261 (own count)
+nets rerouted (sign-off; goal at most 396)     -             536           268
 neighbours rerouted (eco_cause.py)             -             346           79
 clock nets among them                          -             162           12
-setup, SS, worst mode (sign-off)               +143.4 ps     +136.5 ps     met (slack check)
-hold, FF, worst mode (sign-off)                +0.822 ps     +0.657 ps     met (slack check)
+setup, SS, worst mode (sign-off)               +143.4 ps     +136.5 ps     +145.6 ps
+hold, FF, worst mode (sign-off)                +0.822 ps     +0.657 ps     +0.820 ps
 flat timing, hold (own check)                  +0.8 ps       +0.7 ps       +0.8 ps (func, FF)
 stream insertion delay, SS                     329.2 ps      329.7 ps      329.5 ps
 stream port register spread                    4.2 ps        4.3 ps        4.3 ps
 scan chains                                    568 to 570    568 to 574    568 to 574
 hold cells, top                                4.74%         4.71%         4.72%
 SLVT, top / whole core                         12.9% / 2.3%  12.8% / 2.3%  12.8% / 2.3%
-routing check                                  pass          pass          1 corner spacing
+routing check and DRC                          pass          pass          1 corner spacing (M3.S.6)
 =============================================  ============  ============  ============
 
-The stream crossing's hold at FF was +0.822 ps at t8 and +0.657 ps at e7;
-sign-off's figure for e15 was not in hand when this record was written
-(its slack check passed every item). Flat timing reads +0.8 ps at FF in
-func and shift on e15, against +0.7 ps on e7.
+The worst hold, at FF on the stream crossing, is +0.820 ps on e15, against
++0.822 ps at t8 and +0.657 ps at e7.
 
 Layout pictures
 ~~~~~~~~~~~~~~~
@@ -254,7 +257,8 @@ Open
 ----
 
 - e15 leaves one corner-spacing error (M3, eco_word0_n_y beside
-  u_register_file/net5462); release 1.1 is not signed off, and the release
+  u_register_file/net5462; routing and DRC fail on it); release 1.1 is not
+  signed off; ``--release`` was not run on e15, and the release
   stands as built from e7, which misses the rerouted-nets goal (536 against
   396). signoff/pending has no row: e15 meets that goal, and its routing
   error is not a pending item but an unmet check.

@@ -458,12 +458,12 @@ are the .rst files beside this one.
    * - e15
      - ffdd52d
      - top, ECO on t8, 129 nets freed (what make eco builds)
-     - final (GDS), sign-off --record, own checks, views
-     - met
+     - final (GDS), sign-off --record (SIGNOFF FAIL, 28 passed), own checks, views
+     - +145.6
      - 0
-     - met
+     - +0.8
      - 0
-     - router 0; sign-off routing 1 (corner spacing, M3), LVS clean
+     - router 0; sign-off routing and DRC 1 (corner spacing, M3), LVS clean
      - 20,437 placed
      - 2,997
-     - 261 nets rerouted (own count)
+     - 268 nets rerouted

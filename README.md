@@ -48,7 +48,7 @@ top with 29, its lock compared. Every figure below comes from that run;
 | power, workload | none stated | partition 60.3 mW, core 254.5 mW at SS | p8 sign-off (8933052), t8 sign-off (744f7da) | - |
 | sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 27 checks; top: SIGNOFF PASS, 29 checks, lock compared | p8 sign-off (8933052), t8 sign-off (744f7da) | met |
 | release | `signoff run --release` at both levels | partition: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 30 checks; lock and record compared at both | p8 (fd351df), t8 (9590a8c) | met, release 1.0 |
-| release 1.1 (ECO on t8) | SIGNOFF PASS on `signoff/anc_core_eco.toml` with frozen, equiv and rtl; the ECO's goals, set before its first run | released database e7: SIGNOFF OPEN, 29 checks passed, nets rerouted 536 against at most 396. Third attempt e15 (patch routed with 1.0's wires held, `make eco` now builds it): nets rerouted within the goal (261 by own count), LVS clean, flat timing met, but sign-off's routing check finds one corner-spacing error on M3; SIGNOFF FAIL (runs/013) | e7 (4a7408f); e15 (ffdd52d), sign-off at ffdd52d's inputs | not signed off |
+| release 1.1 (ECO on t8) | SIGNOFF PASS on `signoff/anc_core_eco.toml` with frozen, equiv and rtl; the ECO's goals, set before its first run | released database e7: SIGNOFF OPEN, 29 checks passed, nets rerouted 536 against at most 396. Third attempt e15 (patch routed with 1.0's wires held, `make eco` now builds it): nets rerouted within the goal (268), LVS clean, flat timing met, setup +145.6 ps, hold +0.820 ps, but routing and DRC find one corner-spacing error on M3; SIGNOFF FAIL, 28 checks passed (runs/013) | e7 (4a7408f); e15 (ffdd52d), sign-off at ffdd52d's inputs | not signed off |
 
 ## Using the repository
 
@@ -118,13 +118,14 @@ built but not signed off.
   reasons in `eco/free_nets.txt` and routed with it, and one hold cell
   (`eco/hold_fixes.txt`) mends a 1.4 ps flat hold miss. Its last run, e15
   (ffdd52d), is what `make eco` now builds from a clean checkout: 108 cells
-  added, none removed, resized or moved, 261 (own count) nets rerouted (goal at most
+  added, none removed, resized or moved, 268 nets rerouted (goal at most
   396), LVS clean, slack met in every mode and corner, the own checks passing
   (floorplan, four-state reset with ID 0x414E4302, 32 chains of 568 to 574
   flops shifted through, SLVT, hold cells 4.72%, insertion delay 329.5 ps,
   flat timing), but its routing check finds one corner-spacing error on M3
-  (eco_word0_n_y beside u_register_file/net5462), so its sign-off ends in
-  SIGNOFF FAIL. Open for 1.1 besides that: the 2^24 wrap is tested in the
+  (eco_word0_n_y beside u_register_file/net5462, also DRC's M3.S.6), so its
+  sign-off (`--record`, whose figures are now anc_core_eco's in
+  `runs/signoff.csv`) ends in SIGNOFF FAIL with 28 checks passed. Open for 1.1 besides that: the 2^24 wrap is tested in the
   model only; the capture-cycle test shows BEST_ITER and BEST_ENERGY
   switching together, not an absolute cycle; 35 other draws put only two
   mutants in the new logic, and best_iteration[21] stuck at 0 survives

@@ -260,8 +260,10 @@ Open
   u_register_file/net5462; routing and DRC fail on it); release 1.1 is not
   signed off; ``--release`` was not run on e15, and the release
   stands as built from e7, which misses the rerouted-nets goal (536 against
-  396). signoff/pending has no row: e15 meets that goal, and its routing
-  error is not a pending item but an unmet check.
+  396). The routing and DRC items of that error stand in signoff/pending
+  with the figure and cause (added after the record run, which therefore
+  ended in SIGNOFF FAIL, not OPEN); the rerouted-nets row left it, since e15
+  meets that goal.
 - The scratch route does not check a new cell's own shapes against held
   wires, nor corner-spacing and end-of-line rules against special wires;
   freeing the nets named by sign-off's routing check is a loop of runs, not

@@ -125,7 +125,8 @@ built but not signed off.
   flat timing), but its routing check finds one corner-spacing error on M3
   (eco_word0_n_y beside u_register_file/net5462, also DRC's M3.S.6), so its
   sign-off (`--record`, whose figures are now anc_core_eco's in
-  `runs/signoff.csv`) ends in SIGNOFF FAIL with 28 checks passed. Open for 1.1 besides that: the 2^24 wrap is tested in the
+  `runs/signoff.csv`) ends in SIGNOFF FAIL with 28 checks passed; the
+  error now stands in `signoff/pending` under routing and DRC. Open for 1.1 besides that: the 2^24 wrap is tested in the
   model only; the capture-cycle test shows BEST_ITER and BEST_ENERGY
   switching together, not an absolute cycle; 35 other draws put only two
   mutants in the new logic, and best_iteration[21] stuck at 0 survives
@@ -190,3 +191,8 @@ built but not signed off.
   rtl_simulation_s), close to the 40 s that sign-off's guide asks for; the
   partition's lock check was not applicable in the run's clone (the same
   files give LOCK PASS in main, and the top's sign-off compared them).
+  Release 1.1: not signed off (e7 misses the rerouted-nets goal; e15, which
+  `make eco` builds, has one M3 corner-spacing error, listed in
+  `signoff/pending`); `--release` and a second views build were not run on
+  e15; a mutant in the new logic (best_iteration[21] stuck at 0) survives
+  with no better test (runs/013).

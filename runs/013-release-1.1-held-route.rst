@@ -262,7 +262,8 @@ Open
   stands as built from e7, which misses the rerouted-nets goal (536 against
   396). The routing and DRC items of that error stand in signoff/pending
   with the figure and cause (added after the record run, which therefore
-  ended in SIGNOFF FAIL, not OPEN); the rerouted-nets row left it, since e15
+  ended in SIGNOFF FAIL, not OPEN; ``signoff run --only routing`` on e15
+  then gave OPEN on the routing row; the DRC row was not run again); the rerouted-nets row left it, since e15
   meets that goal.
 - The scratch route does not check a new cell's own shapes against held
   wires, nor corner-spacing and end-of-line rules against special wires;

@@ -140,3 +140,5 @@ u_energy/_0737_                              # Corner Spacing M3 with net6714 at
 u_register_file/_3052_                       # Corner Spacing M3 with net6714 at 267.327 167.070 (e13)
 # e14 (the e13 nets freed as well): named in corner spacing:
 clknet_leaf_42_top_clock_regs                # Corner Spacing M3 with eco_bi_qn_14 at 306.459 154.110 (e14)
+# e15 (the e14 nets freed as well): named in corner spacing:
+u_register_file/net5462                      # Corner Spacing M3 with eco_word0_n_y at 288.747 152.579 (e15)

@@ -61,14 +61,15 @@ eco-synth: $(ECO_STAMPS)/synth.done
 #         held DEF, in which every other routed net is special with its wires as special wires;
 #  route: flow/scripts/eco_route_patch.tcl routes the patch's nets in a scratch session read from
 #         the held DEF;
-#  splice: flow/scripts/eco_splice.tcl appends those wires to the placed database, then fill; the
-#         flow's final report and GDS follow on the ECO's folder.
+#  splice: flow/scripts/eco_splice.tcl appends those wires to the placed database, then fill;
+#  rounds: local rounds, below, each from a committed list; the flow's final report and GDS
+#         follow on the ECO's folder.
 # The flow's own ECO stage (top_eco.tcl) is not run: it repairs the whole top with margins.
 # 1.0 nets that the patch route may move, each with its reason
 ECO_FREE_NETS := eco/free_nets.txt
 # Hold cells ahead of 1.0 pins, from flat timing of the routed ECO, each with its reason
 ECO_HOLD_FIXES := eco/hold_fixes.txt
-ECO_PLACE_INPUTS = flow/scripts/eco_best_iteration.tcl flow/scripts/top_final_rc.tcl \
+ECO_PLACE_INPUTS = flow/scripts/eco_best_iteration.tcl flow/scripts/eco_held.tcl flow/scripts/top_final_rc.tcl \
 	flow/scripts/top_route_layers.tcl $(ECO_FREE_NETS) $(ECO_HOLD_FIXES) $(TOP_STAMPS)/final.sum \
 	$(ECO_STAMPS)/synth.sum
 ECO_START_FILES = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef
@@ -98,24 +99,70 @@ $(ECO_STAMPS)/route.sum: $(ECO_STAMPS)/place.done FORCE
 	$(call eco_stamp,flow/scripts/eco_route_patch.tcl flow/scripts/top_route_layers.tcl $(ECO_STAMPS)/place.sum)
 
 $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.sum
-	rm -f $(ECO_TOP_RESULTS)/6_eco_patch_routed.odb $(ECO_TOP_RESULTS)/6_1_fill.odb $(ECO_TOP_RESULTS)/6_final.*
+	rm -f $(ECO_TOP_RESULTS)/6_eco_patch_routed.odb $(ECO_TOP_RESULTS)/6_eco_splice.odb
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_route_patch.tcl) \
-		RUN_LOG_NAME_STEM=6_eco_route_patch
+		RUN_LOG_NAME_STEM=6_eco_route_patch ECO_ROUTE_DEF=6_eco_held.def ECO_ROUTE_GUIDE=6_eco_patch.guide \
+		ECO_ROUTE_NETS="6_eco_patch_nets.txt 6_eco_free_nets.txt" ECO_ROUTE_OUT=6_eco_patch_routed.odb
 	touch $@
 
-$(ECO_STAMPS)/layout.sum: $(ECO_STAMPS)/route.done FORCE
-	$(call eco_stamp,flow/scripts/eco_splice.tcl $(ECO_STAMPS)/route.sum)
+$(ECO_STAMPS)/splice.sum: $(ECO_STAMPS)/route.done FORCE
+	$(call eco_stamp,flow/scripts/eco_splice.tcl flow/scripts/eco_held.tcl $(ECO_STAMPS)/route.sum)
+
+$(ECO_STAMPS)/splice.done: $(ECO_STAMPS)/splice.sum
+	rm -f $(ECO_TOP_RESULTS)/6_eco_splice.odb
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_splice.tcl) RUN_LOG_NAME_STEM=6_eco_splice \
+		ECO_SPLICE_PLACED=6_eco_placed.odb ECO_SPLICE_ROUTED=6_eco_patch_routed.odb \
+		ECO_SPLICE_NETS=6_eco_patch_nets.txt ECO_SPLICE_FREE_NETS=6_eco_free_nets.txt \
+		ECO_SPLICE_OUT=6_eco_splice.odb
+	touch $@
+
+# LOCAL ROUNDS
+# Each list in eco/rounds, in order, names the nets that the routing check of the round before
+# found in a violation. Only they are routed again, against every other wire as the stage before
+# left it (eco_round_prepare.tcl, then the route and splice scripts).
+ECO_ROUNDS := $(basename $(notdir $(sort $(wildcard eco/rounds/*.txt))))
+ECO_ROUND_SCRIPTS = flow/scripts/eco_round_prepare.tcl flow/scripts/eco_held.tcl \
+	flow/scripts/eco_route_patch.tcl flow/scripts/eco_splice.tcl flow/scripts/top_route_layers.tcl
+
+define eco_round
+$(ECO_STAMPS)/round-$(1).sum: $(ECO_STAMPS)/$(2).done FORCE
+	$$(call eco_stamp,eco/rounds/$(1).txt $(ECO_ROUND_SCRIPTS) $(ECO_STAMPS)/$(2).sum)
+
+$(ECO_STAMPS)/round-$(1).done: $(ECO_STAMPS)/round-$(1).sum
+	rm -f $(ECO_TOP_RESULTS)/6_eco_round-$(1)*
+	$$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_round_prepare.tcl) \
+		RUN_LOG_NAME_STEM=6_eco_round-$(1)_prepare ECO_ROUND=round-$(1) ECO_ROUND_FROM=6_eco_$(2).odb \
+		ECO_ROUND_NETS=$(abspath eco/rounds/$(1).txt)
+	$$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_route_patch.tcl) \
+		RUN_LOG_NAME_STEM=6_eco_round-$(1)_route ECO_ROUTE_DEF=6_eco_round-$(1)_held.def \
+		ECO_ROUTE_GUIDE=6_eco_round-$(1).guide ECO_ROUTE_NETS=6_eco_round-$(1)_nets.txt \
+		ECO_ROUTE_OUT=6_eco_round-$(1)_routed.odb
+	$$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_splice.tcl) \
+		RUN_LOG_NAME_STEM=6_eco_round-$(1)_splice ECO_SPLICE_PLACED=6_eco_round-$(1)_placed.odb \
+		ECO_SPLICE_ROUTED=6_eco_round-$(1)_routed.odb ECO_SPLICE_NETS=6_eco_round-$(1)_nets.txt \
+		ECO_SPLICE_OUT=6_eco_round-$(1).odb
+	touch $$@
+endef
+
+ECO_STAGES := splice $(addprefix round-,$(ECO_ROUNDS))
+$(foreach index,$(shell seq 1 $(words $(ECO_ROUNDS))),\
+	$(eval $(call eco_round,$(word $(index),$(ECO_ROUNDS)),$(word $(index),$(ECO_STAGES)))))
+ECO_LAST_STAGE := $(lastword $(ECO_STAGES))
+
+$(ECO_STAMPS)/layout.sum: $(ECO_STAMPS)/$(ECO_LAST_STAGE).done FORCE
+	$(call eco_stamp,$(ECO_STAMPS)/$(ECO_LAST_STAGE).sum)
 
 $(ECO_STAMPS)/layout.done: $(ECO_STAMPS)/layout.sum
 	rm -f $(ECO_TOP_RESULTS)/6_1_fill.odb $(ECO_TOP_RESULTS)/6_final.* $(ECO_TOP_RESULTS)/6_1_merged.gds
-	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_splice.tcl) RUN_LOG_NAME_STEM=6_eco_splice
+	cp $(ECO_TOP_RESULTS)/6_eco_$(ECO_LAST_STAGE).odb $(ECO_TOP_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_final.sdc do-6_report elapsed
 	$(ECO_ORFS) do-gds
 	touch $@
 
-.PHONY: eco-place eco-route eco-layout
+.PHONY: eco-place eco-route eco-splice eco-layout
 eco-place: $(ECO_STAMPS)/place.done
 eco-route: $(ECO_STAMPS)/route.done
+eco-splice: $(ECO_STAMPS)/splice.done
 eco-layout: $(ECO_STAMPS)/layout.done
 
 # OWN CHECKS ON THE ECO DATABASE

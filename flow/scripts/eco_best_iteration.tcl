@@ -1,25 +1,12 @@
-# Release 1.1 ECO, place stage: BEST_ITER (word 11, byte 0x02C) and ID 0x414E4302 on release
-# 1.0's routed top (6_eco_start.odb, a copy of its 6_final.odb).
-#  1. Reads the 1.0 cells used: access_address[6:0], read_hold[23:0], iteration_count[23:0].
-#  2. Finds the top scan segments that carry best_state flops; each takes an equal share of the
-#     24 new flops, ahead of a best_state flop on its own leaf net.
-#  3. Adds the decodes of words 0 and 11, 24 SDFHx1 u_energy/best_iteration[i]$_DFF_P_ (named as
-#     the patched synthesis names them) with an inverter on D, and a NOR2 and OR2 a bit at
-#     read_hold's D (OR3 at bit 1 sets ID's bit 1, an AND2 masks bit 0 at word 0).
-#  4. Places the new cells with every 1.0 cell LOCKED; repair may touch only the patch.
-#  5. Destroys the wires of every net whose pins changed and routes them globally.
-#  6. Writes 6_eco_placed.odb, the patch's nets and guides, and 6_eco_held.def, in which every
-#     other routed net is special, its wire replaced by special wires of the same shapes
-#     (grown by the extra spacing of a net's non-default rule).
-# Nets in ECO_FREE_NETS (unescaped names) stay regular with their wires, for the route to move.
-# eco_route_patch.tcl routes them in a scratch session; eco_splice.tcl appends the wires.
-# Inputs: ECO_VT, ECO_HOLD_MARGIN (ps), ECO_START_SPEF; files ECO_FREE_NETS (net names) and
-# ECO_HOLD_FIXES (a hold cell ahead of a 1.0 pin, from flat timing of the routed ECO).
-# Outputs: 6_eco_placed.odb, 6_eco_{patch,free}_nets.txt, 6_eco_patch.guide, 6_eco_held.def.
+# Release 1.1 ECO, place stage: BEST_ITER (word 11, byte 0x02C) and ID 0x414E4302 on a copy of
+# release 1.0's routed top. The new cells are placed with every 1.0 cell locked and routed
+# globally, and the held DEF keeps every other routed net at its 1.0 wiring as special wires, so
+# that the route stage (eco_route_patch.tcl) moves only the patch's nets and the freed nets.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
 source [file join [file dirname [info script]] top_final_rc.tcl]
 source [file join [file dirname [info script]] top_route_layers.tcl]
+source [file join [file dirname [info script]] eco_held.tcl]
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_START_SPEF)
@@ -567,104 +554,12 @@ foreach inst $added {
 close $file
 
 # Guides of patch and freed nets only
-write_guides $::env(OBJECTS_DIR)/6_eco_all.guide
-set in [open $::env(OBJECTS_DIR)/6_eco_all.guide r]
-set out [open $::env(RESULTS_DIR)/6_eco_patch.guide w]
-set keep 0
-set kept 0
-while {[gets $in line] >= 0} {
-  if {$line ne "(" && $line ne ")" && [string first " " $line] < 0} {
-    set keep [expr {[dict exists $touched $line] || [dict exists $free $line]}]
-    incr kept $keep
-  }
-  if {$keep} {
-    puts $out $line
-  }
+set keep $free
+foreach name $patch_nets {
+  dict set keep $name 1
 }
-close $in
-close $out
-file delete $::env(OBJECTS_DIR)/6_eco_all.guide
-if {$kept != [llength $patch_nets] + [dict size $free]} {
-  eco_error "guides for $kept of [expr {[llength $patch_nets] + [dict size $free]}] nets"
-}
+eco_write_guides $keep $::env(RESULTS_DIR)/6_eco_patch.guide
 
 write_db $::env(RESULTS_DIR)/6_eco_placed.odb
 
-# HELD DEF
-# A net with a non-default rule also holds its shapes grown by the rule's extra spacing
-set ndr_shapes 0
-proc ndr_margin {swire rule layer x0 y0 x1 y1} {
-  if {[$layer getType] ne "ROUTING"} {
-    return
-  }
-  set layer_rule [$rule getLayerRule $layer]
-  if {$layer_rule eq "NULL"} {
-    return
-  }
-  set grow [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
-  if {$grow <= 0} {
-    return
-  }
-  odb::dbSBox_create $swire $layer [expr {$x0 - $grow}] [expr {$y0 - $grow}] \
-    [expr {$x1 + $grow}] [expr {$y1 + $grow}] NONE
-  incr ::ndr_shapes
-}
-set shapes 0
-set held 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || [dict exists $touched $name] || [dict exists $free $name]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  set swire [odb::dbSWire_create $net ROUTED]
-  set rule [$net getNonDefaultRule]
-  set itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set pshape [odb::dbWirePathShape]
-  $itr begin $wire
-  while {[$itr getNextPath $path]} {
-    while {[$itr getNextShape $pshape]} {
-      set shape [odb::dbWirePathShape_shape_get $pshape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set box [$via getBBox]
-        set dx [expr {[$shape xMin] - [$box xMin]}]
-        set dy [expr {[$shape yMin] - [$box yMin]}]
-        odb::dbSBox_create $swire $via $dx $dy NONE
-        if {$rule ne "NULL"} {
-          foreach metal [$via getBoxes] {
-            ndr_margin $swire $rule [$metal getTechLayer] [expr {[$metal xMin] + $dx}] \
-              [expr {[$metal yMin] + $dy}] [expr {[$metal xMax] + $dx}] [expr {[$metal yMax] + $dy}]
-          }
-        }
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-          [$shape xMax] [$shape yMax] NONE
-        if {$rule ne "NULL"} {
-          ndr_margin $swire $rule [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] \
-            [$shape yMax]
-        }
-      }
-      incr shapes
-    }
-  }
-  odb::dbWire_destroy $wire
-  $net clearGuides
-  $net setSpecial
-  foreach iterm [$net getITerms] {
-    $iterm setSpecial
-  }
-  foreach bterm [$net getBTerms] {
-    $bterm setSpecial
-  }
-  incr held
-}
-puts "ECO: $held routed nets held as special, $shapes shapes, $ndr_shapes grown by a non-default rule"
-write_def $::env(RESULTS_DIR)/6_eco_held.def
+eco_write_held_def $block $keep $::env(RESULTS_DIR)/6_eco_held.def

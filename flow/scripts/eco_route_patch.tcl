@@ -1,6 +1,6 @@
-# Release 1.1 ECO, route stage: a scratch session read from the held DEF. Only the patch's nets
-# and the freed nets are regular; every other net is special with its wires as special wires.
-# Writes 6_eco_patch_routed.odb, the router's DRC report and the antenna report.
+# Release 1.1 ECO, route stage: a scratch session read from a held DEF, in which only the nets to
+# route are regular and every other net is special with its wires as special wires. Serves the
+# patch and each local round.
 source $::env(SCRIPTS_DIR)/util.tcl
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -9,7 +9,7 @@ if {[env_var_exists_and_non_empty ADDITIONAL_LEFS]} {
     read_lef $lef
   }
 }
-read_def $::env(RESULTS_DIR)/6_eco_held.def
+read_def $::env(RESULTS_DIR)/$::env(ECO_ROUTE_DEF)
 source [file join [file dirname [info script]] top_route_layers.tcl]
 set_thread_count $::env(NUM_CORES)
 
@@ -20,14 +20,17 @@ proc read_list {name} {
   close $file
   return $names
 }
-set patch_nets [concat [read_list 6_eco_patch_nets.txt] [read_list 6_eco_free_nets.txt]]
+set patch_nets {}
+foreach name $::env(ECO_ROUTE_NETS) {
+  set patch_nets [concat $patch_nets [read_list $name]]
+}
 set regular 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     incr regular
   }
 }
-puts "ECO route: [llength $patch_nets] patch and freed nets, $regular regular nets with two pins or more"
+puts "ECO route: [llength $patch_nets] nets to route, $regular regular nets with two pins or more"
 foreach name $patch_nets {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net isSpecial]} {
@@ -35,11 +38,12 @@ foreach name $patch_nets {
   }
 }
 
-read_guides $::env(RESULTS_DIR)/6_eco_patch.guide
-set arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_patch_drc.rpt -verbose 1]
+read_guides $::env(RESULTS_DIR)/$::env(ECO_ROUTE_GUIDE)
+set stem [file rootname $::env(ECO_ROUTE_OUT)]
+set arguments [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty ECO_ROUTE_END_ITERATION]} {
   lappend arguments -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
 }
 detailed_route {*}$arguments
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_patch_antennas.log
-write_db $::env(RESULTS_DIR)/6_eco_patch_routed.odb
+check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
+write_db $::env(RESULTS_DIR)/$::env(ECO_ROUTE_OUT)

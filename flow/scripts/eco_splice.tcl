@@ -1,39 +1,25 @@
-# Release 1.1 ECO, splice stage: the routed wires of the patch's and the freed nets, from the
-# scratch session, replace theirs in the placed database, whose other wires stay 1.0's; then
-# fill and supply connections. Writes 6_1_fill.odb for the flow's final report and GDS.
+# Release 1.1 ECO, splice stage: the wires that the scratch session routed replace theirs in the
+# placed database, whose other wires stay as they were; then fill and supply connections. Serves
+# the patch, whose nets have no wire before and whose freed nets lose theirs, and each local round.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_eco_placed.odb 6_eco_start.sdc
+load_design $::env(ECO_SPLICE_PLACED) 6_eco_start.sdc
+source [file join [file dirname [info script]] eco_held.tcl]
 set block [ord::get_db_block]
 
 proc splice_error {message} {
   utl::error FLW 962 "ECO splice: $message"
 }
 
-# Every shape of a net's wire as layer and box, in path order
+# Every shape of a net's wire as layer or via name and box, in path order
 proc wire_shapes {net} {
   set result {}
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return $result
   }
-  set itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set pshape [odb::dbWirePathShape]
-  $itr begin $wire
-  while {[$itr getNextPath $path]} {
-    while {[$itr getNextShape $pshape]} {
-      set shape [odb::dbWirePathShape_shape_get $pshape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set layer [$via getName]
-      } else {
-        set layer [[$shape getTechLayer] getName]
-      }
-      lappend result [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    }
+  foreach item [eco_wire_shapes $wire] {
+    lassign $item kind object x0 y0 x1 y1
+    lappend result [list [$object getName] $x0 $y0 $x1 $y1]
   }
   return $result
 }
@@ -44,11 +30,14 @@ proc read_list {name} {
   close $file
   return $names
 }
-set patch_nets [read_list 6_eco_patch_nets.txt]
-set free_nets [read_list 6_eco_free_nets.txt]
+set patch_nets [read_list $::env(ECO_SPLICE_NETS)]
+set free_nets {}
+if {[env_var_exists_and_non_empty ECO_SPLICE_FREE_NETS]} {
+  set free_nets [read_list $::env(ECO_SPLICE_FREE_NETS)]
+}
 
 set scratch [odb::dbDatabase_create]
-odb::read_db $scratch $::env(RESULTS_DIR)/6_eco_patch_routed.odb
+odb::read_db $scratch $::env(RESULTS_DIR)/$::env(ECO_SPLICE_ROUTED)
 set routed [[$scratch getChip] getBlock]
 
 set shapes 0
@@ -78,7 +67,7 @@ foreach name [concat $patch_nets $free_nets] {
   }
   incr shapes [llength $copied]
 }
-puts "ECO splice: [llength $patch_nets] patch nets and [llength $free_nets] freed nets, $shapes shapes as routed"
+puts "ECO splice: [llength $patch_nets] nets without a wire and [llength $free_nets] freed nets, $shapes shapes as routed"
 
 set other 0
 foreach net [$block getNets] {
@@ -86,9 +75,9 @@ foreach net [$block getNets] {
     incr other
   }
 }
-puts "ECO splice: [expr {$other - [llength $patch_nets] - [llength $free_nets]}] other routed nets as in 1.0"
+puts "ECO splice: [expr {$other - [llength $patch_nets] - [llength $free_nets]}] other routed nets as before"
 
-if {[check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]} {
+if {[check_antennas -report_file $::env(REPORTS_DIR)/[file rootname $::env(ECO_SPLICE_OUT)]_antennas.log]} {
   splice_error "antenna violations on the spliced database"
 }
 filler_placement $::env(FILL_CELLS)
@@ -97,4 +86,4 @@ check_placement -verbose
 if {![design_is_routed]} {
   splice_error "nets are left unrouted"
 }
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_db $::env(RESULTS_DIR)/$::env(ECO_SPLICE_OUT)

@@ -6,6 +6,7 @@ include flow/anc_core/rules.mk
 include flow/scan.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/long.mk
 
 # CONTINUOUS INTEGRATION
 # The partition's synthesis and placement are the longest chain, and the rest runs beside it.

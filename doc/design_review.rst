@@ -180,10 +180,13 @@ made say so.
        legalization, so repair can only size the patch's cells and buffer its
        nets; the script stops if a 1.0 cell changed or moved. The patch is
        routed in a scratch session with every other 1.0 wire held, and only
-       its wires are spliced in (make eco-route, eco-layout).
+       its wires are spliced in (make eco-route, eco-layout); local rounds
+       then route again only the nets that the routing check names.
      - ECO sign-off: frozen (placement) and the goals on cells_added,
-       cells_removed, cells_moved and nets_rerouted, on run e7 (runs/012) and
-       run e15 (runs/013, Release 1.1: the patch routed with 1.0's wires held)
+       cells_removed, cells_moved and nets_rerouted, on run e7 (runs/012,
+       536 nets rerouted, failed) and run e17 (runs/013, Release 1.1: the
+       patch routed with 1.0's wires held; SIGNOFF PASS, 272 nets
+       rerouted)
    * - E2
      - high
      - The read mux has no register of its own, so its first registers are

@@ -366,17 +366,19 @@ Limits of the views
 Release 1.1
 -----------
 
-Release 1.1's views come from the ECO's final top (run e7, runs/012) and
-p8's final partition, by ``make eco-handoff``, which builds them into
-``build/handoff/anc_core_eco`` and compares them with 1.0's
-(``make handoff-compare``). On those databases:
+Release 1.1's views come from the ECO's signed-off final top (run e17,
+runs/013) and p8's final partition, by ``make eco-handoff``, which builds
+them into ``build/handoff/anc_core_eco`` and compares them with 1.0's
+(``make handoff-compare``). They supersede the views first issued for 1.1
+from run e7 (manifest c3cb1606...61f4), whose database rerouted 536 nets
+against the ECO's bound of 396 and was never signed off. On e17:
 
 - LEF and pin table: equal to 1.0's, 0 lines differ in either.
 - Unchanged files: the partition's netlist and SPEF, the LEF and the pin
   table. Changed: the GDS, the top's netlist and SPEF, every Liberty view
   and every SDC file, whose mean clock arrival moved with the 24 new
-  registers and the rerouted leaf nets (clk at SS: 574.3 to 574.9 ps), and
-  with it the port budgets written from it.
+  registers (clk at SS: 574.3 to 574.5 ps), and with it the port budgets
+  written from it.
 - Liberty views: the same timing groups as 1.0's in each (617 in the func
   views, 613 in the test views; none removed or added), with changed table
   values:
@@ -384,23 +386,24 @@ p8's final partition, by ``make eco-handoff``, which builds them into
   ======================  ==============  ==================  ============================================
   view                    tables changed  largest change, ps  at
   ======================  ==============  ==================  ============================================
-  anc_core_fast.func.lib  1,269           5.972               scan_en setup_rising clk rise_constraint
-  anc_core_fast.test.lib  1,261           5.557               scan_en setup_rising scan_clk rise_constraint
-  anc_core_slow.func.lib  1,290           8.469               scan_en setup_rising reg_clk fall_constraint
-  anc_core_slow.test.lib  1,282           7.934               scan_en setup_rising scan_clk rise_constraint
-  anc_core_typ.func.lib   1,274           6.879               scan_en setup_rising clk rise_constraint
-  anc_core_typ.test.lib   1,266           6.445               scan_en setup_rising scan_clk rise_constraint
+  anc_core_fast.func.lib  1,273           12.136              reg_wdata[17] setup_rising reg_clk fall_constraint
+  anc_core_fast.test.lib  1,265           11.889              reg_wdata[17] setup_rising scan_clk fall_constraint
+  anc_core_slow.func.lib  1,288           22.814              reg_wdata[17] setup_rising reg_clk fall_constraint
+  anc_core_slow.test.lib  1,280           22.397              reg_wdata[17] setup_rising scan_clk fall_constraint
+  anc_core_typ.func.lib   1,280           15.962              reg_wdata[17] setup_rising reg_clk fall_constraint
+  anc_core_typ.test.lib   1,272           15.643              reg_wdata[17] setup_rising scan_clk fall_constraint
   ======================  ==============  ==================  ============================================
 
-  The largest changes are on scan_en, whose buffer tree drives four more
-  flops from each of six leaf nets.
-- Two copies on the chain at a 550 um pitch: setup +549.8 ps at SS, hold
-  +154.0 ps at FF (1.0: +549.9 and +153.9).
+  The largest changes are on reg_wdata[17]'s setup arcs. The ECO puts one
+  hold cell (HB1xp67) ahead of u_register_port/request_wdata[17]'s D pin,
+  so the pin's setup budget at the chip grows by up to 22.8 ps at SS.
+- Two copies on the chain at a 550 um pitch: setup +549.7 ps at SS, hold
+  +154.1 ps at FF (1.0: +549.9 and +153.9).
 - Every SDC file times all 432 ports as its source within 0.05 ps on the
   ECO's layout; no view carries a build time.
-- ``manifest.sha256``: sha256 c3cb1606d9f8e4a930ddbca9a5def5bcd28de163dd4ce53ffe6fe476dad761f4
-  (1.0's, built the same way in the same session:
-  231dd25644353873c1c63f69ee8242782b635877d7ca20fc375b893c39bd5dd6).
+- ``manifest.sha256``: sha256 05526347327fdab889db11eb8ea931629fbb5504570e8eaaa4e591e3970b0c9d,
+  the same from two builds (``build/handoff/anc_core_eco`` and
+  ``build/handoff/anc_core_eco_again``, three threads each).
 
 The other figures of this document are 1.0's; release 1.1's sign-off and
-own-check figures are in runs/012.
+own-check figures are in runs/013.

@@ -457,7 +457,7 @@ are the .rst files beside this one.
      - 261 nets rerouted (own count)
    * - e15
      - ffdd52d
-     - top, ECO on t8, 129 nets freed (what make eco builds)
+     - top, ECO on t8, 129 nets freed
      - final (GDS), sign-off --record (SIGNOFF FAIL, 28 passed), own checks, views
      - +145.6
      - 0
@@ -467,3 +467,27 @@ are the .rst files beside this one.
      - 20,437 placed
      - 2,997
      - 268 nets rerouted
+   * - e16
+     - (b6567a5)
+     - top, ECO on t8, 130 nets freed
+     - final (GDS), routing check
+     - -
+     - -
+     - -
+     - -
+     - router 0; sign-off routing 4 (corner spacing, M2 and M3)
+     - 20,437 placed
+     - -
+     - -
+   * - e17
+     - b6567a5
+     - top, ECO on t8, e16 and local round 01 (7 nets); release 1.1, what make eco builds (runs/013)
+     - final (GDS), sign-off --record and --release (SIGNOFF PASS), own checks, views twice
+     - +144.75
+     - 0
+     - +0.814
+     - 0
+     - router 0; sign-off routing, DRC and LVS clean
+     - 20,437 placed
+     - 2,997
+     - 272 nets rerouted

@@ -23,14 +23,14 @@ anc_core_eco,core_area_um2,175247
 anc_core_eco,die_area_um2,175247
 anc_core_eco,excepted_endpoints,208
 anc_core_eco,exceptions,13
-anc_core_eco,hold_slack_ns,0.00082
+anc_core_eco,hold_slack_ns,0.000814
 anc_core_eco,max_delays_ns,1.176
 anc_core_eco,period_ns,1.176
 anc_core_eco,power_mw,254.487
-anc_core_eco,setup_slack_ns,0.145635
+anc_core_eco,setup_slack_ns,0.144747
 anc_core_eco,synth_cells,16086
 anc_core_eco,timed_endpoints,22652
-anc_core_eco,wire_length_um,389906
+anc_core_eco,wire_length_um,389908
 anc_partition,bench_anneal_end_ns,21012
 anc_partition,bench_anneal_start_ns,12451
 anc_partition,bench_iteration_cycles,7

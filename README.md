@@ -48,7 +48,7 @@ top with 29, its lock compared. Every figure below comes from that run;
 | power, workload | none stated | partition 60.3 mW, core 254.5 mW at SS | p8 sign-off (8933052), t8 sign-off (744f7da) | - |
 | sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 27 checks; top: SIGNOFF PASS, 29 checks, lock compared | p8 sign-off (8933052), t8 sign-off (744f7da) | met |
 | release | `signoff run --release` at both levels | partition: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 30 checks; lock and record compared at both | p8 (fd351df), t8 (9590a8c) | met, release 1.0 |
-| release 1.1 (ECO on t8) | SIGNOFF PASS on `signoff/anc_core_eco.toml` with frozen, equiv and rtl; the ECO's goals, set before its first run | released database e7: SIGNOFF OPEN, 29 checks passed, nets rerouted 536 against at most 396. Third attempt e15 (patch routed with 1.0's wires held, `make eco` now builds it): nets rerouted within the goal (268), LVS clean, flat timing met, setup +145.6 ps, hold +0.820 ps, but routing and DRC find one corner-spacing error on M3; SIGNOFF FAIL, 28 checks passed (runs/013) | e7 (4a7408f); e15 (ffdd52d), sign-off at ffdd52d's inputs | not signed off |
+| release 1.1 (ECO on t8) | SIGNOFF PASS on `signoff/anc_core_eco.toml` with frozen, equiv and rtl; the ECO's goals, set before its first run | run e17: SIGNOFF PASS, 30 checks passed (`--record`), and SIGNOFF PASS with `--release`; 108 cells added, none removed or moved, 272 nets rerouted (at most 396); setup +144.75 ps, hold +0.814 ps (FF, stream crossing) in the worst mode; views sha256 05526347...0c9d from two equal builds. The views first issued for 1.1 (e7, c3cb1606...61f4) are superseded (runs/013) | e17 (b6567a5), `--release` at 062feba | met, release 1.1 |
 
 ## Using the repository
 
@@ -59,7 +59,7 @@ top with 29, its lock compared. Every figure below comes from that run;
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run --record` at both levels (the partition's beside the top's flow) and the project's own scripts; the run of record is runs/011 |
 | `make handoff` | the core's GDS, LEF, pin table, func and test Liberty views per corner, netlists, SPEF, and SDC per mode and corner that read without the sign-off command, with their checks and the two-copy chain timing, under `build/handoff/anc_core/`; `make handoff-fail` runs each check on a bad input |
 | `make core-picture`, `make top-check` | the whole-core picture; the floorplan check on the placed top |
-| `make eco` | release 1.1's ECO from a clean checkout: the patched copy's bench, coverage and mutants (`eco-function`), the gate change on t8 in three stages (`eco-place`, `eco-route`, `eco-layout`, after the patched synthesis `eco-synth`), `signoff run --record` on `signoff/anc_core_eco.toml` (`eco-signoff`), the own checks on the ECO database (`eco-checks`) and its views compared with 1.0's (`eco-handoff`); `make eco-release` and `make eco-picture` apart |
+| `make eco` | release 1.1's ECO from a clean checkout: the patched copy's bench, coverage and mutants (`eco-function`), the gate change on t8 in stages (`eco-place`, `eco-route`, `eco-splice`, the local rounds of `eco/rounds`, `eco-layout`, after the patched synthesis `eco-synth`), `signoff run --record` on `signoff/anc_core_eco.toml` (`eco-signoff`), the own checks on the ECO database (`eco-checks`) and its views compared with 1.0's (`eco-handoff`); `make eco-release`, `make eco-picture` and the long BEST_ITER run `make eco-long-best-iteration` (runs/014, not in CI) apart |
 | `make report`, `make report-flat`, `make report-shift-ir-partition`, `make scan-checks` | the project's own checks of what `signoff` does not measure (flat timing in every mode at SS, TT and FF) |
 
 The sign-off command `signoff` (installed on the machine) is a tool this
@@ -84,7 +84,7 @@ chains, utilization, SLVT and hold-cell shares, insertion delay and port
 register spread, flat timing in every mode at SS, TT and FF, and shift IR
 at both levels (runs/011). `signoff run --release` passes at both levels on
 the same databases. Release 1.0 is commit 9319ce9. Release 1.1 (below) is
-built but not signed off.
+signed off on run e17.
 
 - Release 1.0 is commit 9319ce9. It is built by `make signoff` from a
   clean checkout of that commit (or of any later one, since the flow
@@ -104,33 +104,35 @@ built but not signed off.
   231dd25644353873c1c63f69ee8242782b635877d7ca20fc375b893c39bd5dd6. Open
   or listed at the release: the items under "Open or weak" below, and the
   three mutant survivors.
-- Release 1.1 (BEST_ITER register at 0x02C, ID 0x414E4302) is NOT signed
-  off. As released it is commit 4a7408f and run e7 (runs/012): its sign-off
-  ends in SIGNOFF OPEN, 29 checks passed and one goal missed, 536 nets
-  rerouted against at most 396; its views (`make eco-handoff` on e7) have a
-  LEF and pin table equal to 1.0's and `manifest.sha256` sha256
-  c3cb1606d9f8e4a930ddbca9a5def5bcd28de163dd4ce53ffe6fe476dad761f4, and that
-  release stands as built. A third attempt (runs/013) routes the patch in a
-  scratch session read from a DEF in which every other 1.0 wire is held as
-  a special wire, and splices only the patch's wires into the placed
-  database (`make eco-place`, `eco-route`, `eco-layout`); the 1.0 nets that
-  sign-off's routing check named against the patch are listed with their
-  reasons in `eco/free_nets.txt` and routed with it, and one hold cell
-  (`eco/hold_fixes.txt`) mends a 1.4 ps flat hold miss. Its last run, e15
-  (ffdd52d), is what `make eco` now builds from a clean checkout: 108 cells
-  added, none removed, resized or moved, 268 nets rerouted (goal at most
-  396), LVS clean, slack met in every mode and corner, the own checks passing
+- Release 1.1 (BEST_ITER register at 0x02C, ID 0x414E4302) is run e17,
+  built by `make eco` from the flow inputs of b6567a5 on release 1.0's t8,
+  and signed off: `signoff run signoff/anc_core_eco.toml --record` ends in
+  SIGNOFF PASS with 30 checks passed (routing, DRC and LVS clean, frozen,
+  equiv, rtl and levels passing), and `--release` in SIGNOFF PASS; its
+  figures are anc_core_eco's in `runs/signoff.csv`, and `signoff/pending`
+  holds no row. The patch is routed in a scratch session in which every
+  other wire is held as a special wire and only its wires are spliced in.
+  The 1.0 nets that sign-off's routing check named against it are listed in
+  `eco/free_nets.txt`, one hold cell (`eco/hold_fixes.txt`) mends a 1.4 ps
+  flat hold miss, and one local round (`eco/rounds/01.txt`) routed again
+  only the seven nets of the last four corner-spacing errors (runs/013).
+  108 cells added, none removed, resized or moved, 272 nets rerouted (goal
+  at most 396); slack met in every mode and corner (setup +144.75 ps, hold
+  +0.814 ps at FF on the stream crossing); own checks pass to their end
   (floorplan, four-state reset with ID 0x414E4302, 32 chains of 568 to 574
   flops shifted through, SLVT, hold cells 4.72%, insertion delay 329.5 ps,
-  flat timing), but its routing check finds one corner-spacing error on M3
-  (eco_word0_n_y beside u_register_file/net5462, also DRC's M3.S.6), so its
-  sign-off (`--record`, whose figures are now anc_core_eco's in
-  `runs/signoff.csv`) ends in SIGNOFF FAIL with 28 checks passed; the
-  error now stands in `signoff/pending` under routing and DRC. Open for 1.1 besides that: the 2^24 wrap is tested in the
-  model only; the capture-cycle test shows BEST_ITER and BEST_ENERGY
-  switching together, not an absolute cycle; 35 other draws put only two
-  mutants in the new logic, and best_iteration[21] stuck at 0 survives
-  (runs/013).
+  flat timing in every mode at SS, TT and FF, shift IR 1.408% at 1.25 x).
+  Its views (`make eco-handoff`) have a LEF and pin table equal to 1.0's
+  and `manifest.sha256` sha256
+  05526347327fdab889db11eb8ea931629fbb5504570e8eaaa4e591e3970b0c9d, the
+  same from two builds. They supersede the views first issued for 1.1 from
+  run e7 (4a7408f, runs/012, sha256 c3cb1606...61f4), whose database
+  reroutes 536 nets against the bound of 396 and was never signed off: a
+  chip team should take e17's views. Open for 1.1: the 2^24 wrap is tested
+  in the model only; the capture-cycle test shows BEST_ITER and BEST_ENERGY
+  switching together, not an absolute cycle; best_iteration[21] stuck at 0
+  survives sign-off's mutant check, and a long directed run outside CI
+  (`make eco-long-best-iteration`, runs/014) catches it.
 - The run of record started from a fresh clone at 6aec95d. It put the
   scan_clk hold budget on every top input into the flow's constraints (it
   was in t7's ECO only), a 20 ps setup margin into the partition's repair
@@ -191,8 +193,6 @@ built but not signed off.
   rtl_simulation_s), close to the 40 s that sign-off's guide asks for; the
   partition's lock check was not applicable in the run's clone (the same
   files give LOCK PASS in main, and the top's sign-off compared them).
-  Release 1.1: not signed off (e7 misses the rerouted-nets goal; e15, which
-  `make eco` builds, has one M3 corner-spacing error, listed in
-  `signoff/pending`); `--release` and a second views build were not run on
-  e15; a mutant in the new logic (best_iteration[21] stuck at 0) survives
-  with no better test (runs/013).
+  Release 1.1: best_iteration[21] stuck at 0 survives sign-off's mutant
+  check (caught only by the long run of runs/014), and bits 22 and 23 and
+  the 2^24 wrap have no RTL run.

@@ -48,7 +48,7 @@ top with 29, its lock compared. Every figure below comes from that run;
 | power, workload | none stated | partition 60.3 mW, core 254.5 mW at SS | p8 sign-off (8933052), t8 sign-off (744f7da) | - |
 | sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 27 checks; top: SIGNOFF PASS, 29 checks, lock compared | p8 sign-off (8933052), t8 sign-off (744f7da) | met |
 | release | `signoff run --release` at both levels | partition: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 30 checks; lock and record compared at both | p8 (fd351df), t8 (9590a8c) | met, release 1.0 |
-| release 1.1 (ECO on t8) | SIGNOFF PASS on `signoff/anc_core_eco.toml` with frozen, equiv and rtl; the ECO's goals, set before its first run | run e17: SIGNOFF PASS, 30 checks passed (`--record`), and SIGNOFF PASS with `--release`; 108 cells added, none removed or moved, 272 nets rerouted (at most 396); setup +144.75 ps, hold +0.814 ps (FF, stream crossing) in the worst mode; views sha256 05526347...0c9d from two equal builds. The views first issued for 1.1 (e7, c3cb1606...61f4) are superseded (runs/013) | e17 (b6567a5), `--release` at 062feba | met, release 1.1 |
+| release 1.1 (ECO on t8) | SIGNOFF PASS on `signoff/anc_core_eco.toml` with frozen, equiv and rtl; the ECO's goals, set before its first run | run e17: SIGNOFF PASS, 30 checks passed (`--record`), and SIGNOFF PASS with `--release`; 108 cells added, none removed or moved, 272 nets rerouted (at most 396); setup +144.75 ps, hold +0.814 ps (FF, stream crossing) in the worst mode; views sha256 05526347...0c9d from two equal builds. The views first issued for 1.1 (e7, c3cb1606...61f4) are superseded (runs/013) | e17 (b6567a5), `--release` at 062feba; release commit 2c3c31f | met, release 1.1 |
 
 ## Using the repository
 
@@ -84,7 +84,7 @@ chains, utilization, SLVT and hold-cell shares, insertion delay and port
 register spread, flat timing in every mode at SS, TT and FF, and shift IR
 at both levels (runs/011). `signoff run --release` passes at both levels on
 the same databases. Release 1.0 is commit 9319ce9. Release 1.1 (below) is
-signed off on run e17.
+commit 2c3c31f, signed off on run e17.
 
 - Release 1.0 is commit 9319ce9. It is built by `make signoff` from a
   clean checkout of that commit (or of any later one, since the flow
@@ -104,7 +104,8 @@ signed off on run e17.
   231dd25644353873c1c63f69ee8242782b635877d7ca20fc375b893c39bd5dd6. Open
   or listed at the release: the items under "Open or weak" below, and the
   three mutant survivors.
-- Release 1.1 (BEST_ITER register at 0x02C, ID 0x414E4302) is run e17,
+- Release 1.1 (BEST_ITER register at 0x02C, ID 0x414E4302) is commit
+  2c3c31f and run e17,
   built by `make eco` from the flow inputs of b6567a5 on release 1.0's t8,
   and signed off: `signoff run signoff/anc_core_eco.toml --record` ends in
   SIGNOFF PASS with 30 checks passed (routing, DRC and LVS clean, frozen,

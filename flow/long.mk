@@ -1,8 +1,9 @@
 # LONG BEST_ITER RUNS
 # Release 1.1's BEST_ITER on runs far longer than the bench's, outside CI and sign-off. The
-# patched RTL is copied and built under build/long, once as it is and once with
-# best_iteration[21] held at 0, on which the 2^21 case must fail. Each run takes one thread and
-# the 2^21 case about a quarter of an hour (runs/014).
+# patched RTL is copied and built under build/long, once as it is and once for each of
+# best_iteration[21], [22] and [23] held at 0, on which the 2^21, 2^22 and 2^23 cases must fail.
+# Each run takes one thread. The 2^21 case takes about a quarter of an hour, and the 2^22 and
+# 2^23 cases about 21 and 42 minutes, so they have targets of their own (runs/014).
 LONG_WORK := $(BUILD)/long
 LONG_CASES := tests/cases/best_iter_long
 LONG_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -24,19 +25,34 @@ define long_build
 		|| { tail -20 $(1)/build.log; exit 1; }
 endef
 
-# Bit 21 of the capture masked, so that the flop's Q stays 0 as in sign-off's mutant. The edit
-# must hit exactly one line.
-LONG_MUTANT_FILE = $(LONG_WORK)/mutant/source/rtl/anc_energy.v
-LONG_MUTANT_EDIT = sed -i "s/best_iteration <= iteration_count;/best_iteration <= iteration_count \& 24'hDFFFFF;/" \
-	$(LONG_MUTANT_FILE) && test "$$(grep -c "iteration_count & 24'hDFFFFF;" $(LONG_MUTANT_FILE))" = 1
+# Bit $(1) of the capture cleared by mask $(2), so that the flop's Q stays 0 as in sign-off's
+# mutant. The edit must hit exactly one line.
+long_mutant_file = $(LONG_WORK)/mutant$(1)/source/rtl/anc_energy.v
+long_mutant_edit = sed -i "s/best_iteration <= iteration_count;/best_iteration <= iteration_count \& 24'h$(2);/" \
+	$(call long_mutant_file,$(1)) && test "$$(grep -c "iteration_count & 24'h$(2);" $(call long_mutant_file,$(1)))" = 1
 
 .PHONY: eco-long-best-iteration eco-long-best-iteration-mutant
+.PHONY: eco-long-best-iteration-high eco-long-best-iteration-high-mutant
 eco-long-best-iteration:
 	$(call long_build,$(LONG_WORK)/patched,true)
 	$(LONG_RUNNER) $(LONG_WORK)/patched/obj/best_iter_long $(LONG_CASES)/short --timeout 300
 	$(LONG_RUNNER) $(LONG_WORK)/patched/obj/best_iter_long $(LONG_CASES)/bit21 --timeout 3600
 
 eco-long-best-iteration-mutant:
-	$(call long_build,$(LONG_WORK)/mutant,$(LONG_MUTANT_EDIT))
-	$(LONG_RUNNER) $(LONG_WORK)/mutant/obj/best_iter_long $(LONG_CASES)/bit21 --timeout 3600 \
+	$(call long_build,$(LONG_WORK)/mutant21,$(call long_mutant_edit,21,DFFFFF))
+	$(LONG_RUNNER) $(LONG_WORK)/mutant21/obj/best_iter_long $(LONG_CASES)/bit21 --timeout 3600 \
+		--expect-mismatch BEST_ITER
+
+# BEST_ITER bits 22 and 23
+eco-long-best-iteration-high:
+	$(call long_build,$(LONG_WORK)/patched-high,true)
+	$(LONG_RUNNER) $(LONG_WORK)/patched-high/obj/best_iter_long $(LONG_CASES)/bit22 --timeout 3600
+	$(LONG_RUNNER) $(LONG_WORK)/patched-high/obj/best_iter_long $(LONG_CASES)/bit23 --timeout 7200
+
+eco-long-best-iteration-high-mutant:
+	$(call long_build,$(LONG_WORK)/mutant22,$(call long_mutant_edit,22,BFFFFF))
+	$(LONG_RUNNER) $(LONG_WORK)/mutant22/obj/best_iter_long $(LONG_CASES)/bit22 --timeout 3600 \
+		--expect-mismatch BEST_ITER
+	$(call long_build,$(LONG_WORK)/mutant23,$(call long_mutant_edit,23,7FFFFF))
+	$(LONG_RUNNER) $(LONG_WORK)/mutant23/obj/best_iter_long $(LONG_CASES)/bit23 --timeout 7200 \
 		--expect-mismatch BEST_ITER

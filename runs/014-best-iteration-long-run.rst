@@ -5,7 +5,9 @@ The mutant check of release 1.1 drew ``u_energy.best_iteration[21]`` stuck at
 0, and it survived: no bench run comes near 2^21 evaluations, and the bench
 must stay under 40 s. We added a run outside sign-off that sets a new best
 after evaluation 2^21 and reads BEST_ITER back, and measured the simulation
-rate to judge whether a case past the 2^24 wrap could be run as well.
+rate to judge whether a case past the 2^24 wrap could be run as well. Case
+bit21 leaves bits 22 and 23 at 0, so we then added two cases whose best
+falls past 2^22 and past 2^23, each with a mutant of its own bit.
 
 The run
 -------
@@ -24,18 +26,31 @@ a missing file, a crash, a time-out, a line it cannot parse or a missing
 Every bias of the problem is positive, so the run stays at x = 0 and E = 0
 through the steps at T = 0 while the random sources keep advancing. In case
 bit21 the first 128 steps of 16,384 evaluations accept nothing, which is
-exactly 2^21 evaluations, and eight anneal steps follow:
+exactly 2^21 evaluations, and eight anneal steps follow.
+
+The same method cannot give a stall of exactly 2^22 or 2^23 with room for an
+anneal, since the model takes at most 256 steps and ITERATIONS is at most
+65,535. Cases bit22 and bit23 therefore use all 256 steps, 252 at T = 0 and
+four of anneal (T = 255, 100, 30, 4), with the smallest iteration count that
+takes the stall past 2^22 or 2^23 (16,645 and 33,289). Both bests fall in
+the last step, at T = 4.
 
 ======  ===========  ==========  ======================
 case    evaluations  first flip  BEST_ITER
 ======  ===========  ==========  ======================
 short   24,576       8,193       21,521 (0x005411)
 bit21   2,228,224    2,097,153   2,196,630 (0x218496)
+bit22   4,261,120    4,194,541   4,244,692 (0x40C4D4)
+bit23   8,521,984    8,388,829   8,488,866 (0x8187A2)
 ======  ===========  ==========  ======================
 
 ``make eco-long-best-iteration`` (``flow/long.mk``) builds the patched copy in
-``build/long/patched`` and runs both cases on one thread. It is not part of
-CI or of any other target.
+``build/long/patched`` and runs short and bit21 on one thread.
+``make eco-long-best-iteration-high`` builds its own copy in
+``build/long/patched-high`` and runs bit22 and bit23, which take over an
+hour together, so the first target stays at about a quarter of an hour. The
+two targets can run side by side. Neither is part of CI or of any other
+target. The model took 502 s to write bit22 and 994 s to write bit23.
 
 Rate
 ----
@@ -53,6 +68,11 @@ gain; the time goes to the design's own evaluation and its gated clocks'
 triggers. Icarus 13 did not finish the short case in 300 s (under 82
 evaluations/s).
 
+Before the runs of bit22 and bit23 the short case took 8 s (3,195
+evaluations/s) with nothing else running, which put bit22 at about 22
+minutes and bit23 at about 44, both under the hour. Their runs went two at a
+time, the patched copy beside a mutant, with no other load.
+
 Results
 -------
 
@@ -65,9 +85,10 @@ Results
 The whole target took 13 min 18 s, with the 45 s build and the short case.
 
 ``make eco-long-best-iteration-mutant`` builds a second copy in
-``build/long/mutant`` in which ``anc_energy.v`` loads ``iteration_count &
-24'hDFFFFF`` into ``best_iteration``, so that bit 21 always holds 0 as in
-sign-off's mutant. It passes only if case bit21 fails on BEST_ITER alone::
+``build/long/mutant21`` (first ``build/long/mutant``) in which
+``anc_energy.v`` loads ``iteration_count & 24'hDFFFFF`` into
+``best_iteration``, so that bit 21 always holds 0 as in sign-off's mutant.
+It passes only if case bit21 fails on BEST_ITER alone::
 
     LONG BEST_ITER expected 0x218496, seen 0x018496
     LONG MISMATCH BEST_ITER: expected 0x00218496, seen 0x00018496
@@ -80,6 +101,54 @@ a missing ``best_iter.hex``, a binary killed by SIGSEGV, a run with no ``LONG
 PASS``, an unknown output line and a run past ``--timeout`` each ended in
 ``LONG CHECK FAIL``.
 
+Bits 22 and 23
+--------------
+
+``make eco-long-best-iteration-high`` passed on the patched copy::
+
+    LONG BEST_ITER expected 0x40c4d4, seen 0x40c4d4
+    LONG RATE bit22: 4261120 evaluations, 29829562 clk cycles (7.00 an evaluation), 1271 s, 3352 evaluations/s
+    LONG CHECK PASS bit22
+    LONG BEST_ITER expected 0x8187a2, seen 0x8187a2
+    LONG RATE bit23: 8521984 evaluations, 59655051 clk cycles (7.00 an evaluation), 2498 s, 3411 evaluations/s
+    LONG CHECK PASS bit23
+
+``make eco-long-best-iteration-high-mutant`` builds ``build/long/mutant22``
+and ``build/long/mutant23`` in the same way, with masks ``24'hBFFFFF`` and
+``24'h7FFFFF``, and runs each on its own case. Both runs failed on BEST_ITER
+alone, so the target passed::
+
+    LONG BEST_ITER expected 0x40c4d4, seen 0x00c4d4
+    LONG MISMATCH BEST_ITER: expected 0x0040c4d4, seen 0x0000c4d4
+    LONG RATE bit22: 4261120 evaluations, 29829562 clk cycles (7.00 an evaluation), 1256 s, 3394 evaluations/s
+    LONG CHECK PASS bit22: the run failed on BEST_ITER, as expected
+    LONG BEST_ITER expected 0x8187a2, seen 0x0187a2
+    LONG MISMATCH BEST_ITER: expected 0x008187a2, seen 0x000187a2
+    LONG RATE bit23: 8521984 evaluations, 59655051 clk cycles (7.00 an evaluation), 2480 s, 3436 evaluations/s
+    LONG CHECK PASS bit23: the run failed on BEST_ITER, as expected
+
+The bit-21 mutant target was run again, alone, after its folder was renamed
+and its edit made a function of the bit. The run failed on BEST_ITER alone as
+before (seen 0x018496), so the target passed. The run took 618 s (3,603
+evaluations/s) and the target 655 s.
+
+================  =====  ==============  ==========  ========
+build             case   BEST_ITER seen  result      run
+================  =====  ==============  ==========  ========
+``patched``       bit21  0x218496        pass        729 s
+``mutant21``      bit21  0x018496        caught      618 s
+``patched-high``  bit22  0x40C4D4        pass        1,271 s
+``patched-high``  bit23  0x8187A2        pass        2,498 s
+``mutant22``      bit22  0x00C4D4        caught      1,256 s
+``mutant23``      bit23  0x0187A2        caught      2,480 s
+================  =====  ==============  ==========  ========
+
+The two high targets ran side by side on an otherwise idle machine, each
+with its own build of about 40 s, and took 63 min 28 s and 63 min 34 s. The
+bit23 runs took 42 minutes, but at the slowest rate of the first runs (2,200
+evaluations/s) bit23 would take 65 minutes, so it should not be run beside a
+large job.
+
 Not run
 -------
 
@@ -89,10 +158,10 @@ Not run
   thread, and the planned case (257 x 65,535 evaluations, most at T = 255)
   about 1 h 45 min, both over the hour, so it was neither generated nor
   run. The wrap of ITER_COUNT and BEST_ITER stays untested in RTL.
-- Sign-off. The mutant stays listed as a survivor in sign-off's mutant
-  check, since this run is not one of its bench runs.
-- Bits 22 and 23. Case bit21 has them at 0, so a stuck-at-0 on either would
-  pass. Cases past 2^22 and 2^23 would take about 23 and 46 minutes.
+- Sign-off. The bit-21 mutant stays listed as a survivor in sign-off's
+  mutant check, since these runs are not among its bench runs.
+- Each mutant of bits 22 and 23 was run on its own case only. Stuck-at-1
+  faults on bits 21 to 23 were not run as mutants here.
 
 Notes
 -----

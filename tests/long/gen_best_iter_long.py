@@ -11,7 +11,6 @@ import anc_model as model  # noqa: E402
 from gen_cases import Random, random_problem, schedule_words  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases", "best_iter_long")
-BIT_21 = 1 << 21
 
 # Positive biases hold x = 0 at T = 0 and offset 0, where no flip lowers E.
 # Small ones let the anneal reach energies below 0.
@@ -42,7 +41,15 @@ def define_cases():
         # 2^21 evaluations stalled at x = 0, then eight steps of anneal
         {"name": "bit21", "steps": 136, "iterations": 16384,
          "schedule": schedule_words(random, [stall] * 128 + anneal),
-         "first_after": BIT_21, "bit": 21},
+         "first_after": 1 << 21, "bit": 21},
+        # STEPS stops at 256, so 252 steps stall just past 2^22 or 2^23 and four steps of
+        # anneal follow. 252 x 16,645 = 4,194,540 and 252 x 33,289 = 8,388,828.
+        {"name": "bit22", "steps": 256, "iterations": 16645,
+         "schedule": schedule_words(random, [stall] * 252 + anneal[0:8:2]),
+         "first_after": 1 << 22, "bit": 22},
+        {"name": "bit23", "steps": 256, "iterations": 33289,
+         "schedule": schedule_words(random, [stall] * 252 + anneal[0:8:2]),
+         "first_after": 1 << 23, "bit": 23},
     ]
     for case in cases:
         case["couplings"] = couplings

@@ -59,7 +59,7 @@ top with 29, its lock compared. Every figure below comes from that run;
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run --record` at both levels (the partition's beside the top's flow) and the project's own scripts; the run of record is runs/011 |
 | `make handoff` | the core's GDS, LEF, pin table, func and test Liberty views per corner, netlists, SPEF, and SDC per mode and corner that read without the sign-off command, with their checks and the two-copy chain timing, under `build/handoff/anc_core/`; `make handoff-fail` runs each check on a bad input |
 | `make core-picture`, `make top-check` | the whole-core picture; the floorplan check on the placed top |
-| `make eco` | release 1.1's ECO from a clean checkout: the patched copy's bench, coverage and mutants (`eco-function`), the gate change on t8 in stages (`eco-place`, `eco-route`, `eco-splice`, the local rounds of `eco/rounds`, `eco-layout`, after the patched synthesis `eco-synth`), `signoff run --record` on `signoff/anc_core_eco.toml` (`eco-signoff`), the own checks on the ECO database (`eco-checks`) and its views compared with 1.0's (`eco-handoff`); `make eco-release`, `make eco-picture` and the long BEST_ITER run `make eco-long-best-iteration` (runs/014, not in CI) apart |
+| `make eco` | release 1.1's ECO from a clean checkout: the patched copy's bench, coverage and mutants (`eco-function`), the gate change on t8 in stages (`eco-place`, `eco-route`, `eco-splice`, the local rounds of `eco/rounds`, `eco-layout`, after the patched synthesis `eco-synth`), `signoff run --record` on `signoff/anc_core_eco.toml` (`eco-signoff`), the own checks on the ECO database (`eco-checks`) and its views compared with 1.0's (`eco-handoff`); `make eco-release`, `make eco-picture` and the long BEST_ITER runs `make eco-long-best-iteration` and `make eco-long-best-iteration-high` (runs/014, not in CI) apart |
 | `make report`, `make report-flat`, `make report-shift-ir-partition`, `make scan-checks` | the project's own checks of what `signoff` does not measure (flat timing in every mode at SS, TT and FF) |
 
 The sign-off command `signoff` (installed on the machine) is a tool this
@@ -133,7 +133,9 @@ commit 2c3c31f, signed off on run e17.
   in the model only; the capture-cycle test shows BEST_ITER and BEST_ENERGY
   switching together, not an absolute cycle; best_iteration[21] stuck at 0
   survives sign-off's mutant check, and a long directed run outside CI
-  (`make eco-long-best-iteration`, runs/014) catches it.
+  (`make eco-long-best-iteration`, runs/014) catches it. Runs past 2^22 and
+  2^23 (`make eco-long-best-iteration-high`) catch the same fault on bits 22
+  and 23.
 - The run of record started from a fresh clone at 6aec95d. It put the
   scan_clk hold budget on every top input into the flow's constraints (it
   was in t7's ECO only), a 20 ps setup margin into the partition's repair
@@ -195,5 +197,5 @@ commit 2c3c31f, signed off on run e17.
   partition's lock check was not applicable in the run's clone (the same
   files give LOCK PASS in main, and the top's sign-off compared them).
   Release 1.1: best_iteration[21] stuck at 0 survives sign-off's mutant
-  check (caught only by the long run of runs/014), and bits 22 and 23 and
-  the 2^24 wrap have no RTL run.
+  check (caught only by the long run of runs/014, which covers bits 22 and
+  23 as well), and the 2^24 wrap has no RTL run.

@@ -169,7 +169,7 @@ commit 2c3c31f, signed off on run e17.
   doc/integration.rst.
 - CI: one parallel make, which also runs release 1.1's bench, coverage
   and mutants on the patched copy. From a clean clone with an empty HOME,
-  `.ci/run` passed at 6005881 in 505 s (8.4 minutes) on this machine (later
+  `.ci/run` passed at 093b608 in 498 s (8.3 minutes) on this machine (later
   commits change only documents); the partition's synthesis and placement are the critical path.
 - Mutants: directed tests put dE on, one above and one below the threshold
   in every lane (`tests/cases/boundary_*`, run by `test=forced`), read every

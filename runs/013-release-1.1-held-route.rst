@@ -109,7 +109,7 @@ e13     9392cb6      14 more freed (124 in all)               LVS clean, flat ti
 e14     617495f      4 more freed (128)                       LVS clean, own checks pass; routing: 1 corner spacing
                                                               (clknet_leaf_42_top_clock_regs beside eco_bi_qn_14);
                                                               sign-off stopped after LVS
-e15     ffdd52d      1 more freed (129)                       LVS clean, own checks below; routing: 1 corner spacing
+e15     ffdd52d      1 more freed (129)                       LVS clean, own checks passed; routing: 1 corner spacing
                                                               on M3 (eco_word0_n_y beside u_register_file/net5462
                                                               at 288.747, 152.579 um)
 e16     (b6567a5)    u_register_file/net5462 freed (130)      routing: 4 corner spacing (2 on M2, 2 on M3) in other

@@ -6,7 +6,8 @@ One row per flow run that decided something. Timing is at SS (0.63 V,
 flops and clock gates, and ideal clocks before the clock tree. Hold is the
 worst hold slack that the flow reported. Overflow is from global routing or
 its estimate. A dash means not measured at that stage. Records of the runs
-are the .rst files beside this one.
+are the .rst files beside this one. The long BEST_ITER simulations of
+release 1.1 are not flow runs and have no row; runs/014 records them.
 
 .. list-table::
    :header-rows: 1

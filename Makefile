@@ -1,6 +1,14 @@
 # Nueces-ANC build: each level's flow rules live beside its flow settings.
 
 include flow/common.mk
+
+# A speed grade's make runs with GRADE set (make GRADE=1g partition-place): its settings, folders
+# and sign-off configurations replace release 1.0's
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+ifneq ($(GRADE),)
+include grades/$(GRADE)/grade.mk
+endif
 include flow/anc_partition/rules.mk
 include flow/anc_core/rules.mk
 include flow/scan.mk
@@ -135,10 +143,11 @@ signoff:
 	$(MAKE) handoff handoff-fail
 
 signoff-partition: $(PARTITION_STAMPS)/final.done
-	$(SIGNOFF) run $(SIGNOFF_PARTITION_JOBS) signoff/anc_partition.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/anc_partition
+	$(SIGNOFF) run $(SIGNOFF_PARTITION_JOBS) $(PARTITION_SIGNOFF) $(SIGNOFF_RECORD) \
+		--out $(BUILD)/signoff/anc_partition$(GRADE_SUFFIX)
 
 signoff-core: $(TOP_STAMPS)/final.done
-	$(SIGNOFF) run signoff/anc_core.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/anc_core
+	$(SIGNOFF) run $(TOP_SIGNOFF) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/anc_core$(GRADE_SUFFIX)
 
 # RTL FREEZE
 # The frozen RTL's digests, written by rtl-freeze. After the freeze a change to the design goes in

@@ -326,3 +326,16 @@ handoff-fail-sdc:
 	grep -m1 'ps apart' $(HANDOFF_BAD)/ideal_clock.log
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f tests/cases/handoff/chain_far.mk handoff-chain
 	grep -m1 "FAIL copy-to-copy setup" $(HANDOFF_BAD)/chain/slow.log
+
+# RELEASE 1.0'S PHYSICAL VIEWS
+# The core's LEF and pin table from the run of record's final top, committed under
+# grades/1g/release-1.0, against which a speed grade's own views are held. Run without GRADE.
+HANDOFF_RELEASE_VIEWS := grades/1g/release-1.0
+
+.PHONY: handoff-release-views
+handoff-release-views:
+	$(if $(GRADE),$(error handoff-release-views reads release 1.0's top: run it without GRADE))
+	$(MAKE) --no-print-directory handoff-physical HANDOFF_OUT=$(BUILD)/handoff/anc_core_release
+	mkdir -p $(HANDOFF_RELEASE_VIEWS)
+	cp $(BUILD)/handoff/anc_core_release/lef/anc_core.lef $(BUILD)/handoff/anc_core_release/anc_core.pins.rst \
+		$(HANDOFF_RELEASE_VIEWS)/

@@ -4,13 +4,6 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram7_256x32"
 
-[vars]
-partition = "build/anc_partition/results/asap7/anc_partition/base"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/anc_core.func.sdc"]
-
 [[mode]]
 name = "shift"
 sdc = ["constraints/anc_core.shift.sdc"]

@@ -1,5 +1,9 @@
-TOP_CONFIG := flow/anc_core/config.mk
-TOP_WORK := $(BUILD)/anc_core
+# A speed grade (GRADE=1g) names its own settings, folder, design description and constraints
+TOP_CONFIG ?= flow/anc_core/config.mk
+TOP_WORK ?= $(BUILD)/anc_core
+TOP_DESIGN ?= designs/anc_core.json
+TOP_FUNC_SDC ?= constraints/anc_core.func.sdc
+TOP_SIGNOFF ?= signoff/anc_core.toml
 TOP_RESULTS := $(TOP_WORK)/results/asap7/anc_core/base
 TOP_LOGS := $(TOP_WORK)/logs/asap7/anc_core/base
 TOP_STAMPS := $(TOP_WORK)/stamps
@@ -9,7 +13,7 @@ TOP_CORES := $(NUM_CORES)
 
 # The top's own RTL from the design description. The partition comes from its Liberty view as a
 # black box, so its own source is left out. A scratch list can be given on the command line.
-TOP_RTL ?= $(filter-out rtl/anc_partition.v,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/anc_core.json"))["files"]))'))
+TOP_RTL ?= $(filter-out %/anc_partition.v,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["files"]))'))
 
 # The partition abstract: by default the views that the partition flow writes. Another folder
 # with anc_partition.lef, anc_partition_slow.lib and anc_partition_fast.lib can be named instead.
@@ -23,7 +27,7 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	TOP_PARTITION_VIEWS=$(abspath $(TOP_PARTITION_VIEWS)) \
 	VERILOG_FILES="$(abspath $(TOP_RTL))"
 
-TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_VIEWS) constraints/anc_core.func.sdc flow/common.mk
+TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_VIEWS) $(TOP_FUNC_SDC) flow/common.mk $(TOP_BASE_CONFIG)
 
 TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.sum \
 	flow/scripts/top_outline.tcl \
@@ -61,8 +65,8 @@ define top_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-$(TOP_STAMPS)/synth.sum: FORCE
-	$(if $(strip $(TOP_RTL)),,$(error No top RTL: designs/anc_core.json lists no files))
+$(TOP_STAMPS)/synth.sum: $(TOP_SOURCE) FORCE
+	$(if $(strip $(TOP_RTL)),,$(error No top RTL: $(TOP_DESIGN) lists no files))
 	$(foreach view,$(TOP_VIEWS),$(if $(wildcard $(view)),,$(error No partition view $(view): run the partition flow or name TOP_PARTITION_VIEWS)))
 	$(call top_stamp,$(TOP_SYNTH_INPUTS),FLOORPLAN)
 
@@ -133,8 +137,8 @@ top-final: $(TOP_STAMPS)/final.done
 # CHECKS
 .PHONY: top-early top-check top-check-fail top-check-standin top-picture
 top-early: $(TOP_STAMPS)/place.done
-	$(SIGNOFF) run signoff/anc_core.toml --early $(TOP_RESULTS)/3_place.odb \
-		--out $(BUILD)/signoff-top-early
+	$(SIGNOFF) run $(TOP_SIGNOFF) --early $(TOP_RESULTS)/3_place.odb \
+		--out $(BUILD)/signoff-top-early$(GRADE_SUFFIX)
 
 # The floorplan check on the placed top, then on copies of it with one fault each (or on settings
 # with one), where it must fail with exit status 1 and name the rule that the fault breaks

@@ -1,11 +1,15 @@
-PARTITION_CONFIG := flow/anc_partition/config.mk
-PARTITION_WORK := $(BUILD)/anc_partition
+# A speed grade (GRADE=1g) names its own settings, folder, design description and constraints
+PARTITION_CONFIG ?= flow/anc_partition/config.mk
+PARTITION_WORK ?= $(BUILD)/anc_partition
+PARTITION_DESIGN ?= designs/anc_partition.json
+PARTITION_FUNC_SDC ?= constraints/anc_partition.func.sdc
+PARTITION_SIGNOFF ?= signoff/anc_partition.toml
 PARTITION_RESULTS := $(PARTITION_WORK)/results/asap7/anc_partition/base
 PARTITION_LOGS := $(PARTITION_WORK)/logs/asap7/anc_partition/base
 PARTITION_STAMPS := $(PARTITION_WORK)/stamps
 
 # The RTL list is the design description's own; a scratch list can be given on the command line
-PARTITION_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/anc_partition.json"))["files"]))')
+PARTITION_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(PARTITION_DESIGN)"))["files"]))')
 
 PARTITION_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(PARTITION_CONFIG)) \
@@ -13,14 +17,15 @@ PARTITION_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	VERILOG_FILES="$(abspath $(PARTITION_RTL))"
 
-PARTITION_SYNTH_INPUTS = $(PARTITION_RTL) constraints/anc_partition.func.sdc flow/common.mk
+PARTITION_SYNTH_INPUTS = $(PARTITION_RTL) $(PARTITION_FUNC_SDC) flow/common.mk $(PARTITION_BASE_CONFIG)
 
 PARTITION_FLOORPLAN_INPUTS = $(PARTITION_STAMPS)/synth.sum \
 	flow/scripts/partition_outline.tcl \
 	flow/scripts/partition_macros.tcl \
 	flow/scripts/partition_tapcell.tcl \
 	flow/scripts/partition_pdn.tcl \
-	flow/scripts/scan_replace.tcl
+	flow/scripts/scan_replace.tcl \
+	$(PARTITION_FLOORPLAN_SCRIPTS)
 
 PARTITION_PLACE_INPUTS = $(PARTITION_STAMPS)/floorplan.sum \
 	flow/scripts/partition_pins.tcl \
@@ -53,8 +58,8 @@ define partition_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-$(PARTITION_STAMPS)/synth.sum: FORCE
-	$(if $(strip $(PARTITION_RTL)),,$(error No partition RTL: designs/anc_partition.json lists no files))
+$(PARTITION_STAMPS)/synth.sum: $(PARTITION_SOURCE) FORCE
+	$(if $(strip $(PARTITION_RTL)),,$(error No partition RTL: $(PARTITION_DESIGN) lists no files))
 	$(call partition_stamp,$(PARTITION_SYNTH_INPUTS),FLOORPLAN)
 
 $(PARTITION_STAMPS)/floorplan.sum: $(PARTITION_STAMPS)/synth.sum FORCE
@@ -140,7 +145,7 @@ partition_abstract = $(PARTITION_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/par
 .PHONY: partition-abstract
 partition-abstract: $(PARTITION_STAMPS)/place.done
 	@mkdir -p $(dir $(PARTITION_ABSTRACT_SDC))
-	sed -e '/set_driving_cell/d' constraints/anc_partition.func.sdc > $(PARTITION_ABSTRACT_SDC)
+	sed -e '/set_driving_cell/d' $(PARTITION_FUNC_SDC) > $(PARTITION_ABSTRACT_SDC)
 	$(call partition_abstract,$(partition_latest),slow,WC,1)
 	$(call partition_abstract,$(partition_latest),fast,BC,0)
 	$(call partition_abstract,$(partition_latest),typ,TC,0)
@@ -148,7 +153,7 @@ partition-abstract: $(PARTITION_STAMPS)/place.done
 # The final views, written again only when the final layout, the abstract script or the
 # constraints change, so that a resumed make signoff does not redo them
 PARTITION_VIEWS_INPUTS = $(PARTITION_STAMPS)/final.sum flow/scripts/partition_abstract.tcl \
-	constraints/anc_partition.func.sdc
+	$(PARTITION_FUNC_SDC)
 
 $(PARTITION_STAMPS)/views.sum: $(PARTITION_STAMPS)/final.sum FORCE
 	$(call partition_stamp,$(PARTITION_VIEWS_INPUTS),END)
@@ -167,8 +172,8 @@ partition-check: $(PARTITION_STAMPS)/place.done
 		--settings $(PARTITION_CONFIG)
 
 partition-early: $(PARTITION_STAMPS)/place.done
-	$(SIGNOFF) run signoff/anc_partition.toml --early $(PARTITION_RESULTS)/3_place.odb \
-		--out $(BUILD)/signoff-part-early
+	$(SIGNOFF) run $(PARTITION_SIGNOFF) --early $(PARTITION_RESULTS)/3_place.odb \
+		--out $(BUILD)/signoff-part-early$(GRADE_SUFFIX)
 
 # REPORTS
 .PHONY: partition-timing partition-picture
@@ -177,6 +182,15 @@ partition-timing: $(PARTITION_STAMPS)/place.done
 		TIMING_STAGE=3_3_place_gp TIMING_SDC=2_floorplan.sdc RUN_LOG_NAME_STEM=timing_3_3_place_gp
 	$(PARTITION_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/partition_timing.tcl) \
 		TIMING_STAGE=3_place TIMING_SDC=3_place.sdc TIMING_GLOBAL_ROUTE=1 RUN_LOG_NAME_STEM=timing_3_place
+
+# Endpoints within PARTITION_CLASS_SLACK ps of failing setup after placement, by path class
+PARTITION_CLASS_SLACK ?= 50
+
+.PHONY: partition-path-classes
+partition-path-classes: $(PARTITION_STAMPS)/place.done
+	$(PARTITION_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/partition_path_classes.tcl) \
+		TIMING_STAGE=3_place TIMING_SDC=3_place.sdc TIMING_SLACK_LIMIT=$(PARTITION_CLASS_SLACK) \
+		RUN_LOG_NAME_STEM=path_classes_3_place
 
 # The newest database, the placed one as anc_partition_3_place.png
 partition-picture: $(PARTITION_STAMPS)/place.done

@@ -1,0 +1,33 @@
+# 1.0 GHZ GRADE
+# Release 1.1's function, pins and outline with clk at 1.0 ns. The grade's RTL is a copy under
+# build/1g: the frozen rtl/ and tb/, then release 1.1's patches in eco/, then the grade's own
+# patches here, in that order. rtl/, eco/ and the freeze table stay as they are.
+GRADE_WORK := $(BUILD)/1g
+GRADE_SOURCE := $(GRADE_WORK)/source
+GRADE_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard grades/1g/*.patch))
+
+PARTITION_CONFIG := grades/1g/anc_partition.mk
+PARTITION_BASE_CONFIG := flow/anc_partition/config.mk
+PARTITION_WORK := $(BUILD)/anc_partition_1g
+PARTITION_DESIGN := grades/1g/anc_partition.json
+PARTITION_FUNC_SDC := grades/1g/anc_partition.func.sdc
+PARTITION_SIGNOFF := signoff/anc_partition_1g.toml
+PARTITION_SOURCE := grade-source
+PARTITION_FLOORPLAN_SCRIPTS := flow/scripts/partition_outline_kept.tcl
+
+TOP_CONFIG := grades/1g/anc_core.mk
+TOP_BASE_CONFIG := flow/anc_core/config.mk
+TOP_WORK := $(BUILD)/anc_core_1g
+TOP_DESIGN := grades/1g/anc_core.json
+TOP_FUNC_SDC := grades/1g/anc_core.func.sdc
+TOP_SIGNOFF := signoff/anc_core_1g.toml
+TOP_SOURCE := grade-source
+
+.PHONY: grade-source
+# A new copy replaces the old one only when its content differs, so that the stamps see no change
+grade-source:
+	@mkdir -p $(GRADE_WORK)
+	new=$$(mktemp -d $(GRADE_SOURCE).new.XXXXXX) && cp -r rtl tb $$new/ && \
+	$(foreach patch,$(GRADE_PATCHES),patch -s -p1 -d $$new < $(patch) &&) \
+	if [ -d $(GRADE_SOURCE) ] && diff -r -q $(GRADE_SOURCE) $$new > /dev/null; then \
+		rm -rf $$new; else rm -rf $(GRADE_SOURCE) && mv $$new $(GRADE_SOURCE); fi

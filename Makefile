@@ -149,6 +149,21 @@ signoff-partition: $(PARTITION_STAMPS)/final.done
 signoff-core: $(TOP_STAMPS)/final.done
 	$(SIGNOFF) run $(TOP_SIGNOFF) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/anc_core$(GRADE_SUFFIX)
 
+# 1.0 GHZ GRADE
+# Both levels of the grade from a clean checkout, as make signoff builds release 1.0. The core's
+# LEF and pin table are written before the top's sign-off, which holds them to release 1.0's.
+.PHONY: signoff-1g handoff-1g
+signoff-1g:
+	$(MAKE) GRADE=1g partition-final
+	$(MAKE) GRADE=1g partition-views
+	$(MAKE) GRADE=1g -j2 signoff-partition top-final
+	$(MAKE) GRADE=1g handoff-physical
+	$(MAKE) GRADE=1g signoff-core
+	$(MAKE) GRADE=1g partition-check top-check scan-checks xcheck-netlist report report-anneal-ir-partition
+
+handoff-1g:
+	$(MAKE) GRADE=1g handoff handoff-fail
+
 # RTL FREEZE
 # The frozen RTL's digests, written by rtl-freeze. After the freeze a change to the design goes in
 # as an ECO patch, and rtl-freeze-check fails on any edit of a frozen file.

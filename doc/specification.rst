@@ -505,6 +505,27 @@ The partition keeps 0.59 to 0.62 ns on its inputs for the input register
 (about 0.1 ns used) and 0.34 to 0.59 ns on its outputs for clock-to-output
 and the output buffer.
 
+The 1.0 GHz grade splits its 1.0 ns cycle in the same proportion, and the
+placed paths of both sides leave margin with that split. The partition's
+figures are from its global route (run g2) and the top's from its clock-tree
+stage with the partition's clock-tree views (run g3). Both are setup slack at
+SS and estimates before detailed routing.
+
+============  ======================  ================  ================
+ports         budget outside (1.0 ns) partition slack   top slack
+============  ======================  ================  ================
+flip_*        input 0.47 ns           +118.7 ps         +190.0 ps
+ctl_*         input 0.47 ns           +252.3 ps         +85.3 ps
+load_*        input 0.47 ns           +126.9 ps         +185.5 ps
+rst           input 0.47 ns           +66.3 ps          +145.3 ps
+cand_*        output 0.68 ns          +138.4 ps         +159.9 ps
+load_rdata    output 0.47 ns          +293.2 ps         +388.4 ps
+============  ======================  ================  ================
+
+The top's slack is read against the partition's timing views, so it does not
+depend on these budgets. They bound the partition's own share, and flat
+timing across both levels (make report-flat) judges the loop as a whole.
+
 Floorplan
 ---------
 

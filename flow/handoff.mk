@@ -14,6 +14,9 @@ HANDOFF_GDS ?= $(HANDOFF_RESULTS)/$(HANDOFF_STAGE).gds
 HANDOFF_NETLIST ?= $(HANDOFF_RESULTS)/$(HANDOFF_STAGE).v
 HANDOFF_SPEF ?= $(HANDOFF_RESULTS)/$(HANDOFF_STAGE).spef
 HANDOFF_CONSTRAINTS ?= constraints/$(HANDOFF_DESIGN)
+# A speed grade has its own func constraints, and shares the test modes' with release 1.0
+HANDOFF_FUNC_SDC ?= $(HANDOFF_CONSTRAINTS).func.sdc
+handoff_mode_sdc = $(if $(filter func,$(1)),$(HANDOFF_FUNC_SDC),$(HANDOFF_CONSTRAINTS).$(1).sdc)
 HANDOFF_MACRO_LIBS ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
 
 # The hardened block, whose final results and Liberty views (BLOCK_slow.lib and so on) share a folder
@@ -135,11 +138,11 @@ define handoff_liberty_corner
 endef
 
 handoff-liberty: handoff-spef
-	$(call handoff_need,$(HANDOFF_ODB) $(HANDOFF_CONSTRAINTS).func.sdc $(HANDOFF_MACRO_LIBS) \
+	$(call handoff_need,$(HANDOFF_ODB) $(HANDOFF_FUNC_SDC) $(HANDOFF_MACRO_LIBS) \
 		$(foreach corner,slow fast typ,$(call handoff_block_lib,$(corner))))
 	$(if $(HANDOFF_BLOCK),$(call handoff_newer,$(foreach corner,slow fast typ,$(call handoff_block_lib,$(corner))),$(HANDOFF_BLOCK_ODB)))
 	mkdir -p $(HANDOFF_OUT)/lib $(HANDOFF_WORK)/lib
-	sed -e '/set_driving_cell/d' $(HANDOFF_CONSTRAINTS).func.sdc > $(HANDOFF_TIMING_SDC)
+	sed -e '/set_driving_cell/d' $(HANDOFF_FUNC_SDC) > $(HANDOFF_TIMING_SDC)
 	$(foreach corner,slow fast typ,$(call handoff_liberty_corner,$(corner)))
 
 # NETLISTS
@@ -174,7 +177,7 @@ handoff_slacks = $(HANDOFF_SDC_WORK)/$(1)_$(2).slacks
 
 # A mode's constraints as sign-off reads them: the flow's file, then the one that only sign-off
 # reads where the level has it (signoff/LEVEL.toml, section mode)
-handoff_sources = $(HANDOFF_CONSTRAINTS).$(1).sdc $(wildcard $(HANDOFF_CONSTRAINTS).$(1)_signoff.sdc)
+handoff_sources = $(call handoff_mode_sdc,$(1)) $(wildcard $(HANDOFF_CONSTRAINTS).$(1)_signoff.sdc)
 
 # Arguments: mode, corner, generated file, database, slack table, log stem
 handoff_sdc_generate = $(call handoff_run,$(HANDOFF_CONFIG),handoff_sdc.tcl,$(6), \
@@ -192,7 +195,7 @@ define handoff_sdc_mode
 endef
 
 handoff-sdc: handoff-spef
-	$(call handoff_need,$(HANDOFF_ODB) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CONSTRAINTS).$(mode).sdc) \
+	$(call handoff_need,$(HANDOFF_ODB) $(foreach mode,$(HANDOFF_MODES),$(call handoff_mode_sdc,$(mode))) \
 		$(HANDOFF_MACRO_LIBS) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_block_lib,$(corner))))
 	mkdir -p $(HANDOFF_OUT)/sdc $(HANDOFF_SDC_WORK)
 	$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_mode,$(mode),$(corner))))

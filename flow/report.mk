@@ -1,7 +1,7 @@
 # PROJECT REPORTS
 # The targets that sign-off does not measure, each on the newest database of its level. Limits
 # and inputs can be named on the command line, for example SLVT_LIMIT=30 or REPORT_TOP_ODB=FILE.
-REPORT_WORK := $(BUILD)/report
+REPORT_WORK := $(BUILD)/report$(GRADE_SUFFIX)
 REPORT_OPENROAD = REPORT_WORK=$(REPORT_WORK) $(OPENROAD) -exit -no_splash -threads 2
 STA ?= sta
 REPORT_STA = REPORT_WORK=$(REPORT_WORK) $(STA) -exit -no_splash -threads 2
@@ -35,7 +35,7 @@ REPORT_CLOCK_SPEF ?= $(if $(filter %/6_final.odb,$(REPORT_CLOCK_ODB)),$(wildcard
 
 report-clock:
 	REPORT_ODB=$(REPORT_CLOCK_ODB) REPORT_SPEF=$(REPORT_CLOCK_SPEF) REPORT_CORNER=$(REPORT_CORNER) \
-		REPORT_SDC=constraints/anc_core.func.sdc CLOCK_WIRE_LAYER=M5 \
+		REPORT_SDC=$(TOP_FUNC_SDC) CLOCK_WIRE_LAYER=M5 \
 		REPORT_VIEWS=$(PARTITION_RESULTS)/anc_partition_$(REPORT_CORNER).lib \
 		$(REPORT_OPENROAD) scripts/report/clock_latency.tcl
 
@@ -58,7 +58,7 @@ REPORT_FLAT_MODES := func shift capture
 REPORT_FLAT_CORNERS := slow fast typ
 report_flat = TOP_NETLIST=$(REPORT_TOP_NETLIST) PARTITION_NETLIST=$(REPORT_PARTITION_NETLIST) \
 	$(if $(and $(REPORT_TOP_SPEF),$(REPORT_PARTITION_SPEF)),TOP_SPEF=$(REPORT_TOP_SPEF) PARTITION_SPEF=$(REPORT_PARTITION_SPEF)) \
-	FLAT_SDC=constraints/anc_core.$(or $(2),func).sdc FLAT_MODE=$(or $(2),func) FLAT_CORNER=$(1) \
+	FLAT_SDC=$(if $(filter-out func,$(or $(2),func)),constraints/anc_core.$(2).sdc,$(TOP_FUNC_SDC)) FLAT_MODE=$(or $(2),func) FLAT_CORNER=$(1) \
 	$(REPORT_STA) scripts/report/flat_timing.tcl
 
 REPORT_FLAT_TARGETS := $(foreach mode,$(REPORT_FLAT_MODES),$(foreach corner,$(REPORT_FLAT_CORNERS),report-flat-$(mode)-$(corner)))
@@ -80,7 +80,7 @@ $(REPORT_FLAT_TARGETS): report-flat-%: $(REPORT_TOP_NETLIST) $(REPORT_PARTITION_
 # in the top's simulation, worked out in a session of its own. The top's simulation takes about
 # half an hour and dumps about 2 GB; 900 random steps leave over 300 after its chains have filled.
 SHIFT_IR_WORK := $(REPORT_WORK)/shift_ir
-SHIFT_IR_SIMULATION := $(BUILD)/scan-ir
+SHIFT_IR_SIMULATION := $(BUILD)/scan-ir$(GRADE_SUFFIX)
 SHIFT_IR_STEPS ?= 900
 SHIFT_IR_PARTITIONS := u_part0 u_part1 u_part2 u_part3
 
@@ -144,3 +144,20 @@ report-fail: $(SHIFT_IR_PARTITION_VCD)
 		$(REPORT_OPENROAD) scripts/report/shift_ir.tcl
 	! $(shift_ir_partition) SHIFT_IR_LIMITS=tests/cases/shift_ir/tight.limits.toml SHIFT_IR_VCD=$(SHIFT_IR_PARTITION_VCD) \
 		SHIFT_IR_SCOPE=scan_shift_tb/partition/dut $(REPORT_OPENROAD) scripts/report/shift_ir.tcl
+
+# ANNEAL IR BEFORE ROUTING
+# The partition's static drop with the anneal workload's activity on an unrouted database (a
+# grade's clock-tree stage by default, make GRADE=1g report-anneal-ir-partition). Sign-off's power
+# check simulates the workload on that database's netlist and writes the rates before it extracts,
+# and on an unrouted database it then stops, so its verdict is not read here. The own analysis
+# reads the rates and fails unless they are newer than the database and cover its pins.
+ANNEAL_IR_STAGE ?= 4_cts
+ANNEAL_IR_ACTIVITY := $(BUILD)/signoff/anneal-activity$(GRADE_SUFFIX)
+
+.PHONY: report-anneal-ir-partition
+report-anneal-ir-partition:
+	rm -rf $(ANNEAL_IR_ACTIVITY)
+	-$(SIGNOFF) run -j 2 $(PARTITION_SIGNOFF) -D stage=$(ANNEAL_IR_STAGE) --only power --out $(ANNEAL_IR_ACTIVITY)
+	SHIFT_IR_ODB=$(PARTITION_RESULTS)/$(ANNEAL_IR_STAGE).odb SHIFT_IR_SDC=$(PARTITION_FUNC_SDC) \
+		SHIFT_IR_LIMITS=signoff/anc_partition.limits.toml IR_ACTIVITY_TCL=$(ANNEAL_IR_ACTIVITY)/activity/activity.tcl \
+		$(REPORT_OPENROAD) scripts/report/shift_ir.tcl

@@ -2,7 +2,7 @@
 # database. Name other files on the command line, the top's first.
 SCAN_PARTITION_DESIGN ?= $(firstword $(wildcard $(PARTITION_RESULTS)/6_final.v) $(PARTITION_RESULTS)/3_place.odb)
 SCAN_CORE_DESIGN ?= $(firstword $(wildcard $(TOP_RESULTS)/6_final.v) $(TOP_RESULTS)/3_place.odb) $(SCAN_PARTITION_DESIGN)
-SCAN_WORK := $(BUILD)/scan
+SCAN_WORK := $(BUILD)/scan$(GRADE_SUFFIX)
 
 # FOUR-STATE RESET SIMULATION
 .PHONY: xcheck xcheck-netlist
@@ -10,7 +10,8 @@ xcheck:
 	$(PYTHON) scripts/xcheck/xcheck.py --work $(BUILD)/xcheck/rtl
 
 xcheck-netlist:
-	$(PYTHON) scripts/xcheck/xcheck.py --work $(BUILD)/xcheck/netlist $(SCAN_CORE_DESIGN)
+	$(PYTHON) scripts/xcheck/xcheck.py --work $(BUILD)/xcheck/netlist$(GRADE_SUFFIX) \
+		$(if $(GRADE),--bench $(GRADE_SOURCE)/tb/anc_core_xcheck_tb.v) $(SCAN_CORE_DESIGN)
 
 # CHAIN BALANCE
 .PHONY: scan-balance-partition scan-balance-core

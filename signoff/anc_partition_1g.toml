@@ -5,9 +5,13 @@ design = "grades/1g/anc_partition.json"
 name = "func"
 sdc = ["grades/1g/anc_partition.func.sdc", "constraints/anc_partition.func_signoff.sdc"]
 
+# An earlier database can be judged while working, for example -D stage=4_cts --only power,ir
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/anc_partition_1g/results/asap7/anc_partition/base/1_2_yosys.v"
-odb = "build/anc_partition_1g/results/asap7/anc_partition/base/6_final.odb"
+odb = "build/anc_partition_1g/results/asap7/anc_partition/base/$stage.odb"
 gds = "build/anc_partition_1g/results/asap7/anc_partition/base/6_final.gds"
 
 # Port budgets of the 1.0 GHz grade, section Port budgets of the specification

@@ -84,6 +84,7 @@ $(PARTITION_STAMPS)/final.sum: $(PARTITION_STAMPS)/route.sum FORCE
 $(PARTITION_STAMPS)/synth.done: $(PARTITION_STAMPS)/synth.sum
 	$(PARTITION_ORFS) clean_synth
 	$(PARTITION_ORFS) PARTITION_STAGE=synth synth
+	$(PARTITION_SYNTH_CHECK)
 	touch $@
 
 $(PARTITION_STAMPS)/floorplan.done: $(PARTITION_STAMPS)/floorplan.sum $(PARTITION_STAMPS)/synth.done

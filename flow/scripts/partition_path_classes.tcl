@@ -3,25 +3,26 @@ load_design $::env(TIMING_STAGE).odb $::env(TIMING_SDC)
 estimate_parasitics -placement
 
 # PATH CLASSES
-# Each endpoint's worst setup path goes to the first class whose start or end pattern it matches
+# Each endpoint's worst setup path goes to the first class whose start or end pattern it matches.
+# A start or end without a hierarchy divider is a port.
 set classes {
-  phase  {*odd_phase*}             {}
-  sram   {*u_memory*}              {}
-  ports  {flip_* ctl_* load_* rst} {cand_* load_rdata*}
-  tree   {u_tree*}                 {}
-  lane   {*g_group*}               {}
-  other  {*}                       {}
+  phase  {*odd_phase*}   {}
+  sram   {*u_memory*}    {}
+  ports  {port}          {port}
+  tree   {u_tree*}       {u_tree*}
+  lane   {*g_group*}     {*g_group*}
+  other  {*}             {}
 }
 
 proc class_of {start end} {
   foreach {name starts ends} $::classes {
     foreach pattern $starts {
-      if {[string match $pattern $start]} {
+      if {($pattern eq "port" && [string first / $start] < 0) || [string match $pattern $start]} {
         return $name
       }
     }
     foreach pattern $ends {
-      if {[string match $pattern $end]} {
+      if {($pattern eq "port" && [string first / $end] < 0) || [string match $pattern $end]} {
         return $name
       }
     }

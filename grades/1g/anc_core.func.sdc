@@ -97,9 +97,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     # In the test modes the resets bypass their synchronizers and are scan_clk inputs, as the
     # shift and capture constraints time them, so the flow repairs their hold here. Paths from
     # them into the functional clocks stay untimed for hold, the clock groups being exclusive.
-    # The maximum delay above counts the input delay in, so that delay is 0 here: with the
-    # shift budget of 1250 ps, the resets' paths missed setup by 1.1 ns and hold repair stalled.
-    set_input_delay {*}$scan_clock 0 [get_ports {rst_n reg_rst_n}]
+    # The maximum delay above counts an input delay in. Against the mean scan_clk arrival (872 ps
+    # at the tree stage of run g2) it left the resets' paths 141 ps short of 1.0 ns, so only
+    # their hold budget is set here; sign-off's shift and capture modes time their setup.
+    set_input_delay {*}$scan_clock -min 0 [get_ports {rst_n reg_rst_n}]
     # Sign-off's shift and capture modes time every input against scan_clk at its mean arrival.
     # In test mode the register port's and the stream's flops are clocked by scan_clk, the port's
     # up to 60 ps after that mean (t7: reg_wdata hold -4.2 ps at FF), so every input also gets a

@@ -14,6 +14,9 @@ PARTITION_FUNC_SDC := grades/1g/anc_partition.func.sdc
 PARTITION_SIGNOFF := signoff/anc_partition_1g.toml
 PARTITION_SOURCE := grade-source
 PARTITION_FLOORPLAN_SCRIPTS := flow/scripts/partition_outline_kept.tcl
+# The lane control copies, one kept instance of five flops in each of the eight lane groups
+PARTITION_SYNTH_CHECK = $(PYTHON) scripts/count_copies.py $(PARTITION_RESULTS)/1_2_yosys.v anc_lane_control \
+	--instances 8 --flops 5
 
 TOP_CONFIG := grades/1g/anc_core.mk
 TOP_BASE_CONFIG := flow/anc_core/config.mk
@@ -31,3 +34,7 @@ grade-source:
 	$(foreach patch,$(GRADE_PATCHES),patch -s -p1 -d $$new < $(patch) &&) \
 	if [ -d $(GRADE_SOURCE) ] && diff -r -q $(GRADE_SOURCE) $$new > /dev/null; then \
 		rm -rf $$new; else rm -rf $(GRADE_SOURCE) && mv $$new $(GRADE_SOURCE); fi
+
+# HAND-OFF
+HANDOFF_OUT := $(BUILD)/handoff/anc_core_1g
+HANDOFF_FUNC_SDC := $(TOP_FUNC_SDC)

@@ -10,6 +10,7 @@ set latency_limit [setting LATENCY_LIMIT 350]
 set skew_share [setting SKEW_SHARE 5]
 set skew_floor [setting SKEW_FLOOR 30]
 set tree_fanout [setting TREE_FANOUT 64]
+set offset_limit [setting OFFSET_LIMIT 300]
 
 if {![dict exists $groups $latency_group]} {
   report_abort "LATENCY_GROUP $latency_group is none of the groups [dict keys $groups]"
@@ -130,6 +131,8 @@ foreach {group patterns} $groups {
 
   set count [dict size $registers]
   set mean [expr {[tcl::mathop::+ {*}[dict values $midpoints]] / $count}]
+  set group_mean($group) $mean
+  set group_clock($group) $clocks
   set spread 0.0
   dict for {name midpoint} $midpoints {
     if {abs($midpoint - $mean) >= $spread} {
@@ -151,6 +154,22 @@ foreach {group patterns} $groups {
   report_item [expr {$spread <= $skew_limit}] [format \
     "port register spread %s: %.1f ps from the mean of %.1f ps at %s, %d registers on %s, limit %.1f ps (%g%% of %g ps or %g ps)" \
     $group $spread $mean $spread_name $count $clocks $skew_limit $skew_share $period $skew_floor]
+}
+
+# BRANCH OFFSET
+# The port budgets count from the mean clock arrival over every register and macro, which the
+# latency group's own branch leads by this offset. The stream input window shrinks by as much.
+set clock_mean [mean_clock_arrival $group_clock($latency_group)]
+if {$clock_mean <= 0} {
+  report_abort "no mean arrival of $group_clock($latency_group)"
+}
+set offset [expr {$clock_mean - $group_mean($latency_group)}]
+set offset_text [format "branch offset %s: mean arrival of %s %.1f ps, %.1f ps after the group's mean of %.1f ps, limit %g ps" \
+  $latency_group $group_clock($latency_group) $clock_mean $offset $group_mean($latency_group) $offset_limit]
+if {$corner eq "slow"} {
+  report_item [expr {$offset <= $offset_limit}] $offset_text
+} else {
+  puts "note: $offset_text"
 }
 
 report_end "CLOCK LATENCY"

@@ -2,8 +2,18 @@ source [file join [file dirname [info script]] common.tcl]
 
 set path [input_file SHIFT_IR_ODB]
 set sdc [input_file SHIFT_IR_SDC]
-set vcd [file normalize [input_file SHIFT_IR_VCD]]
-set scope [setting SHIFT_IR_SCOPE]
+# Shift activity comes from a VCD of the shift simulation. The anneal workload's activity can be
+# given instead as the rates that sign-off's gate-level workload simulation wrote for this very
+# netlist (IR_ACTIVITY_TCL), while a database is not yet routed and sign-off cannot extract it.
+set activity_tcl [optional_setting IR_ACTIVITY_TCL]
+set workload [expr {$activity_tcl eq "" ? "shift" : "anneal"}]
+if {$activity_tcl eq ""} {
+  set vcd [file normalize [input_file SHIFT_IR_VCD]]
+  set scope [setting SHIFT_IR_SCOPE]
+} else {
+  set vcd ""
+  set scope [file normalize [input_file IR_ACTIVITY_TCL]]
+}
 set limits [input_file SHIFT_IR_LIMITS]
 set config [optional_setting SHIFT_IR_CONFIG]
 set spef [optional_setting SHIFT_IR_SPEF]
@@ -71,49 +81,82 @@ if {$spef ne ""} {
 puts "$level ([file tail $path]), $corner at $supply V and $temperature C, [file tail $sdc], parasitics $parasitics"
 
 # ACTIVITY
-# The window is the one that scripts/report/vcd_window.py cut and wrote into the header
-set source [open $vcd]
-set header ""
-while {[gets $source line] >= 0 && ![string match #* $line]} {
-  append header $line\n
-}
-set first [string range $line 1 end]
-seek $source [expr {max(0, [file size $vcd] - 65536)}]
-set times [regexp -all -inline -line {^#(\d+)$} [read $source]]
-close $source
-if {![regexp {\$timescale\s+(\d+)\s*(\w+)\s+\$end} $header -> units unit]
-    || ![dict exists {s 1e9 ms 1e6 us 1e3 ns 1 ps 1e-3 fs 1e-6} $unit]
-    || ![string is entier -strict $first] || [llength $times] == 0} {
-  report_abort "[file tail $vcd] is no VCD with a time scale and value changes"
-}
-set ns [expr {$units * [dict get {s 1e9 ms 1e6 us 1e3 ns 1 ps 1e-3 fs 1e-6} $unit]}]
-set last [lindex $times end]
-if {![regexp {\$comment\s+window from \d+ \w+, after the first (\d+) shift steps of (\S+) \w+} $header -> skipped step_time]} {
-  report_abort "[file tail $vcd] was not cut to a window by vcd_window.py"
-}
-if {[file mtime $vcd] < [file mtime $path]} {
-  report_abort "[file tail $vcd] is older than [file tail $path], so its netlist may differ"
-}
-puts [format "activity: %s, scope %s, %.1f to %.1f ns, %d shift steps of %g ns after the first %d, which fill the chains" \
-  $vcd $scope [expr {$first * $ns}] [expr {$last * $ns}] [expr {round(($last - $first) / $step_time)}] \
-  [expr {$step_time * $ns}] $skipped]
+if {$activity_tcl eq ""} {
+  # The window is the one that scripts/report/vcd_window.py cut and wrote into the header
+  set source [open $vcd]
+  set header ""
+  while {[gets $source line] >= 0 && ![string match #* $line]} {
+    append header $line\n
+  }
+  set first [string range $line 1 end]
+  seek $source [expr {max(0, [file size $vcd] - 65536)}]
+  set times [regexp -all -inline -line {^#(\d+)$} [read $source]]
+  close $source
+  if {![regexp {\$timescale\s+(\d+)\s*(\w+)\s+\$end} $header -> units unit]
+      || ![dict exists {s 1e9 ms 1e6 us 1e3 ns 1 ps 1e-3 fs 1e-6} $unit]
+      || ![string is entier -strict $first] || [llength $times] == 0} {
+    report_abort "[file tail $vcd] is no VCD with a time scale and value changes"
+  }
+  set ns [expr {$units * [dict get {s 1e9 ms 1e6 us 1e3 ns 1 ps 1e-3 fs 1e-6} $unit]}]
+  set last [lindex $times end]
+  if {![regexp {\$comment\s+window from \d+ \w+, after the first (\d+) shift steps of (\S+) \w+} $header -> skipped step_time]} {
+    report_abort "[file tail $vcd] was not cut to a window by vcd_window.py"
+  }
+  if {[file mtime $vcd] < [file mtime $path]} {
+    report_abort "[file tail $vcd] is older than [file tail $path], so its netlist may differ"
+  }
+  puts [format "activity: %s, scope %s, %.1f to %.1f ns, %d shift steps of %g ns after the first %d, which fill the chains" \
+    $vcd $scope [expr {$first * $ns}] [expr {$last * $ns}] [expr {round(($last - $first) / $step_time)}] \
+    [expr {$step_time * $ns}] $skipped]
 
-read_vcd -scope $scope $vcd
-tee -variable annotation -quiet {report_activity_annotation}
-set counts {}
-foreach {-> origin count} [regexp -all -inline -line {^\s*(\w+)\s+(\d+)\s*$} $annotation] {
-  dict set counts $origin $count
-}
-set pins [tcl::mathop::+ 0 {*}[dict values $counts]]
-set from_vcd [expr {[dict exists $counts vcd] ? [dict get $counts vcd] : 0}]
-if {$pins == 0} {
-  report_abort "no pin counts in report_activity_annotation: $annotation"
-}
-set annotated [expr {100.0 * $from_vcd / $pins}]
-puts [format "activity annotated from the VCD on %d of %d pins, %.1f%% (%s)" $from_vcd $pins $annotated $counts]
-if {$annotated < $annotated_floor} {
-  report_abort [format "only %.1f%% of the pins take their activity from the VCD under %s, at least %g%% needed" \
-    $annotated $scope $annotated_floor]
+  read_vcd -scope $scope $vcd
+  tee -variable annotation -quiet {report_activity_annotation}
+  set counts {}
+  foreach {-> origin count} [regexp -all -inline -line {^\s*(\w+)\s+(\d+)\s*$} $annotation] {
+    dict set counts $origin $count
+  }
+  set pins [tcl::mathop::+ 0 {*}[dict values $counts]]
+  set from_vcd [expr {[dict exists $counts vcd] ? [dict get $counts vcd] : 0}]
+  if {$pins == 0} {
+    report_abort "no pin counts in report_activity_annotation: $annotation"
+  }
+  set annotated [expr {100.0 * $from_vcd / $pins}]
+  puts [format "activity annotated from the VCD on %d of %d pins, %.1f%% (%s)" $from_vcd $pins $annotated $counts]
+  if {$annotated < $annotated_floor} {
+    report_abort [format "only %.1f%% of the pins take their activity from the VCD under %s, at least %g%% needed" \
+      $annotated $scope $annotated_floor]
+  }
+} else {
+  if {[file mtime $activity_tcl] < [file mtime $path]} {
+    report_abort "[file tail $activity_tcl] is older than [file tail $path], so its netlist may differ"
+  }
+  namespace eval ::so {}
+  source $activity_tcl
+  set pins 0
+  set from_file 0
+  foreach pin [get_pins -hierarchical *] {
+    incr pins
+    set name [string map {\\ {} / .} [get_full_name $pin]]
+    if {[info exists ::so::activity($name)]} {
+      sta::set_power_pin_activity $pin {*}$::so::activity($name)
+      incr from_file
+    }
+  }
+  foreach port [get_ports *] {
+    set name [string map {\\ {} / .} [get_full_name $port]]
+    if {[info exists ::so::activity($name)]} {
+      sta::set_power_input_port_activity $port {*}$::so::activity($name)
+    }
+  }
+  if {$pins == 0} {
+    report_abort "no pins in [file tail $path]"
+  }
+  set annotated [expr {100.0 * $from_file / $pins}]
+  puts [format "activity: anneal workload rates from %s on %d of %d pins, %.1f%%" $activity_tcl $from_file $pins $annotated]
+  if {$annotated < $annotated_floor} {
+    report_abort [format "only %.1f%% of the pins take their activity from %s, at least %g%% needed" \
+      $annotated [file tail $activity_tcl] $annotated_floor]
+  }
 }
 
 # INSTANCE POWER
@@ -315,10 +358,10 @@ foreach net_name {VDD VSS} {
   set nominal_pct [expr {100.0 * $nominal / $supply}]
   set scaled_limit [expr {$limit * $scale}]
   report_item [expr {$scaled_pct <= $scaled_limit && $nominal_pct <= $limit}] [format \
-    "shift IR %s %s: %.2f mV, %.3f%% of %g V at %g x shift power (%.3f mW), limit %.3f%%; %.2f mV, %.3f%% at 1.0 x, limit %g%%" \
-    $level $net_name [expr {$scaled * 1e3}] $scaled_pct $supply $scale [expr {$total * $scale * 1e3}] $scaled_limit \
+    "%s IR %s %s: %.2f mV, %.3f%% of %g V at %g x %s power (%.3f mW), limit %.3f%%; %.2f mV, %.3f%% at 1.0 x, limit %g%%" \
+    $workload $level $net_name [expr {$scaled * 1e3}] $scaled_pct $supply $scale $workload [expr {$total * $scale * 1e3}] $scaled_limit \
     [expr {$nominal * 1e3}] $nominal_pct $limit]
   puts "note: worst $net_name pin at $scale x: [worst_pin $net_name $scale]"
 }
 
-report_end "SHIFT IR"
+report_end "[string toupper $workload] IR"

@@ -76,7 +76,7 @@ address        name          access  reset       contents
                                                  bit 3 WRITE_DROP (write 1 to clear each)
 0x00C          CORE          RW      0           bits 3:0 core number, bit 8 VALID
 0x010          SEED          RW      0           seed of the random sources
-0x014          STEPS         RW      0           bits 8:0 schedule steps in a run (0 to 256)
+0x014          STEPS         RW      0           bits 8:0 schedule steps in a run (0 to 511)
 0x018          ITERATIONS    RW      0           bits 15:0 iterations per step
 0x01C          ENERGY        RO      0           E, 24 bits sign-extended
 0x020          BEST_ENERGY   RO      0           best E, 24 bits sign-extended
@@ -103,10 +103,11 @@ bias or schedule puts the word in READ_DATA0 and 0 in READ_DATA1 to 3.
 A write to MEM_READ is acknowledged once the word is in READ_DATA. ENERGY,
 BEST_ENERGY, STATE and BEST_STATE read the values at the moment of the
 access, so during a run they can be from different iterations. ITER_COUNT
-and FLIP_COUNT are cleared when a run starts, and 24 bits hold 256 steps of
-65,535 iterations. STEPS takes values up to 511; above 256 steps of 65,535
-iterations ITER_COUNT and BEST_ITER count modulo 2^24 and wrap, so a best
-found at evaluation 16,777,300 reads 84.
+and FLIP_COUNT are cleared when a run starts. They and BEST_ITER count modulo
+2^24. A run of up to 256 steps stays below 2^24 evaluations, and one of 257 to
+511 steps can pass it, so a best found at evaluation 16,777,300 reads 84. Step
+s of a run takes schedule word s mod 256, as the specification's Run section
+gives.
 
 BEST_ITER (release 1.1) is loaded at every best capture, from the same
 capture as BEST_ENERGY and BEST_STATE: a capture from an ordinary evaluation

@@ -3,7 +3,9 @@
 # patched RTL is copied and built under build/long, once as it is and once for each of
 # best_iteration[21], [22] and [23] held at 0, on which the 2^21, 2^22 and 2^23 cases must fail.
 # Each run takes one thread. The 2^21 case takes about a quarter of an hour, and the 2^22 and
-# 2^23 cases about 21 and 42 minutes, so they have targets of their own (runs/014).
+# 2^23 cases about 21 and 42 minutes, so they have targets of their own (runs/014). The case
+# past the 2^24 wrap takes about an hour and a half, and its mutant's iteration counter
+# saturates at 0xFFFFFF.
 LONG_WORK := $(BUILD)/long
 LONG_CASES := tests/cases/best_iter_long
 LONG_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -56,3 +58,19 @@ eco-long-best-iteration-high-mutant:
 	$(call long_build,$(LONG_WORK)/mutant23,$(call long_mutant_edit,23,7FFFFF))
 	$(LONG_RUNNER) $(LONG_WORK)/mutant23/obj/best_iter_long $(LONG_CASES)/bit23 --timeout 7200 \
 		--expect-mismatch BEST_ITER
+
+# ITER_COUNT and BEST_ITER past the 2^24 wrap
+long_saturate_file = $(LONG_WORK)/mutant-wrap/source/rtl/anc_run_counters.v
+long_saturate_edit = sed -i "s/iteration_count <= iteration_count + 24'h000001;/iteration_count <= iteration_count + {23'h000000, ~\&iteration_count};/" \
+	$(long_saturate_file) && test "$$(grep -c "{23'h000000, ~&iteration_count};" $(long_saturate_file))" = 1
+
+.PHONY: eco-long-wrap eco-long-wrap-mutant
+eco-long-wrap:
+	$(call long_build,$(LONG_WORK)/wrap,true)
+	$(LONG_RUNNER) $(LONG_WORK)/wrap/obj/best_iter_long $(LONG_CASES)/short --timeout 300
+	$(LONG_RUNNER) $(LONG_WORK)/wrap/obj/best_iter_long $(LONG_CASES)/wrap24 --timeout 10800
+
+eco-long-wrap-mutant:
+	$(call long_build,$(LONG_WORK)/mutant-wrap,$(long_saturate_edit))
+	$(LONG_RUNNER) $(LONG_WORK)/mutant-wrap/obj/best_iter_long $(LONG_CASES)/wrap24 --timeout 10800 \
+		--expect-mismatch ITER_COUNT BEST_ITER

@@ -11,7 +11,7 @@ STATE_WORDS = 16
 COUPLING_WORDS = 8192
 BIAS_WORDS = 256
 SCHEDULE_WORDS = 256
-MAXIMUM_STEPS = 256
+MAXIMUM_STEPS = 511
 
 NOISE_TABLE = (-14, -9, -7, -5, -4, -3, -2, -1, 1, 2, 3, 4, 5, 7, 9, 14)
 PARTITION_CONSTANTS = (0x9E3779B9, 0x3C6EF372, 0xDAA66D2B, 0x78DDE6E4)
@@ -437,7 +437,7 @@ class AnnealingCore:
 
         if self.iterations:
             for step in range(self.steps):
-                temperature, offset_step = self.schedule[step]
+                temperature, offset_step = self.schedule[step % SCHEDULE_WORDS]
                 for _ in range(self.iterations):
                     index = self.ordinary(temperature, offset_step)
                     if trace:
@@ -447,9 +447,11 @@ class AnnealingCore:
 
     # REGISTERS
 
+    # The counts are kept whole, and ITER_COUNT and FLIP_COUNT read them modulo 2^24 as the RTL's
+    # 24-bit counters do.
     def results(self):
         return ([to_unsigned(self.energy, 32), to_unsigned(self.best_energy, 32),
-                 self.iter_count & MASK32, self.flip_count & MASK32]
+                 self.iter_count & COUNT_MASK, self.flip_count & COUNT_MASK]
                 + encode_state(self.state) + encode_state(self.best_state))
 
     def read(self, address):

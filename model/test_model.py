@@ -358,6 +358,50 @@ def test_best_iteration_wraps_with_iter_count():
     assert core.read(model.ADDRESS_BEST_ITER) == 0
 
 
+# The run is started two evaluations and one flip short of 2^24. Each of the
+# three negative biases lowers E in turn, and nothing is accepted after them.
+def test_counters_wrap_at_24_bits():
+    couplings, biases = empty_problem()
+    biases = [2047] * model.VARIABLES
+    for i, bias in ((77, -500), (200, -400), (333, -300)):
+        biases[i] = bias
+    core = model.AnnealingCore(couplings, biases, [(0, 200)] * 256, "1.1")
+    core.configure(0, 1, 4)
+    core.field_load()
+    core.iter_count = model.COUNT_MASK - 1
+    core.flip_count = model.COUNT_MASK
+    seen = []
+    for _ in range(4):
+        core.ordinary(0, 200)
+        seen.append([core.read(address) for address in
+                     (model.ADDRESS_ITER_COUNT, model.ADDRESS_FLIP_COUNT, model.ADDRESS_BEST_ITER)])
+    assert seen == [[0xFFFFFF, 0, 0xFFFFFF], [0, 1, 0], [1, 2, 1], [2, 2, 1]]
+    assert core.best_energy == -1200
+    assert core.results()[2:4] == [2, 2]
+    assert core.iter_count == (1 << 24) + 2
+
+
+def test_steps_above_256_reuse_the_schedule():
+    couplings, biases = empty_problem()
+    biases = [2047] * model.VARIABLES
+    schedule = [(0, 1 + s % 3) for s in range(256)]
+    core = model.AnnealingCore(couplings, biases, schedule)
+    core.configure(0, 300, 1)
+    offsets = [0]
+    core.run(lambda core, kind, index: offsets.append(core.offset))
+    assert [offsets[s + 1] - offsets[s] for s in range(300)] == [1 + s % 256 % 3 for s in range(300)]
+    assert core.results()[2:4] == [300, 0]
+
+    core.configure(0, model.MAXIMUM_STEPS, 0)
+    assert core.read(model.ADDRESS_STEPS) == 511
+    try:
+        core.configure(0, 512, 1)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("STEPS 512 accepted")
+
+
 # ENERGY AGAINST E(x)
 
 def test_incremental_energy_on_tiny_problem():

@@ -7,7 +7,9 @@ must stay under 40 s. We added a run outside sign-off that sets a new best
 after evaluation 2^21 and reads BEST_ITER back, and measured the simulation
 rate to judge whether a case past the 2^24 wrap could be run as well. Case
 bit21 leaves bits 22 and 23 at 0, so we then added two cases whose best
-falls past 2^22 and past 2^23, each with a mutant of its own bit.
+falls past 2^22 and past 2^23, each with a mutant of its own bit. For release
+1.2 the model was extended to STEPS 511, and a fourth case reads ITER_COUNT
+and BEST_ITER back past the 2^24 wrap.
 
 The run
 -------
@@ -29,8 +31,8 @@ bit21 the first 128 steps of 16,384 evaluations accept nothing, which is
 exactly 2^21 evaluations, and eight anneal steps follow.
 
 The same method cannot give a stall of exactly 2^22 or 2^23 with room for an
-anneal, since the model takes at most 256 steps and ITERATIONS is at most
-65,535. Cases bit22 and bit23 therefore use all 256 steps, 252 at T = 0 and
+anneal, since the model then took at most 256 steps and ITERATIONS is at
+most 65,535. Cases bit22 and bit23 therefore use all 256 steps, 252 at T = 0 and
 four of anneal (T = 255, 100, 30, 4), with the smallest iteration count that
 takes the stall past 2^22 or 2^23 (16,645 and 33,289). Both bests fall in
 the last step, at T = 4.
@@ -42,6 +44,7 @@ short   24,576       8,193       21,521 (0x005411)
 bit21   2,228,224    2,097,153   2,196,630 (0x218496)
 bit22   4,261,120    4,194,541   4,244,692 (0x40C4D4)
 bit23   8,521,984    8,388,829   8,488,866 (0x8187A2)
+wrap24  16,842,495   16,711,426  33 (0x000021)
 ======  ===========  ==========  ======================
 
 ``make eco-long-best-iteration`` (``flow/long.mk``) builds the patched copy in
@@ -149,15 +152,68 @@ bit23 runs took 42 minutes, but at the slowest rate of the first runs (2,200
 evaluations/s) bit23 would take 65 minutes, so it should not be run beside a
 large job.
 
+The 2^24 wrap
+-------------
+
+A best past the wrap needs more than 16,777,216 evaluations, and 256 steps
+of 65,535 iterations stop 256 short. In the RTL the step counter has 9 bits
+and runs every step of STEPS 257 to 511. The schedule address has 8 bits, so
+step s reads schedule word s mod 256, and ITER_COUNT, FLIP_COUNT and
+BEST_ITER are 24-bit registers that wrap. The model now does the same. It
+takes STEPS up to 511, reads word s mod 256, and returns the three registers
+modulo 2^24. The model test ``test_counters_wrap_at_24_bits`` starts a run
+two evaluations and one flip short of 2^24 and reads all three across the
+wrap. It failed, as it should, on copies of the model with the mask of each
+register removed in turn.
+
+Every schedule word is used once in the first 256 steps, so a step after
+256 repeats an earlier one. Case wrap24 uses this. STEPS is 257 and
+ITERATIONS 65,535 (16,842,495 evaluations, the smallest run whose best
+can fall past the wrap this way). Words 0 to 254 stall at x = 0 for
+16,711,425 evaluations, and word 255 runs step 255 at T = 255, with a
+flip in every evaluation. Step 256 takes word 0 again, and at T = 0 with
+no offset it makes a greedy descent from the hot state, 289 flips to
+-48046 at evaluation 16,777,249, which is 33 past 2^24. The model took
+1,737 s to write it. The first 256 evaluations of the descent come before
+the wrap, so a problem whose descent ends sooner cannot be used.
+
+``make eco-long-wrap`` builds ``build/long/wrap``, runs short, then
+wrap24. ``make eco-long-wrap-mutant`` builds ``build/long/mutant-wrap``, in
+which ``anc_run_counters.v`` adds ``{23'h000000, ~&iteration_count}`` to
+the iteration counter, so that it saturates at 0xFFFFFF. It passes only if
+wrap24 fails on ITER_COUNT and BEST_ITER alone. Both targets ran side by
+side, each on one thread, with the place-and-route beside them for part of
+the time::
+
+    LONG BEST_ITER expected 0x000021, seen 0x000021
+    LONG RATE wrap24: 16842495 evaluations, 117898762 clk cycles (7.00 an evaluation), 5844 s, 2882 evaluations/s
+    LONG CHECK PASS wrap24
+
+    LONG MISMATCH ITER_COUNT: expected 0x0000feff, seen 0x00ffffff
+    LONG BEST_ITER expected 0x000021, seen 0xffffff
+    LONG MISMATCH BEST_ITER: expected 0x00000021, seen 0x00ffffff
+    LONG FAIL 2 registers differ from the model
+    LONG RATE wrap24: 16842495 evaluations, 117898762 clk cycles (7.00 an evaluation), 5756 s, 2926 evaluations/s
+    LONG CHECK PASS wrap24: the run failed on ITER_COUNT BEST_ITER, as expected
+
+=================  ==========  ===========  ===========  =========  ======
+build              ITER_COUNT  FLIP_COUNT   BEST_ITER    result     run
+=================  ==========  ===========  ===========  =========  ======
+model              0x00FEFF    0x010120     0x000021
+``wrap``           0x00FEFF    0x010120     0x000021     pass       5,844 s
+``mutant-wrap``    0xFFFFFF    0x010120     0xFFFFFF     caught     5,756 s
+=================  ==========  ===========  ===========  =========  ======
+
+ENERGY and BEST_ENERGY read -48046 (0xFFFF4452) on both builds, and the
+state words matched the model, so step 256 read word 0 in the RTL as well.
+The targets took 98 min 19 s and 96 min 42 s, with builds of about 46 s.
+
 Not run
 -------
 
-- The 2^24 wrap. A best past the wrap needs more than 16,777,216
-  evaluations. 256 steps of 65,535 iterations stop 256 short, so the case
-  needs STEPS 257. At 3,057 evaluations/s that is about 91 minutes on one
-  thread, and the planned case (257 x 65,535 evaluations, most at T = 255)
-  about 1 h 45 min, both over the hour, so it was neither generated nor
-  run. The wrap of ITER_COUNT and BEST_ITER stays untested in RTL.
+- The wrap of FLIP_COUNT in RTL. It needs more than 2^24 flips, so a run of
+  over 16.8 million evaluations nearly all at a high temperature. It is
+  tested in the model only.
 - Sign-off. The bit-21 mutant stays listed as a survivor in sign-off's
   mutant check, since these runs are not among its bench runs.
 - Each mutant of bits 22 and 23 was run on its own case only. Stuck-at-1
@@ -166,9 +222,10 @@ Not run
 Notes
 -----
 
-- The model refuses STEPS above 256 and reports ITER_COUNT and FLIP_COUNT
-  unmasked, while the interface lets STEPS go to 511 with 24-bit counts
-  that wrap. A wrap case needs the model extended first.
+- Before release 1.2 the model refused STEPS above 256 and returned
+  ITER_COUNT and FLIP_COUNT unmasked. Regenerated from the extended model
+  into a scratch folder, the four earlier long cases and every case of
+  ``model/gen_cases.py`` are byte for byte the committed files.
 - The testbench uses its own model of the kit's clock gate
   (``tests/long/clock_gate_cell.sv``) and the memory models in
   ``tb/models``, not the cell models of sign-off's bench.

@@ -18,13 +18,19 @@ BIAS_LOW = 1
 BIAS_HIGH = 63
 
 
+# The model's counts are whole, so these are evaluations of the run and not register values
 class FlipRecord:
     def __init__(self):
         self.first_flip = None
+        self.best_evaluation = 0
+        self.best_energy = 0
 
     def __call__(self, core, kind, index):
         if kind == "ordinary" and index is not None and self.first_flip is None:
             self.first_flip = core.iter_count
+        if core.best_energy != self.best_energy:
+            self.best_energy = core.best_energy
+            self.best_evaluation = core.iter_count
 
 
 # CASES
@@ -42,8 +48,8 @@ def define_cases():
         {"name": "bit21", "steps": 136, "iterations": 16384,
          "schedule": schedule_words(random, [stall] * 128 + anneal),
          "first_after": 1 << 21, "bit": 21},
-        # STEPS stops at 256, so 252 steps stall just past 2^22 or 2^23 and four steps of
-        # anneal follow. 252 x 16,645 = 4,194,540 and 252 x 33,289 = 8,388,828.
+        # All 256 steps, of which 252 stall just past 2^22 or 2^23 and four anneal.
+        # 252 x 16,645 = 4,194,540 and 252 x 33,289 = 8,388,828.
         {"name": "bit22", "steps": 256, "iterations": 16645,
          "schedule": schedule_words(random, [stall] * 252 + anneal[0:8:2]),
          "first_after": 1 << 22, "bit": 22},
@@ -55,6 +61,15 @@ def define_cases():
         case["couplings"] = couplings
         case["biases"] = biases
         case["seed"] = random.next() & model.MASK32
+
+    # Drawn after the other cases, so that their files stay as they were. 255 steps stall at
+    # x = 0 and step 255 runs at T = 255. Step 256 reads schedule word 0 again, and its greedy
+    # descent from the hot state must take more than 256 flips, so that the best falls past
+    # 2^24 = 256 x 65,535 + 256.
+    cases.append({"name": "wrap24", "steps": 257, "iterations": 65535,
+                  "schedule": schedule_words(random, [stall] * 255 + anneal[0:1]),
+                  "first_after": 255 * 65535, "wrap": True,
+                  "couplings": couplings, "biases": biases, "seed": random.next() & model.MASK32})
     return cases
 
 
@@ -71,6 +86,13 @@ def check_case(case, core, record):
     if "bit" in case:
         require(core.best_iter >> case["bit"] & 1,
                 "%s: BEST_ITER %d has bit %d clear" % (name, core.best_iter, case["bit"]))
+    if "wrap" in case:
+        require(record.best_evaluation > model.COUNT_MASK,
+                "%s: best at evaluation %d, expected after 2^24" % (name, record.best_evaluation))
+        require(core.results()[2] == core.iter_count - (1 << 24),
+                "%s: ITER_COUNT 0x%06X after %d evaluations" % (name, core.results()[2], core.iter_count))
+        require(core.best_iter == record.best_evaluation - (1 << 24),
+                "%s: BEST_ITER %d for a best at evaluation %d" % (name, core.best_iter, record.best_evaluation))
 
 
 def write_words(path, words, digits, note):
@@ -117,9 +139,10 @@ def main():
         elapsed = time.perf_counter() - start
         check_case(case, core, record)
         write_case(case, core)
-        print("%-6s %8d evaluations, first flip at %d, %8d flips, best %d, BEST_ITER %d (0x%06X), %.0f s"
+        print("%-6s %8d evaluations, first flip at %d, %8d flips, best %d at %d, ITER_COUNT %d, BEST_ITER %d"
+              " (0x%06X), %.0f s"
               % (case["name"], core.iter_count, record.first_flip, core.flip_count, core.best_energy,
-                 core.best_iter, core.best_iter, elapsed), flush=True)
+                 record.best_evaluation, core.results()[2], core.best_iter, core.best_iter, elapsed), flush=True)
     return 0
 
 

@@ -129,8 +129,10 @@ commit 2c3c31f, signed off on run e17.
   same from two builds. They supersede the views first issued for 1.1 from
   run e7 (4a7408f, runs/012, sha256 c3cb1606...61f4), whose database
   reroutes 536 nets against the bound of 396 and was never signed off: a
-  chip team should take e17's views. Open for 1.1: the 2^24 wrap is tested
-  in the model only; the capture-cycle test shows BEST_ITER and BEST_ENERGY
+  chip team should take e17's views. Open for 1.1: the 2^24 wrap of
+  ITER_COUNT and BEST_ITER runs on the patched RTL only in a long case outside
+  CI (`make eco-long-wrap`, 98 minutes, runs/014), and FLIP_COUNT's wrap in the
+  model only; the capture-cycle test shows BEST_ITER and BEST_ENERGY
   switching together, not an absolute cycle; best_iteration[21] stuck at 0
   survives sign-off's mutant check, and a long directed run outside CI
   (`make eco-long-best-iteration`, runs/014) catches it. Runs past 2^22 and
@@ -198,4 +200,5 @@ commit 2c3c31f, signed off on run e17.
   files give LOCK PASS in main, and the top's sign-off compared them).
   Release 1.1: best_iteration[21] stuck at 0 survives sign-off's mutant
   check (caught only by the long run of runs/014, which covers bits 22 and
-  23 as well), and the 2^24 wrap has no RTL run.
+  23 as well), and the 2^24 wrap runs in RTL only in that long run
+  (ITER_COUNT and BEST_ITER; FLIP_COUNT's wrap in the model only).

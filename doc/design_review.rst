@@ -206,8 +206,11 @@ made say so.
        evaluations, and a best at evaluation 16,777,300 reads 84 in BEST_ITER.
      - BEST_ITER counts modulo 2^24 as ITER_COUNT does, and the interface
        states the wrap for both.
-     - model test test_best_iteration_wraps_with_iter_count; the wrap is not
-       run in the bench (2^24 evaluations at the bench's speed)
+     - model tests test_best_iteration_wraps_with_iter_count and
+       test_counters_wrap_at_24_bits; the long case wrap24 on the patched RTL
+       (make eco-long-wrap, 16.8 M evaluations in 98 minutes, runs/014), on
+       which a saturating iteration counter fails; not in the bench, and
+       FLIP_COUNT's wrap only in the model
    * - E4
      - medium
      - One new flop a segment beside placed neighbours would put 15 or more of
@@ -219,3 +222,70 @@ made say so.
        branch. t8 has six such segments, not eight, so each takes four.
      - scan balance and shift simulation of all 32 chains on the ECO netlist
        (make eco-scan, runs/012); ECO sign-off timing in shift mode
+
+Release 1.2
+-----------
+
+Five faults were found in the plan of release 1.2, the 1.0 GHz grade of
+release 1.1 with the same function, pins and outline, before any grade run.
+The fix of each is in the plan and in this project's grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 32 15
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - high
+     - A grade parameter in rtl/ fails the RTL freeze check on every landing,
+       and a grade patch in eco/ lands in release 1.1's build, whose bench
+       then runs at 1.176 ns against a 1.0 ns constraint.
+     - Grade patches live in grades/1g and apply after release 1.1's to a
+       copy under build/1g. rtl/, eco/ and the freeze table are untouched.
+       The grade's design files set clk to 1.0 ns at both levels.
+     - make rtl-freeze-check (in CI); the grade's bench at 1.0 ns
+       (signoff/anc_partition_1g.toml, bench, runs/015); the 1.0 and 1.1
+       stamps unchanged by the grade's commits
+   * - F2
+     - medium
+     - Flat synthesis merges registers with the same inputs, so copies of
+       odd_phase per lane group fold back into one flop and the worst path
+       gains nothing.
+     - The copies are a kept instance of anc_lane_control in each lane group
+       (SYNTH_KEEP_MODULES), and the synthesized netlist is counted before
+       placement.
+     - scripts/count_copies.py after the grade's synthesis (8 instances of 5
+       flops, fails on any other count); runs/015, g1 against g2
+   * - F3
+     - medium
+     - A [frozen] table against release 1.0's pins needs t8's routed
+       database, so the grade from a clean checkout would first rebuild
+       release 1.0.
+     - Release 1.0's core LEF and pin table are committed under
+       grades/1g/release-1.0 by make handoff-release-views, and the grade's
+       views are held to them with [[rebuilt]].
+     - sign-off rebuilt check of signoff/anc_core_1g.toml
+   * - F4
+     - medium
+     - The partition's worst supply node sits beside an SRAM clock buffer,
+       whose current scales with the clock (0.249% x 1.176 = 0.293% against
+       0.3%), and the drop is read only after routing.
+     - The drop is read on the clock-tree database with the 1.0 GHz
+       workload's activity, and the grid is strengthened before routing above
+       0.28%.
+     - make GRADE=1g report-anneal-ir-partition on g2's clock tree: 0.221%
+       and 0.233% (runs/015), so the grid stayed; sign-off's ir check on the
+       routed partition
+   * - F5
+     - medium
+     - The stream input window left out 35 ps of uncertainty and the 5% early
+       derate on the stream branch, and took t8's 271 ps offset as fixed.
+     - The offset of the mean clock arrival from the stream branch is checked
+       at the top's clock-tree stage, at most 300 ps at SS.
+     - make report-clock (branch offset; t8 reads 271.4 ps, and the check
+       fails with a 100 ps limit); the grade's top at its clock tree
+       (runs/015)

@@ -44,11 +44,18 @@ def report(item, ok, detail):
         failures.append(item)
 
 
-def read_settings(path):
-    settings = {}
+# A grade's settings include release 1.0's from the project root, two folders above their own,
+# and then set their own values
+def read_settings(path, settings=None):
+    settings = {} if settings is None else settings
     pattern = re.compile(r"^\s*(?:override\s+)?(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*[:?]?=\s*(.*?)\s*$")
+    root = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(path))))
     with open(path) as lines:
         for line in lines:
+            included = re.match(r"^\s*include\s+\$\([A-Z_]*ROOT\)/(\S+)\s*$", line)
+            if included:
+                read_settings(os.path.join(root, included.group(1)), settings)
+                continue
             match = pattern.match(line)
             if match:
                 settings[match.group(1)] = match.group(2)

@@ -13,6 +13,9 @@ export SDC_FILE = $(GRADE_ROOT)/grades/1g/anc_core.func.sdc
 # PLACEMENT
 
 # CLOCK TREE
+# The stream crossing's delay cells aim at more hold at this stage: release 1.0 aimed at 45 ps and
+# routed to +0.8 ps at FF (run t8), so 44 ps were lost to routing and extraction
+export TOP_STREAM_HOLD_MARGIN = 60
 
 # ROUTING
 

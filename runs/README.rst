@@ -492,3 +492,27 @@ release 1.1 are not flow runs and have no row; runs/014 records them.
      - 20,437 placed
      - 2,997
      - 272 nets rerouted
+   * - g1
+     - work tree before e397fd0 (no grade patch)
+     - partition, 1.0 GHz grade, release 1.1's RTL (runs/015)
+     - detailed placement, no timing repair
+     - -5.9
+     - -
+     - -
+     - -
+     - -
+     - 53,994 synthesized
+     - 6,420 synthesized
+     - -
+   * - g2
+     - e397fd0
+     - partition, 1.0 GHz grade, lane control copies (runs/015)
+     - final (GDS), views
+     - +16.6
+     - 0
+     - +4.3
+     - 0
+     - 0 after 7 passes
+     - 66,160
+     - 7,661
+     - 52.9%

@@ -4,6 +4,11 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram7_256x32"
 
+# The func constraints are each grade's own ($func_sdc); func stays the first, main mode
+[[mode]]
+name = "func"
+sdc = ["$func_sdc"]
+
 [[mode]]
 name = "shift"
 sdc = ["constraints/anc_core.shift.sdc"]

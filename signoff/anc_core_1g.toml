@@ -2,11 +2,8 @@ include = ["signoff/anc_core.limits.toml", "signoff/anc_core.common.toml"]
 design = "grades/1g/anc_core.json"
 
 [vars]
+func_sdc = "grades/1g/anc_core.func.sdc"
 partition = "build/anc_partition_1g/results/asap7/anc_partition/base"
-
-[[mode]]
-name = "func"
-sdc = ["grades/1g/anc_core.func.sdc"]
 
 [files]
 synth = "build/anc_core_1g/results/asap7/anc_core/base/1_2_yosys.v"

@@ -5,6 +5,11 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram7_256x32"
 
+# The func constraints are each grade's own ($func_sdc); func stays the first, main mode
+[[mode]]
+name = "func"
+sdc = ["$func_sdc", "constraints/anc_partition.func_signoff.sdc"]
+
 [[mode]]
 name = "shift"
 sdc = ["constraints/anc_partition.shift.sdc"]

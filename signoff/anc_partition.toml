@@ -1,9 +1,8 @@
 include = ["signoff/anc_partition.limits.toml", "signoff/anc_partition.common.toml"]
 design = "designs/anc_partition.json"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/anc_partition.func.sdc", "constraints/anc_partition.func_signoff.sdc"]
+[vars]
+func_sdc = "constraints/anc_partition.func.sdc"
 
 [files]
 synth = "build/anc_partition/results/asap7/anc_partition/base/1_2_yosys.v"

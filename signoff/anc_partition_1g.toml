@@ -1,12 +1,9 @@
 include = ["signoff/anc_partition.limits.toml", "signoff/anc_partition.common.toml"]
 design = "grades/1g/anc_partition.json"
 
-[[mode]]
-name = "func"
-sdc = ["grades/1g/anc_partition.func.sdc", "constraints/anc_partition.func_signoff.sdc"]
-
-# An earlier database can be judged while working, for example -D stage=4_cts --only power,ir
 [vars]
+func_sdc = "grades/1g/anc_partition.func.sdc"
+# An earlier database can be judged while working, for example -D stage=4_cts --only power,ir
 stage = "6_final"
 
 [files]

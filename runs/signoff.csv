@@ -46,3 +46,19 @@ anc_partition,setup_slack_ns,0.018947
 anc_partition,synth_cells,53986
 anc_partition,timed_endpoints,26870
 anc_partition,wire_length_um,476064
+anc_partition_1g,bench_anneal_end_ns,18182
+anc_partition_1g,bench_anneal_start_ns,10901
+anc_partition_1g,bench_iteration_cycles,7
+anc_partition_1g,cell_area_um2,7527.39
+anc_partition_1g,core_area_um2,35754.4
+anc_partition_1g,die_area_um2,36183.7
+anc_partition_1g,excepted_endpoints,16
+anc_partition_1g,exceptions,8
+anc_partition_1g,hold_slack_ns,0.004265
+anc_partition_1g,iteration_ns,7
+anc_partition_1g,period_ns,1
+anc_partition_1g,power_mw,65.8276
+anc_partition_1g,setup_slack_ns,0.016629
+anc_partition_1g,synth_cells,55513
+anc_partition_1g,timed_endpoints,27086
+anc_partition_1g,wire_length_um,510732

@@ -4,6 +4,7 @@ TOP_WORK ?= $(BUILD)/anc_core
 TOP_DESIGN ?= designs/anc_core.json
 TOP_FUNC_SDC ?= constraints/anc_core.func.sdc
 TOP_SIGNOFF ?= signoff/anc_core.toml
+TOP_ECO_SCRIPT ?= flow/scripts/top_eco.tcl
 TOP_RESULTS := $(TOP_WORK)/results/asap7/anc_core/base
 TOP_LOGS := $(TOP_WORK)/logs/asap7/anc_core/base
 TOP_STAMPS := $(TOP_WORK)/stamps
@@ -52,7 +53,8 @@ TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.sum
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.sum \
 	flow/scripts/top_final_rc.tcl \
 	flow/scripts/top_eco_extract.tcl \
-	flow/scripts/top_eco.tcl
+	flow/scripts/top_eco.tcl \
+	$(TOP_FINAL_SCRIPTS)
 
 # CONTENT STAMPS
 # A stage's .sum changes only when the content of its inputs does: the files named above, the
@@ -120,7 +122,7 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum $(TOP_STAMPS)/grt.done
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sum $(TOP_STAMPS)/route.done
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/top_eco_extract.tcl) RUN_LOG_NAME_STEM=6_eco_extract
-	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/top_eco.tcl) RUN_LOG_NAME_STEM=6_eco
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_ECO_SCRIPT)) RUN_LOG_NAME_STEM=6_eco
 	$(TOP_ORFS) do-6_final.sdc do-6_report elapsed
 	$(TOP_ORFS) do-gds
 	touch $@

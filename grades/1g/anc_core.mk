@@ -20,3 +20,5 @@ export TOP_STREAM_HOLD_MARGIN = 60
 # ROUTING
 
 # FINAL
+# Setup margin in ps of the routed top's ECO, which release 1.0's top did not need
+export TOP_ECO_SETUP_MARGIN = 5

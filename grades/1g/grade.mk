@@ -25,6 +25,9 @@ TOP_DESIGN := grades/1g/anc_core.json
 TOP_FUNC_SDC := grades/1g/anc_core.func.sdc
 TOP_SIGNOFF := signoff/anc_core_1g.toml
 TOP_SOURCE := grade-source
+# The routed top's ECO repairs setup as well (runs/016)
+TOP_ECO_SCRIPT := flow/scripts/top_eco_setup.tcl
+TOP_FINAL_SCRIPTS := flow/scripts/top_eco_setup.tcl
 
 .PHONY: grade-source
 # A new copy replaces the old one only when its content differs, so that the stamps see no change

@@ -39,7 +39,8 @@ TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.sum \
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sum \
 	flow/scripts/top_stream.tcl \
 	flow/scripts/top_pins.tcl \
-	flow/scripts/top_scan_stitch.tcl
+	flow/scripts/top_scan_stitch.tcl \
+	$(TOP_PLACE_SCRIPTS)
 
 TOP_CLOCK_INPUTS = $(TOP_STAMPS)/place.sum \
 	flow/scripts/top_clock_prepare.tcl \
@@ -123,6 +124,7 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sum $(TOP_STAMPS)/route.done
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/top_eco_extract.tcl) RUN_LOG_NAME_STEM=6_eco_extract
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_ECO_SCRIPT)) RUN_LOG_NAME_STEM=6_eco
+	$(TOP_ECO_APPLY)
 	$(TOP_ORFS) do-6_final.sdc do-6_report elapsed
 	$(TOP_ORFS) do-gds
 	touch $@

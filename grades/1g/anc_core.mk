@@ -11,6 +11,9 @@ export SDC_FILE = $(GRADE_ROOT)/grades/1g/anc_core.func.sdc
 # FLOORPLAN
 
 # PLACEMENT
+# Release 1.0's pins, from its committed LEF, in place of the pin placer's
+export PRE_IO_PLACEMENT_TCL = $(GRADE_ROOT)/flow/scripts/top_pins_kept.tcl
+export TOP_KEPT_LEF = $(GRADE_ROOT)/grades/1g/release-1.0/anc_core.lef
 
 # CLOCK TREE
 # The stream crossing's delay cells aim at more hold at this stage: release 1.0 aimed at 45 ps and
@@ -20,5 +23,5 @@ export TOP_STREAM_HOLD_MARGIN = 60
 # ROUTING
 
 # FINAL
-# Setup margin in ps of the routed top's ECO, which release 1.0's top did not need
-export TOP_ECO_SETUP_MARGIN = 5
+# Setup margin in ps of the routed top's threshold-voltage ECO
+export TOP_ECO_SETUP_MARGIN = 10

@@ -25,9 +25,11 @@ TOP_DESIGN := grades/1g/anc_core.json
 TOP_FUNC_SDC := grades/1g/anc_core.func.sdc
 TOP_SIGNOFF := signoff/anc_core_1g.toml
 TOP_SOURCE := grade-source
-# The routed top's ECO repairs setup as well (runs/016)
-TOP_ECO_SCRIPT := flow/scripts/top_eco_setup.tcl
-TOP_FINAL_SCRIPTS := flow/scripts/top_eco_setup.tcl
+TOP_PLACE_SCRIPTS := flow/scripts/top_pins_kept.tcl grades/1g/release-1.0/anc_core.lef
+# The routed top's ECO swaps threshold voltages for setup and changes no wire (runs/016)
+TOP_ECO_SCRIPT := flow/scripts/top_eco_vt.tcl
+TOP_FINAL_SCRIPTS := flow/scripts/top_eco_vt.tcl flow/scripts/partition_eco_apply.tcl
+TOP_ECO_APPLY = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/partition_eco_apply.tcl) RUN_LOG_NAME_STEM=6_eco_apply
 
 .PHONY: grade-source
 # A new copy replaces the old one only when its content differs, so that the stamps see no change

@@ -63,7 +63,40 @@ share its nets::
     three HB4xp67 delay cells on the path: 103.4, 150.3 and 79.9 ps
 
 The flow's ECO on the routed top mends slew and hold only, as release 1.0
-needed nothing else. For the grade, flow/scripts/top_eco_setup.tcl runs the
-same ECO with a setup repair ahead of each of its timing repairs (margin
-5 ps, no buffer removal and no cloning, so the hold cells stay), and the
-changed nets are routed again as before.
+needed nothing else. A first attempt (g5) ran that ECO with a setup repair
+ahead of its timing repairs: the resizer reached +15.1 ps with two VT swaps
+and a pin swap, but the reroute of the changed nets passes over the whole
+die, went from 417 to 363 violations in two passes and then stopped::
+
+    [ERROR DRT-1231] Pin u_memory_access/load_data\[89\]$_DFF_P_/SE does not have access point
+
+For the grade the routed top's ECO is flow/scripts/top_eco_vt.tcl instead
+(run g6): LVT and RVT logic cells on the paths under a 10 ps margin take
+their SLVT twins, which keep footprint and pins, so no wire changes, and
+flow/scripts/partition_eco_apply.tcl makes the swaps on a fresh read::
+
+    ECO before: setup -22.9 ps, hold 5.2 ps, 0 pins over the slew limit
+    ECO round 0: 2 endpoints under the margin, 4 cells swapped, setup 8.2 ps, hold 5.2 ps
+    ECO after: setup 8.2 ps, hold 5.2 ps, 0 pins over the slew limit, 4 cells swapped
+
+On g6's routed top with its SPEF, ``make GRADE=1g report-clock`` reads::
+
+    PASS insertion delay stream: 332.0 ps at u_stream/stage4[0], limit 350 ps at the slow corner
+    PASS branch offset stream: mean arrival of clk 595.2 ps, 287.8 ps after the group's mean of 307.3 ps, limit 300 ps
+
+so the offset that read 305.6 ps on the tree stage's estimates is within the
+plan's 300 ps once routed.
+
+Pins (g6 against release 1.0)
+-----------------------------
+
+The core's LEF and pin table written from g6 (``make GRADE=1g
+handoff-physical``) differ from release 1.0's committed ones in 229 pin
+places: the pin placer orders the pins within release 1.0's regions from the
+grade's own placement. g6's sign-off therefore fails its rebuilt check, and
+g6 is not the grade's top. flow/scripts/top_pins_kept.tcl now places every
+signal pin with the layer and shape of grades/1g/release-1.0/anc_core.lef,
+fixed, ahead of the pin placer, which then has none to place. On a
+placement made that way in a scratch folder, the LEF equals release 1.0's,
+and the pin table differs only in the stage named in its header. Run g7 is
+the top built so from synthesis.

@@ -516,3 +516,63 @@ release 1.1 are not flow runs and have no row; runs/014 records them.
      - 66,160
      - 7,661
      - 52.9%
+   * - g3
+     - 899ceda (reset hold budget only)
+     - top, 1.0 GHz grade, from g2's clock-tree views (runs/016)
+     - clock tree
+     - -20.9 after repair (stream input)
+     - -
+     - +15.0
+     - -
+     - -
+     - -
+     - -
+     - branch offset 388 ps with these views
+   * - g4
+     - 8dc09d2
+     - top, 1.0 GHz grade, from g2's final views (runs/016)
+     - detailed route, flow's ECO stopped
+     - -22.9 routed
+     - -25.0
+     - +5.2
+     - 0
+     - 0
+     - -
+     - -
+     - offset 305.6 ps at the tree (estimates)
+   * - g5
+     - work tree before 62530ce (setup repair in the flow's ECO)
+     - top, 1.0 GHz grade, g4's route
+     - final ECO, stopped with DRT-1231
+     - -
+     - -
+     - -
+     - -
+     - 363 after 2 ECO passes
+     - -
+     - -
+     - -
+   * - g6
+     - 62530ce's VT ECO on g4's route
+     - top, 1.0 GHz grade, g4 and the VT ECO (runs/016)
+     - final (GDS), sign-off without rebuilt
+     - +8.2
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - -
+     - -
+     - pins differ from 1.0's (229); offset 287.8 ps routed
+   * - g7
+     - 62530ce
+     - top, 1.0 GHz grade, 1.0's pins kept (runs/016)
+     - in its flow at this writing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -49,6 +49,8 @@ top with 29, its lock compared. Every figure below comes from that run;
 | sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 27 checks; top: SIGNOFF PASS, 29 checks, lock compared | p8 sign-off (8933052), t8 sign-off (744f7da) | met |
 | release | `signoff run --release` at both levels | partition: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 30 checks; lock and record compared at both | p8 (fd351df), t8 (9590a8c) | met, release 1.0 |
 | release 1.1 (ECO on t8) | SIGNOFF PASS on `signoff/anc_core_eco.toml` with frozen, equiv and rtl; the ECO's goals, set before its first run | run e17: SIGNOFF PASS, 30 checks passed (`--record`), and SIGNOFF PASS with `--release`; 108 cells added, none removed or moved, 272 nets rerouted (at most 396); setup +144.75 ps, hold +0.814 ps (FF, stream crossing) in the worst mode; views sha256 05526347...0c9d from two equal builds. The views first issued for 1.1 (e7, c3cb1606...61f4) are superseded (runs/013) | e17 (b6567a5), `--release` at 062feba; release commit 2c3c31f | met, release 1.1 |
+| release 1.2 partition (1.0 GHz grade) | clk 1.0 ns at SS with OCV; 7.0 ns an iteration; IR at most 0.3%; `--record` and `--release` SIGNOFF PASS | run g2: `--record` SIGNOFF PASS, 28 checks, and `--release` SIGNOFF PASS, 29 checks; setup +16.6 ps (func, SS), hold +4.3 ps (FF), met in every mode and corner; 7 cycles of 1.0 ns; IR 0.244%; 65.8 mW at the workload (1.0: 60.3 mW); 66,160 cells final (1.0: 62,291), utilization 52.9%, hold cells 3.21% | g2 (e397fd0), sign-off at 8d945d1 and `--release` at 62530ce | met |
+| release 1.2 top (1.0 GHz grade) | as the partition, and LEF and pin table equal to release 1.0's | run g6 routed and met timing in every mode (setup +8.2 ps after 4 SLVT swaps, hold +5.2 ps in the flow) but its pins differ from 1.0's in 229 places; run g7, with 1.0's pins kept, was still in its flow when this was written, so the top is not signed off | g6 (8dc09d2 to 62530ce), g7 (62530ce), runs/016 | open |
 
 ## Using the repository
 
@@ -60,6 +62,7 @@ top with 29, its lock compared. Every figure below comes from that run;
 | `make handoff` | the core's GDS, LEF, pin table, func and test Liberty views per corner, netlists, SPEF, and SDC per mode and corner that read without the sign-off command, with their checks and the two-copy chain timing, under `build/handoff/anc_core/`; `make handoff-fail` runs each check on a bad input |
 | `make core-picture`, `make top-check` | the whole-core picture; the floorplan check on the placed top |
 | `make eco` | release 1.1's ECO from a clean checkout: the patched copy's bench, coverage and mutants (`eco-function`), the gate change on t8 in stages (`eco-place`, `eco-route`, `eco-splice`, the local rounds of `eco/rounds`, `eco-layout`, after the patched synthesis `eco-synth`), `signoff run --record` on `signoff/anc_core_eco.toml` (`eco-signoff`), the own checks on the ECO database (`eco-checks`) and its views compared with 1.0's (`eco-handoff`); `make eco-release`, `make eco-picture` and the long BEST_ITER runs `make eco-long-best-iteration` and `make eco-long-best-iteration-high` (runs/014, not in CI) apart |
+| `make signoff-1g`, `make handoff-1g`, `make GRADE=1g TARGET` | release 1.2, the 1.0 GHz grade, from grades/1g: both levels from a clean checkout to their `--record` sign-off (`signoff/anc_partition_1g.toml`, `signoff/anc_core_1g.toml`) and the own checks, the grade's views, or any flow, report or check target of the grade (runs/015, runs/016) |
 | `make report`, `make report-flat`, `make report-shift-ir-partition`, `make scan-checks` | the project's own checks of what `signoff` does not measure (flat timing in every mode at SS, TT and FF) |
 
 The sign-off command `signoff` (installed on the machine) is a tool this
@@ -84,7 +87,8 @@ chains, utilization, SLVT and hold-cell shares, insertion delay and port
 register spread, flat timing in every mode at SS, TT and FF, and shift IR
 at both levels (runs/011). `signoff run --release` passes at both levels on
 the same databases. Release 1.0 is commit 9319ce9. Release 1.1 (below) is
-commit 2c3c31f, signed off on run e17.
+commit 2c3c31f, signed off on run e17. Release 1.2, the 1.0 GHz grade, is
+not signed off: its partition is (run g2), its top is not yet (below).
 
 - Release 1.0 is commit 9319ce9. It is built by `make signoff` from a
   clean checkout of that commit (or of any later one, since the flow
@@ -169,6 +173,23 @@ commit 2c3c31f, signed off on run e17.
   corner and level (timing, IR, hold cells, power) are in doc/handoff.rst;
   the bump grid, copy offsets, orientations and chain timing in
   doc/integration.rst.
+- Release 1.2 (the 1.0 GHz grade of release 1.1: same function, ID, pins
+  and outline, clk 1.0 ns, seven cycles an iteration) is built with
+  `make GRADE=1g` from grades/1g, beside releases 1.0 and 1.1, whose flow
+  inputs are unchanged. The partition needed one RTL change, per-lane-group
+  copies of five control registers in a kept module (g1 to g2, runs/015),
+  and is signed off: `--record` and `--release` SIGNOFF PASS on
+  `signoff/anc_partition_1g.toml` (run g2). Its drop with the 1.0 GHz
+  workload read 0.221% and 0.233% on its clock tree (the project's own
+  estimate), so the grid stayed as released, and sign-off reads 0.244% on
+  the routed partition. The top (runs/016) routed with two paths short,
+  mended by threshold-voltage swaps only (g6: +8.2 ps), and its stream
+  branch offset reads 287.8 ps routed (limit 300). g6's pins were placed by
+  the pin placer, not as release 1.0's, so its LEF and pin table differ;
+  g7 keeps 1.0's pins and was in its flow when this was written. Open for
+  1.2: the top's sign-off (both runs), the own checks on the grade's final
+  databases, the grade's views built twice, and the power split against
+  1.0's 254.5 mW.
 - CI: one parallel make, which also runs release 1.1's bench, coverage
   and mutants on the patched copy. From a clean clone with an empty HOME,
   `.ci/run` passed at 093b608 in 498 s (8.3 minutes) on this machine (later

@@ -279,7 +279,7 @@ The fix of each is in the plan and in this project's grade.
        0.28%.
      - make GRADE=1g report-anneal-ir-partition on g2's clock tree: 0.221%
        and 0.233% (runs/015), so the grid stayed; sign-off's ir check on the
-       routed partition
+       routed partition: 0.244% (g2, SIGNOFF PASS)
    * - F5
      - medium
      - The stream input window left out 35 ps of uncertainty and the 5% early
@@ -287,5 +287,6 @@ The fix of each is in the plan and in this project's grade.
      - The offset of the mean clock arrival from the stream branch is checked
        at the top's clock-tree stage, at most 300 ps at SS.
      - make report-clock (branch offset; t8 reads 271.4 ps, and the check
-       fails with a 100 ps limit); the grade's top at its clock tree
-       (runs/015)
+       fails with a 100 ps limit); the grade's top: 305.6 ps on the tree
+       stage's estimates (g4, over the limit) and 287.8 ps routed (g6), with
+       the stream inputs at +95.9 ps at the tree (runs/016); g7 not yet read

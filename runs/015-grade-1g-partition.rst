@@ -136,3 +136,36 @@ chain's ends above its slice), ordered by the grade's own placement as
 release 1.0's flow orders them by its placement. The pins therefore lie
 elsewhere within those regions than in p8, and the top reads their places
 from the grade's LEF. No timing report was made to compare p8's pin places.
+
+Sign-off
+--------
+
+``signoff run signoff/anc_partition_1g.toml --record`` ended in SIGNOFF PASS
+with 28 checks (frozen, antenna, rebuilt, levels, faults and record not
+applicable), and ``--release`` in SIGNOFF PASS with 29, the record compared.
+A first attempt failed the power check (``the workload test=workload runs clk
+at 1 ns, and the mode shift signs it off at 2.5 ns``): moving the func mode
+out of the shared configuration had made shift the first, main mode. The
+shared files now name func first, with each level's own func constraints.
+
+Power at the workload, by sign-off's groups, against p8 at 1.176 ns (the
+workload is the same number of iterations, 7,281 ns at 1.0 ns and 8,561 ns
+at 1.176 ns):
+
+==============  ==========  ==========  ==================
+group           p8          g2          p8 x 1.176
+==============  ==========  ==========  ==================
+clock           2.148 mW    2.630 mW    2.526 mW
+sequential      1.465 mW    1.738 mW    1.723 mW
+combinational   5.285 mW    6.852 mW    6.215 mW
+SRAMs           51.377 mW   54.608 mW   -
+total           60.275 mW   65.828 mW   -
+leakage         1.733 mW    1.940 mW    -
+energy          516.0 nJ    479.3 nJ    -
+==============  ==========  ==========  ==================
+
+The logic draws what the faster clock predicts, plus 0.10 mW in the tree and
+0.64 mW in combinational cells, of which 0.21 mW is leakage from the SLVT
+twins and the added cells (3,869 more placed cells, 386 um2 more cell area).
+The SRAMs draw 6.3% more. The core's figure against release 1.0's 254.5 mW
+waits for the top's sign-off.

@@ -100,3 +100,33 @@ fixed, ahead of the pin placer, which then has none to place. On a
 placement made that way in a scratch folder, the LEF equals release 1.0's,
 and the pin table differs only in the stage named in its header. Run g7 is
 the top built so from synthesis.
+
+Sign-off of g6
+--------------
+
+``signoff run signoff/anc_core_1g.toml --record`` on g6 ended in SIGNOFF FAIL
+with 29 checks passed and one failed, rebuilt: the LEF and the pin table are
+not release 1.0's, as above. Every other check passed, DRC, LVS, routing,
+levels and goals included. Its figures were not kept in runs/signoff.csv,
+since g6 is not the grade's top:
+
+=====================  ==============  ==============
+figure                 t8 (1.176 ns)   g6 (1.0 ns)
+=====================  ==============  ==============
+setup, func SS         +143.4 ps       +8.2 ps
+hold, FF               +0.8 ps         +5.2 ps
+setup, shift SS        -               +473.8 ps
+IR                     1.749%          1.911%
+power at the workload  254.5 mW        278.6 mW
+  SRAMs and partitions -               271.9 mW
+  clock                -               2.2 mW
+  sequential           -               1.9 mW
+  combinational        -               2.5 mW
+iteration              7 x 1.176 ns    7 x 1.0 ns
+placed cells           20,329          21,199
+=====================  ==============  ==============
+
+The stream crossing's hold, +0.8 ps at FF in t8, is no longer the worst
+hold path. Run g7 had reached its clock tree when this was written, and it
+stops with the session; its stages kept under build/anc_core_1g_g7 resume
+from there.

@@ -126,7 +126,8 @@ iteration              7 x 1.176 ns    7 x 1.0 ns
 placed cells           20,329          21,199
 =====================  ==============  ==============
 
-The stream crossing's hold, +0.8 ps at FF in t8, is no longer the worst
-hold path. Run g7 had reached its clock tree when this was written, and it
+The worst hold path at FF runs from the stream's first stage into a
+partition (u_stream/stage1[0] to u_part2), +5.2 ps; t8's was the stream
+crossing from stage 1 to stage 2, +0.8 ps. Run g7 had reached its clock tree when this was written, and it
 stops with the session; its stages kept under build/anc_core_1g_g7 resume
 from there.

@@ -128,6 +128,6 @@ placed cells           20,329          21,199
 
 The worst hold path at FF runs from the stream's first stage into a
 partition (u_stream/stage1[0] to u_part2), +5.2 ps; t8's was the stream
-crossing from stage 1 to stage 2, +0.8 ps. Run g7 had reached its clock tree when this was written, and it
-stops with the session; its stages kept under build/anc_core_1g_g7 resume
-from there.
+crossing from stage 1 to stage 2, +0.8 ps. Run g7, with release 1.0's pins kept, routed with no violation (no setup
+violation after its tree's and global route's repairs); its finishing stage
+(fill, the VT ECO, final report and GDS) and its sign-off were not run.

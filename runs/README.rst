@@ -567,12 +567,12 @@ release 1.1 are not flow runs and have no row; runs/014 records them.
    * - g7
      - 62530ce
      - top, 1.0 GHz grade, 1.0's pins kept (runs/016)
-     - in its flow at this writing
+     - detailed route; finishing not run
      - -
      - -
      - -
-     - -
-     - -
+     - 0
+     - 0
      - -
      - -
      - -

@@ -169,3 +169,10 @@ The logic draws what the faster clock predicts, plus 0.10 mW in the tree and
 twins and the added cells (3,869 more placed cells, 386 um2 more cell area).
 The SRAMs draw 6.3% more. The core's figure against release 1.0's 254.5 mW
 waits for the top's sign-off.
+
+.. image:: anc_partition_1g_final.png
+
+*g2's final partition (make GRADE=1g partition-picture): the SRAM band along
+the south edge with the lanes in the channels between the pairs, the north
+strip with the input registers, random sources, tree and candidate register,
+and the M5 and M6 grid over it.*

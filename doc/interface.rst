@@ -95,6 +95,8 @@ address        name          access  reset       contents
 0x180 - 0x1BC  BEST_STATE    RO      0           16 words, the best state
 =============  ============  ======  ==========  =================================================
 
+Bits outside a register's listed fields read 0 and are ignored when written.
+
 Memory targets are 0 coupling (13-bit address as in the specification), 1
 bias and 2 schedule (8-bit address, bits 12:8 ignored). Target 3 has no
 effect and reads 0. A commit to bias or schedule writes STAGE0. A read of
@@ -129,6 +131,11 @@ the field load holds the partitions' load port.
 Collisions
 ~~~~~~~~~~
 
+Only the writes that this table drops set WRITE_DROP. A stream word is in
+memory 3 clk cycles (bias, schedule) or 5 (coupling) after the clk edge at
+which it is on stream_in; the cycles of register accesses below are counted
+at the memory too.
+
 =====================================  ================================================================
 case                                   outcome
 =====================================  ================================================================
@@ -140,10 +147,12 @@ INIT_STATE during a run
 MEM_COMMIT during a run                acknowledged with no effect, WRITE_DROP set
 STAGE0 to 3 during a run               written
 MEM_READ during a run                  performed in an idle cycle of that memory
-stream word for this core during a     dropped with the rest of its frame, STREAM_DROP set
-run
+stream data word for this core         dropped with the rest of its frame, STREAM_DROP set
+during a run
 stream word and MEM_COMMIT in the      the stream word is written first and the commit after it, so the
 same cycle                             commit's data stays where both hit one address
+MEM_READ of a word that a frame for    the old or the new word; the order is free until the stream word
+this core is writing                   is in memory
 stream word or commit in flight at     written before the field load begins
 START
 read of BEST_ENERGY, BEST_STATE or     the value from before the capture; the new value is read from the
@@ -168,6 +177,8 @@ rst_n during a run                       the run stops, BUSY and DONE are 0 afte
                                          contents and fields are undefined until the next field load
 rst_n during a frame                     the stream is still forwarded; the rest of the frame is not taken;
                                          the next header is the first valid word after a word with last
+reg_rst_n during a frame                 the rest of the frame is not taken, as for rst_n; STREAM_DROP is
+                                         not set
 rst_n with a request raised, not yet     the request is held off; it is performed after rst_n ends, on the
 acknowledged                             registers' reset values, and acknowledged then
 rst_n after reg_ack has risen            reg_ack stays high with the data already in reg_rdata until

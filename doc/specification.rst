@@ -228,8 +228,9 @@ Memory writes and run
 
 Coupling, bias and schedule memories are written only while the core is
 idle, so a run never sees its problem change and the loop never stalls. A
-stream word for this core that arrives during a run is dropped, and every
-later word of that frame is dropped through its last word. A register-port
+stream data word for this core that arrives during a run is dropped, and every
+later word of that frame is dropped through its last word. A header is never
+dropped, so a frame with no data word in the run is not dropped. A register-port
 memory commit during a run is acknowledged with no effect. Each sets its
 sticky status bit. The staging register itself is written at any time, so a
 commit after the run always writes the four words last written.
@@ -255,9 +256,10 @@ Frames
 
 A frame is a header word followed by data words, the last of which has
 stream_in_last set. A header is only the first valid word after a word with
-last. The flag that marks this follows stage 2's valid and last and has no
-reset. At power-up it is unknown, so the loader must first send one valid
-word with last set, which every core ignores as the end of a frame.
+last; stream_in_last is ignored while stream_in_valid is 0. The flag that
+marks this follows stage 2's valid and last and has no reset. At power-up it
+is unknown, so the loader must first send one valid word with last set, which
+every core ignores as the end of a frame.
 
 ====================  =========================================================
 header bits           meaning
@@ -268,8 +270,12 @@ header bits           meaning
 28:16                 first address
 ====================  =========================================================
 
+Bits that the table does not name are ignored.
+
 A header with last set is a frame without data. A core takes a frame when its
-number is valid and either matches bits 3:0 or bit 4 is set. Data word i of a
+number is valid and either matches bits 3:0 or bit 4 is set. The number is
+compared at the header only, so a CORE write takes effect from the next
+header. Data word i of a
 coupling frame goes to coupling address (first + i) mod 8192. Data word i of
 a bias or schedule frame carries one memory word in bits 31:0, for address
 (first + i) mod 256, and its other bits are ignored. A full bias or schedule
@@ -511,16 +517,16 @@ figures are from its global route (run g2) and the top's from its clock-tree
 stage with the partition's clock-tree views (run g3). Both are setup slack at
 SS and estimates before detailed routing.
 
-============  ======================  ================  ================
-ports         budget outside (1.0 ns) partition slack   top slack
-============  ======================  ================  ================
-flip_*        input 0.47 ns           +118.7 ps         +190.0 ps
-ctl_*         input 0.47 ns           +252.3 ps         +85.3 ps
-load_*        input 0.47 ns           +126.9 ps         +185.5 ps
-rst           input 0.47 ns           +66.3 ps          +145.3 ps
-cand_*        output 0.68 ns          +138.4 ps         +159.9 ps
-load_rdata    output 0.47 ns          +293.2 ps         +388.4 ps
-============  ======================  ================  ================
+============  =======================  ================  ================
+ports         budget outside (1.0 ns)  partition slack   top slack
+============  =======================  ================  ================
+flip_*        input 0.47 ns            +118.7 ps         +190.0 ps
+ctl_*         input 0.47 ns            +252.3 ps         +85.3 ps
+load_*        input 0.47 ns            +126.9 ps         +185.5 ps
+rst           input 0.47 ns            +66.3 ps          +145.3 ps
+cand_*        output 0.68 ns           +138.4 ps         +159.9 ps
+load_rdata    output 0.47 ns           +293.2 ps         +388.4 ps
+============  =======================  ================  ================
 
 The top's slack is read against the partition's timing views, so it does not
 depend on these budgets. They bound the partition's own share, and flat

@@ -41,7 +41,7 @@ ci-model:
 
 ci-function: ci-function-core ci-function-partition
 
-# Release 1.1: the patched copy's bench, coverage and mutants
+# The patched copy's bench, coverage and mutants (release 1.3's configuration)
 ci-function-eco: eco-function
 
 ci-function-core:
@@ -148,6 +148,22 @@ signoff-partition: $(PARTITION_STAMPS)/final.done
 
 signoff-core: $(TOP_STAMPS)/final.done
 	$(SIGNOFF) run $(TOP_SIGNOFF) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/anc_core$(GRADE_SUFFIX)
+
+# RELEASE 1.3
+# Release 1.0's partition from a clean checkout, its sign-off (which the top's levels check reads),
+# then the patched top at 850 MHz, its LEF and pin table, which its sign-off holds to release
+# 1.0's, its sign-off and the own checks
+.PHONY: signoff-850m handoff-850m
+signoff-850m:
+	$(MAKE) partition-final
+	$(MAKE) partition-views
+	$(MAKE) signoff-partition & partition=$$!; $(MAKE) GRADE=850m top-final && wait $$partition
+	$(MAKE) GRADE=850m handoff-physical
+	$(MAKE) GRADE=850m signoff-core
+	$(MAKE) GRADE=850m top-check scan-checks xcheck-netlist report
+
+handoff-850m:
+	$(MAKE) GRADE=850m handoff handoff-fail
 
 # 1.0 GHZ GRADE
 # Both levels of the grade from a clean checkout, as make signoff builds release 1.0. The core's

@@ -266,7 +266,7 @@ The fix of each is in the plan and in this project's grade.
        database, so the grade from a clean checkout would first rebuild
        release 1.0.
      - Release 1.0's core LEF and pin table are committed under
-       grades/1g/release-1.0 by make handoff-release-views, and the grade's
+       designs/release-1.0 by make handoff-release-views, and the grade's
        views are held to them with [[rebuilt]].
      - sign-off rebuilt check of signoff/anc_core_1g.toml: g6 fails it, its
        pins placed by the pin placer (runs/016); g7 keeps release 1.0's pins

@@ -328,6 +328,20 @@ followed:
   so each of the six takes four of the 24 new flops, and the chains hold 568
   to 574 flops (spread 1.1%).
 
+Release 1.3 synthesizes the same RTL change, so the list above describes
+release 1.1's layout only.
+
+Release 1.3: bias and schedule write data
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each 256x32 macro takes its own write data: the stream's word in a cycle in
+which the stream writes that macro, else STAGE0. A register-port commit to
+one of them can be performed in a cycle in which the stream writes the other,
+and writes STAGE0 then too. Release 1.3 is release 1.1's function with this
+change, laid out again from synthesis at 850 MHz with release 1.0's
+partition, outline and pins. Release 1.2, the 1.0 GHz grade, carries the
+change too.
+
 Clocks
 ------
 

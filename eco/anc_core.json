@@ -79,7 +79,8 @@
       "+test=forced",
       "+test=control",
       "+test=stream",
-      "+test=scan"
+      "+test=scan",
+      "+test=memory_write"
     ]
   },
   "spec": "doc/specification.rst",

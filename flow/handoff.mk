@@ -332,8 +332,8 @@ handoff-fail-sdc:
 
 # RELEASE 1.0'S PHYSICAL VIEWS
 # The core's LEF and pin table from the run of record's final top, committed under
-# grades/1g/release-1.0, against which a speed grade's own views are held. Run without GRADE.
-HANDOFF_RELEASE_VIEWS := grades/1g/release-1.0
+# designs/release-1.0, against which a speed grade's own views are held. Run without GRADE.
+HANDOFF_RELEASE_VIEWS := designs/release-1.0
 
 .PHONY: handoff-release-views
 handoff-release-views:

@@ -9,7 +9,8 @@ SCAN_WORK := $(BUILD)/scan$(GRADE_SUFFIX)
 xcheck:
 	$(PYTHON) scripts/xcheck/xcheck.py --work $(BUILD)/xcheck/rtl
 
-xcheck-netlist:
+# A grade's netlists take its patched bench, which expects its ID
+xcheck-netlist: $(if $(GRADE),$(TOP_SOURCE))
 	$(PYTHON) scripts/xcheck/xcheck.py --work $(BUILD)/xcheck/netlist$(GRADE_SUFFIX) \
 		$(if $(GRADE),--bench $(GRADE_SOURCE)/tb/anc_core_xcheck_tb.v) $(SCAN_CORE_DESIGN)
 

@@ -14,11 +14,11 @@ gds = "build/anc_core_1g/results/asap7/anc_core/base/6_final.gds"
 # The grade drops into the chip's floorplan in place of release 1.0, so its LEF and pin table,
 # written by make handoff-physical before sign-off, equal release 1.0's
 [[rebuilt]]
-committed = "grades/1g/release-1.0/anc_core.lef"
+committed = "designs/release-1.0/anc_core.lef"
 built = "build/handoff/anc_core_1g/lef/anc_core.lef"
 
 [[rebuilt]]
-committed = "grades/1g/release-1.0/anc_core.pins.rst"
+committed = "designs/release-1.0/anc_core.pins.rst"
 built = "build/handoff/anc_core_1g/anc_core.pins.rst"
 
 # GRADE GOALS

@@ -13,7 +13,7 @@ export SDC_FILE = $(GRADE_ROOT)/grades/1g/anc_core.func.sdc
 # PLACEMENT
 # Release 1.0's pins, from its committed LEF, in place of the pin placer's
 export PRE_IO_PLACEMENT_TCL = $(GRADE_ROOT)/flow/scripts/top_pins_kept.tcl
-export TOP_KEPT_LEF = $(GRADE_ROOT)/grades/1g/release-1.0/anc_core.lef
+export TOP_KEPT_LEF = $(GRADE_ROOT)/designs/release-1.0/anc_core.lef
 
 # CLOCK TREE
 # The stream crossing's delay cells aim at more hold at this stage: release 1.0 aimed at 45 ps and

@@ -25,7 +25,7 @@ TOP_DESIGN := grades/1g/anc_core.json
 TOP_FUNC_SDC := grades/1g/anc_core.func.sdc
 TOP_SIGNOFF := signoff/anc_core_1g.toml
 TOP_SOURCE := grade-source
-TOP_PLACE_SCRIPTS := flow/scripts/top_pins_kept.tcl grades/1g/release-1.0/anc_core.lef
+TOP_PLACE_SCRIPTS := flow/scripts/top_pins_kept.tcl designs/release-1.0/anc_core.lef
 # The routed top's ECO swaps threshold voltages for setup and changes no wire (runs/016)
 TOP_ECO_SCRIPT := flow/scripts/top_eco_vt.tcl
 TOP_FINAL_SCRIPTS := flow/scripts/top_eco_vt.tcl flow/scripts/partition_eco_apply.tcl

@@ -92,9 +92,9 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/anc_core/config.mk",
+    "config": "grades/850m/anc_core.mk",
     "sdc": [
-      "constraints/anc_core.func.sdc"
+      "grades/850m/anc_core.func.sdc"
     ]
   },
   "goal": {

@@ -6,7 +6,7 @@ design = "eco/anc_core.json"
 # synthesis at 850 MHz (make GRADE=850m) with release 1.0's partition
 
 [vars]
-func_sdc = "constraints/anc_core.func.sdc"
+func_sdc = "grades/850m/anc_core.func.sdc"
 partition = "build/anc_partition/results/asap7/anc_partition/base"
 
 [files]

@@ -2,6 +2,9 @@
 GRADE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 include $(GRADE_ROOT)/flow/anc_core/config.mk
 
+# The func constraints with the resets' test-mode budget for hold only; TOP_SDC follows SDC_FILE
+export SDC_FILE = $(GRADE_ROOT)/grades/850m/anc_core.func.sdc
+
 # SYNTHESIS
 
 # FLOORPLAN

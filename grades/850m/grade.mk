@@ -9,9 +9,11 @@ TOP_CONFIG := grades/850m/anc_core.mk
 TOP_BASE_CONFIG := flow/anc_core/config.mk
 TOP_WORK := $(BUILD)/anc_core_850m
 TOP_DESIGN := eco/anc_core.json
+TOP_FUNC_SDC := grades/850m/anc_core.func.sdc
 TOP_SIGNOFF := signoff/anc_core_850m.toml
 TOP_SOURCE := eco-source
 TOP_PLACE_SCRIPTS := flow/scripts/top_pins_kept.tcl designs/release-1.0/anc_core.lef
 
 # HAND-OFF
 HANDOFF_OUT := $(BUILD)/handoff/anc_core_850m
+HANDOFF_FUNC_SDC := $(TOP_FUNC_SDC)

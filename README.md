@@ -61,7 +61,8 @@ top with 29, its lock compared. Every figure below comes from that run;
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run --record` at both levels (the partition's beside the top's flow) and the project's own scripts; the run of record is runs/011 |
 | `make handoff` | the core's GDS, LEF, pin table, func and test Liberty views per corner, netlists, SPEF, and SDC per mode and corner that read without the sign-off command, with their checks and the two-copy chain timing, under `build/handoff/anc_core/`; `make handoff-fail` runs each check on a bad input |
 | `make core-picture`, `make top-check` | the whole-core picture; the floorplan check on the placed top |
-| `make eco` | release 1.1's ECO from a clean checkout: the patched copy's bench, coverage and mutants (`eco-function`), the gate change on t8 in stages (`eco-place`, `eco-route`, `eco-splice`, the local rounds of `eco/rounds`, `eco-layout`, after the patched synthesis `eco-synth`), `signoff run --record` on `signoff/anc_core_eco.toml` (`eco-signoff`), the own checks on the ECO database (`eco-checks`) and its views compared with 1.0's (`eco-handoff`); `make eco-release`, `make eco-picture` and the long BEST_ITER runs `make eco-long-best-iteration` and `make eco-long-best-iteration-high` (runs/014, not in CI) apart |
+| `make signoff-850m`, `make handoff-850m`, `make GRADE=850m TARGET` | release 1.3 from grades/850m: release 1.0's partition and its sign-off, then the patched top at 850 MHz (`build/anc_core_850m`) to its `--record` sign-off on `signoff/anc_core_850m.toml` and the own checks; its views; or any flow, report or check target of the top (runs/017) |
+| `make eco-function`, `make eco-long-best-iteration`, `make eco-long-wrap` | the patched copy's bench, coverage and mutants (in CI), and the long BEST_ITER runs (runs/014, not in CI). Release 1.1's gate-level ECO on t8 (`flow/scripts/eco_*`, `eco/free_nets.txt`, `eco/hold_fixes.txt`, `eco/rounds`) is no longer built: `make eco` runs it at commit 3a2401b |
 | `make signoff-1g`, `make handoff-1g`, `make GRADE=1g TARGET` | release 1.2, the 1.0 GHz grade, from grades/1g: both levels from a clean checkout to their `--record` sign-off (`signoff/anc_partition_1g.toml`, `signoff/anc_core_1g.toml`) and the own checks, the grade's views, or any flow, report or check target of the grade (runs/015, runs/016) |
 | `make report`, `make report-flat`, `make report-shift-ir-partition`, `make scan-checks` | the project's own checks of what `signoff` does not measure (flat timing in every mode at SS, TT and FF) |
 
@@ -173,6 +174,20 @@ not signed off: its partition is (run g2), its top is not yet (below).
   corner and level (timing, IR, hold cells, power) are in doc/handoff.rst;
   the bump grid, copy offsets, orientations and chain timing in
   doc/integration.rst.
+- Release 1.3 (release 1.1's function with the bias and schedule macros
+  given their own write data, so that a register-port commit to one of them
+  during a frame that writes the other stores STAGE0) is not built yet. Its
+  sources are the patched copy (eco/memory_write.patch and its bench run
+  `+test=memory_write`, which fails on the unmended copy and passes on the
+  mended one, runs/017 to come); `signoff run signoff/anc_core_850m.toml
+  --only lock,design,bench,coverage,mutants` passes on them. The partition
+  p8 was rebuilt with the same flow figures and signed off again (SIGNOFF
+  PASS, 29 checks, no `--record`). The first top run at 850 MHz was stopped
+  in detailed routing: the flow's constraints counted the mean scan_clk
+  arrival into the resets' maximum delay, and hold repair stalled at -64 ps
+  on the register domain's reset synchronizer, which sign-off's shift mode
+  would time; grades/850m/anc_core.func.sdc keeps only the resets' hold
+  budget there, and the second run was in its flow when the session ended.
 - Release 1.2 (the 1.0 GHz grade of release 1.1: same function, ID, pins
   and outline, clk 1.0 ns, seven cycles an iteration) is built with
   `make GRADE=1g` from grades/1g, beside releases 1.0 and 1.1, whose flow

@@ -50,7 +50,8 @@ top with 29, its lock compared. Every figure below comes from that run;
 | release | `signoff run --release` at both levels | partition: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 30 checks; lock and record compared at both | p8 (fd351df), t8 (9590a8c) | met, release 1.0 |
 | release 1.1 (ECO on t8) | SIGNOFF PASS on `signoff/anc_core_eco.toml` with frozen, equiv and rtl; the ECO's goals, set before its first run | run e17: SIGNOFF PASS, 30 checks passed (`--record`), and SIGNOFF PASS with `--release`; 108 cells added, none removed or moved, 272 nets rerouted (at most 396); setup +144.75 ps, hold +0.814 ps (FF, stream crossing) in the worst mode; views sha256 05526347...0c9d from two equal builds. The views first issued for 1.1 (e7, c3cb1606...61f4) are superseded (runs/013) | e17 (b6567a5), `--release` at 062feba; release commit 2c3c31f | met, release 1.1 |
 | release 1.2 partition (1.0 GHz grade) | clk 1.0 ns at SS with OCV; 7.0 ns an iteration; IR at most 0.3%; `--record` and `--release` SIGNOFF PASS | run g2: `--record` SIGNOFF PASS, 28 checks, and `--release` SIGNOFF PASS, 29 checks; setup +16.6 ps (func, SS), hold +4.3 ps (FF), met in every mode and corner; 7 cycles of 1.0 ns; IR 0.244%; 65.8 mW at the workload (1.0: 60.3 mW); 66,160 cells final (1.0: 62,291), utilization 52.9%, hold cells 3.21% | g2 (e397fd0), `--record` at 80da752 and `--release` at 8d945d1 | met |
-| release 1.2 top (1.0 GHz grade) | as the partition, and LEF and pin table equal to release 1.0's | run g6: `--record` SIGNOFF FAIL, 29 checks passed (DRC, LVS, timing in every mode and corner: setup +8.2 ps at SS after 4 SLVT swaps, hold +5.2 ps at FF; IR 1.911%; 278.6 mW at the workload against 254.5 mW), failed: rebuilt, as its pins differ from 1.0's in 229 places; run g7, with 1.0's pins kept, was still in its flow at the session's end, so the top is not signed off | g6 (8dc09d2 to 62530ce), g7 (62530ce), runs/016 | open |
+| release 1.2 top (1.0 GHz grade) | as the partition, and LEF and pin table equal to release 1.0's | run g6: `--record` SIGNOFF FAIL, 29 checks passed (DRC, LVS, timing in every mode and corner: setup +8.2 ps at SS after 4 SLVT swaps, hold +5.2 ps at FF; IR 1.911%; 278.6 mW at the workload against 254.5 mW), failed: rebuilt, as its pins differ from 1.0's in 229 places; run g7, with 1.0's pins kept, was not finished; run g8 (1.0's pins, memory write mend) routed with 0 violations and its VT-only ECO stopped at setup +37.4 ps, hold -2.9 ps, so the top is not signed off | g6 (8dc09d2 to 62530ce), g7 (62530ce), g8 (4871a1f), runs/016 | open |
+| release 1.3 top (850 MHz, memory write mend) | SIGNOFF PASS on `signoff/anc_core_850m.toml`, LEF and pin table equal to release 1.0's | function checks pass (bench 13 of 13 with `+test=memory_write`, coverage 100%, mutants 30 of 30 and 19 of 20); run t13a stopped in routing (hold -64 ps at the tree stage on the register reset synchronizer); run t13b not finished | t13a (4871a1f), t13b (65b392c), runs/017 | open |
 
 ## Using the repository
 

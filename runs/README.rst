@@ -576,3 +576,27 @@ release 1.1 are not flow runs and have no row; runs/014 records them.
      - -
      - -
      - -
+   * - g8
+     - 4871a1f
+     - top (1.0 GHz)
+     - ECO (VT only)
+     - +37.4
+     - -
+     - -2.9
+     - none
+     - 0 router violations
+     - -
+     - -
+     - -
+   * - t13a
+     - 4871a1f
+     - top (850 MHz, release 1.3)
+     - clock tree
+     - +2.0
+     - -
+     - -61.9
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -76,6 +76,77 @@ for {set round 0} {$round < 10} {incr round} {
   }
 }
 
+# HOLD SWAPS
+# The data cells on the worst hold path to each endpoint under the margin, flops and clock gates
+# left out, take their next slower twin one at a time, from the endpoint back, until the endpoint
+# reaches the hold margin. A swap stays only if the endpoint's hold slack rises and the worst
+# setup slack stays at or above the setup margin (or where it was, if that is lower).
+set slower {SL L L R}
+proc hold_paths {margin} {
+  sta::redirect_string_begin
+  report_checks -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max $margin \
+    -format full
+  set text [sta::redirect_string_end]
+  set paths {}
+  set data 0
+  set number {-?[0-9.]+}
+  foreach line [split $text "\n"] {
+    # The data path runs from the Endpoint line to the data arrival time
+    if {[regexp {^Endpoint:} $line]} {
+      set cells {}
+      set data 1
+    } elseif {$data && [regexp {data arrival time} $line]} {
+      set data 0
+      lappend paths [list $end $cells]
+    } elseif {$data && [regexp "^\\s*$number\\s+$number\\s+\[v^\]\\s+((\\S+)/\\w+)\\s+\\(\\S+\\)\$" \
+        $line -> end cell]} {
+      lappend cells $cell
+    } elseif {$data} {
+      regexp "^\\s*$number\\s+$number\\s+\[v^\]\\s+(\\S+)\\s+\\(out\\)\$" $line -> end
+    }
+  }
+  return $paths
+}
+set hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+set before_hold [sta::worst_slack_cmd min]
+set setup_floor [expr {min($margin * 1e-12, [sta::worst_slack_cmd max])}]
+foreach path [hold_paths $hold_margin] {
+  lassign $path end names
+  set end_pin [get_pins -quiet $end]
+  if {$end_pin eq ""} {
+    set end_pin [get_ports -quiet $end]
+  }
+  if {$end_pin eq ""} {
+    utl::error FLW 982 "The hold ECO found no pin or port $end."
+  }
+  foreach name [lreverse $names] {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt]
+        || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $base]} {
+      continue
+    }
+    set lib_cell [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_[dict get $slower $vt]] 0]
+    if {$lib_cell eq ""} {
+      continue
+    }
+    set old_slack [get_property $end_pin slack_min]
+    set old_cell [lindex [get_lib_cells */$master] 0]
+    replace_cell $cell $lib_cell
+    if {[get_property $end_pin slack_min] <= $old_slack
+        || [sta::worst_slack_cmd max] < $setup_floor} {
+      replace_cell $cell $old_cell
+      continue
+    }
+    lappend swapped "$name $master [get_property $lib_cell name]"
+    puts "ECO hold swap on $end: $name to [get_property $lib_cell name], [state]"
+    if {[get_property $end_pin slack_min] >= $hold_margin} {
+      break
+    }
+  }
+}
+puts [format "ECO hold: %.1f ps before, %s" [sta::time_sta_ui $before_hold] [state]]
+
 foreach line $swapped {
   puts "ECO swap: $line"
 }

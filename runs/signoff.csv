@@ -15,6 +15,23 @@ anc_core,setup_slack_ns,0.143367
 anc_core,synth_cells,15888
 anc_core,timed_endpoints,22508
 anc_core,wire_length_um,387093
+anc_core_1g,bench_anneal_end_ns,18182
+anc_core_1g,bench_anneal_start_ns,10901
+anc_core_1g,bench_iteration_cycles,7
+anc_core_1g,cell_area_um2,3083.06
+anc_core_1g,core_area_um2,175247
+anc_core_1g,die_area_um2,175247
+anc_core_1g,excepted_endpoints,208
+anc_core_1g,exceptions,13
+anc_core_1g,hold_slack_ns,0.004722
+anc_core_1g,iteration_ns,7
+anc_core_1g,max_delays_ns,1
+anc_core_1g,period_ns,1
+anc_core_1g,power_mw,278.553
+anc_core_1g,setup_slack_ns,0.037419
+anc_core_1g,synth_cells,16191
+anc_core_1g,timed_endpoints,22652
+anc_core_1g,wire_length_um,381391
 anc_core_eco,bench_anneal_end_ns,21052
 anc_core_eco,bench_anneal_start_ns,12491
 anc_core_eco,bench_iteration_cycles,7

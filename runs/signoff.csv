@@ -32,6 +32,22 @@ anc_core_1g,setup_slack_ns,0.037419
 anc_core_1g,synth_cells,16191
 anc_core_1g,timed_endpoints,22652
 anc_core_1g,wire_length_um,381391
+anc_core_850m,bench_anneal_end_ns,21052
+anc_core_850m,bench_anneal_start_ns,12491
+anc_core_850m,bench_iteration_cycles,7
+anc_core_850m,cell_area_um2,3026.6
+anc_core_850m,core_area_um2,175247
+anc_core_850m,die_area_um2,175247
+anc_core_850m,excepted_endpoints,200
+anc_core_850m,exceptions,13
+anc_core_850m,hold_slack_ns,0.007397
+anc_core_850m,max_delays_ns,1.176
+anc_core_850m,period_ns,1.176
+anc_core_850m,power_mw,254.576
+anc_core_850m,setup_slack_ns,0.009915
+anc_core_850m,synth_cells,16168
+anc_core_850m,timed_endpoints,22652
+anc_core_850m,wire_length_um,390075
 anc_core_eco,bench_anneal_end_ns,21052
 anc_core_eco,bench_anneal_start_ns,12491
 anc_core_eco,bench_iteration_cycles,7

@@ -405,5 +405,39 @@ against the ECO's bound of 396 and was never signed off. On e17:
   the same from two builds (``build/handoff/anc_core_eco`` and
   ``build/handoff/anc_core_eco_again``, three threads each).
 
-The other figures of this document are 1.0's; release 1.1's sign-off and
-own-check figures are in runs/013.
+Release 1.3
+-----------
+
+Release 1.3's views come from its signed-off top (run t13b, runs/017) and
+p8's final partition, by ``make handoff-850m``, into
+``build/handoff/anc_core_850m``:
+
+- LEF and pin table: equal to designs/release-1.0's, as sign-off's rebuilt
+  check also reads.
+- Every SDC file times all 432 ports as its source within 0.05 ps on the
+  layout (func at SS: setup 9.9 ps, hold 36.2 ps; at FF: hold 7.4 ps).
+- Two copies on the chain at a 550 um pitch: setup +561.6 ps at SS, hold
+  +151.1 ps at FF.
+- ``manifest.sha256``: sha256 e81f554238ac8a396e868c0fdc5dcaa6dc2148b00b784b374d14dd1d7905d4e5,
+  the same from two builds (``build/handoff/anc_core_850m`` and
+  ``build/handoff/anc_core_850m_again``, three threads each).
+
+Release 1.2
+-----------
+
+The 1.0 GHz grade's views come from run g8 and the partition g2
+(runs/015, runs/016), by ``make handoff-1g``, into
+``build/handoff/anc_core_1g``:
+
+- LEF and pin table: equal to designs/release-1.0's.
+- Every SDC file times all 432 ports as its source within 0.05 ps on the
+  layout (func at SS: setup 37.4 ps; at FF: hold 5.1 ps).
+- Two copies on the chain at a 550 um pitch: setup +365.0 ps at SS (1.0 ns),
+  hold +184.3 ps at FF.
+- ``manifest.sha256``: sha256 41688c54acb85052357bb36a7cce76628fa4a79e4554906fc0e61e6c89185df4,
+  the same from two builds (``build/handoff/anc_core_1g`` and
+  ``build/handoff/anc_core_1g_again``, three threads each).
+
+The other figures of this document are 1.0's; the sign-off and own-check
+figures of releases 1.1, 1.2 and 1.3 are in runs/013, runs/016 and
+runs/017.

@@ -118,7 +118,7 @@ hold, FF               +0.8 ps         +5.2 ps
 setup, shift SS        -               +473.8 ps
 IR                     1.749%          1.911%
 power at the workload  254.5 mW        278.6 mW
-  SRAMs and partitions -               271.9 mW
+  SRAMs, partitions     -               271.9 mW
   clock                -               2.2 mW
   sequential           -               1.9 mW
   combinational        -               2.5 mW
@@ -128,6 +128,73 @@ placed cells           20,329          21,199
 
 The worst hold path at FF runs from the stream's first stage into a
 partition (u_stream/stage1[0] to u_part2), +5.2 ps; t8's was the stream
-crossing from stage 1 to stage 2, +0.8 ps. Run g7, with release 1.0's pins kept, routed with no violation (no setup
+crossing from stage 1 to stage 2, +0.8 ps.
+
+Run g7, with release 1.0's pins kept, routed with no violation (no setup
 violation after its tree's and global route's repairs); its finishing stage
 (fill, the VT ECO, final report and GDS) and its sign-off were not run.
+
+Run g8
+------
+
+g8 is g7's flow on the sources with the memory write mend
+(eco/memory_write.patch), from synthesis at 4871a1f. Global route: setup
++3.8 ps, hold +15 ps after 420 hold buffers; the detailed route ended with
+0 violations. The VT-only ECO read setup -15.3 ps and hold -2.9 ps on the
+extracted database, swapped 6 cells to SLVT (setup +37.4 ps) and stopped
+(FLW-0981) on the hold miss, which was there before the swaps: the stream
+crossing from stage 1 to stage 2 at FF.
+
+flow/scripts/top_eco_vt.tcl (7fc1fe1) now goes on to hold: the data cells
+on the worst hold path to each endpoint under 5 ps take their next slower
+twin (LVT to RVT here), from the endpoint back, and a swap stays only if
+the endpoint's hold rises and the worst setup stays at 10 ps or more. The
+final stage was run again from g8's routed database: 61 hold swaps, 55 of
+them stream hold delay cells (HB4xp67), setup +37.4 ps, hold +2.0 ps in
+the flow's reading; 67 swaps in all, made by partition_eco_apply.tcl.
+
+Sign-off of g8: the core's LEF and pin table written from it
+(``make GRADE=1g handoff-physical``) equal release 1.0's. The first
+``--record`` run ended SIGNOFF FAIL only because signoff/pending still held
+the rebuilt row, which now passes; with the row removed, ``--record``
+SIGNOFF PASS, 30 checks (frozen, antenna, faults and record not
+applicable):
+
+=====================  ==============  ==============
+figure                 g6              g8
+=====================  ==============  ==============
+setup, func SS         +8.2 ps         +37.4 ps
+hold, func FF          +5.2 ps         +5.1 ps
+hold, worst            +5.2 ps         +4.7 ps
+IR (VSS)               1.911%          1.911%
+power at the workload  278.6 mW        278.6 mW
+rebuilt                fail            pass
+=====================  ==============  ==============
+
+The worst setup path runs inside the forced scan (u_forced_scan/word[0] to
+pending[3]); the worst hold at FF is the stream crossing, u_stream/stage1[80]
+to stage2[80]. ``signoff run signoff/anc_core_1g.toml --release`` on the
+same databases: SIGNOFF PASS, 31 checks, lock and record compared.
+
+Own checks on g8 (``make -k GRADE=1g partition-check top-check scan-checks
+xcheck-netlist report report-anneal-ir-partition``): floorplan 7 of 7
+(partition) and 11 of 11 (top), routing layers, scan chains, XCHECK
+(four-state reset, ID 0x414E4302), scan balance and shift on both
+netlists, utilization 52.9%, SLVT 6.3% / 13.1% / 6.9% (partition, top,
+core), hold cells 3.21% and 5.48%, insertion delay 324.8 ps, stream
+register spread 12.1 ps, branch offset 285.5 ps (limit 300), shift IR
+0.126% (partition) and 1.422% (top) at 1.25 x, the partition's anneal IR
+on its tree database (0.221% and 0.233% at 1.0 x), and flat timing at SS
+and TT in every mode pass. Flat timing at FF fails hold in
+func, shift and capture mode by 5.7 ps, on one path inside u_part2: the scan
+path into g_group[1].u_lanes.g_pair[3].u_pair.even_field[14] (SI), which
+reads +0.04 ps in u_part0; in the partition alone no hold path reads
+under g2's +4.3 ps, so the path lost at least 10 ps to the top's clock
+into u_part2, more than the partition's margin. Mending it is a
+change to the partition (a hold swap there), its views and its sign-off,
+then the top's sign-off again; it was not done.
+
+.. image:: anc_core_1g_final.png
+
+runs/anc_core_1g_final.png is g8's final database drawn by
+flow/scripts/core_picture.py, with the colours of runs/017's picture.

@@ -44,5 +44,94 @@ Run t13b (65b392c)
 ------------------
 
 grades/850m/anc_core.func.sdc sets only the resets' hold budget in the flow
-branch, as the 1.0 GHz grade does. The run started from synthesis and was
-stopped by the session's end; no figure of it is recorded.
+branch, as the 1.0 GHz grade does. The run started from synthesis; the
+session ended in its detailed route, with its databases to global route
+saved, and the next session ran it on from the route stage (the content
+stamps of every earlier stage unchanged, ``make GRADE=850m top-final``).
+
+- Tree stage: hold repair reached its 15 ps margin (1,050 hold buffers);
+  the reset synchronizer's path no longer limits it.
+- Global route: 40 setup endpoints at first, worst -54.5 ps, repaired to
+  +4.0 ps; 133 hold buffers, hold +15 ps; no overflow.
+- Detailed route: 0 violations, 47.7 minutes at 12 threads, 16.5 GB peak.
+- The flow's routed-top ECO (flow/scripts/top_eco.tcl) read setup +9.3 ps
+  and hold -10.9 ps on the extracted database. It put 2 buffers on one net
+  over the slew limit and 2 hold buffers at u_part2/scan_in[0] (1 cell
+  resized), 4 cells and 7 nets in all. Its detailed route went over the
+  whole die again: 473, 387, 387, 14 and 0 violations in five passes.
+
+Sign-off of t13b
+----------------
+
+The core's LEF and pin table written from t13b (``make GRADE=850m
+handoff-physical``) equal designs/release-1.0's, and sign-off's rebuilt
+check finds the same. ``signoff run signoff/anc_core_850m.toml --record``
+(``make GRADE=850m signoff-core``): SIGNOFF PASS, 30 checks (frozen,
+antenna, faults and record not applicable).
+
+=====================  ================  ================
+figure                 t8 (release 1.0)  t13b
+=====================  ================  ================
+setup, func SS         +143.4 ps         +9.9 ps
+hold, FF               +0.8 ps           +7.4 ps
+IR (VSS)               1.749%            1.749%
+power at the workload  254.5 mW          254.6 mW
+cell area (top)        2,981.9 um2       3,026.6 um2
+wire length            387,093 um        390,080 um
+iteration              7 x 1.176 ns      7 x 1.176 ns
+=====================  ================  ================
+
+The worst setup path at SS runs from the register crossing into the forced
+scan (u_register_crossing/access_address[1] to
+u_forced_scan/pending[21]), the path that global route's repair left last.
+The worst hold, at FF in every mode, is the stream's first stage into a
+partition's scan input (u_stream/stage1[0] to u_part2/scan_in[0]), where
+the ECO put its hold buffers. The setup figure is release 1.0's less
+134 ps: t8's flow repaired its paths further than this run's, whose repair
+stops at zero margin; no run was made to recover it.
+
+``signoff run signoff/anc_core_850m.toml --release`` on the same
+databases: SIGNOFF PASS, 31 checks, lock and record compared.
+
+Own checks on t13b
+------------------
+
+``make -k GRADE=850m top-check scan-checks xcheck-netlist report`` on t13b
+and p8's final databases:
+
+- pass: top floorplan 11 of 11, XCHECK (four-state reset, ID 0x414E4302 on
+  the patched netlist), scan balance and shift of all 32 chains on both
+  netlists, utilization 51.8%, SLVT 1.3% / 13.5% / 2.3% (partition, top,
+  core), hold cells 3.15% and 5.28%, insertion delay 301.4 ps, stream
+  register spread 1.8 ps, branch offset 271.1 ps (limit 300), shift IR of
+  the partition 0.144% and of the top 1.408% at 1.25 x, and flat timing at SS and TT in every
+  mode (setup +9.9 ps, hold +20.0 ps at SS).
+- fail: flat hold at FF. In func mode, -7.0 ps on one path inside u_part2,
+  the scan path into g_group[0].u_lanes.g_pair[6].u_pair.even_field[0]
+  (SI), which reads +1.5 ps in u_part0. In shift and capture mode,
+  -16.8 ps (total -1,623 ps) on the stream_out_data outputs, where
+  sign-off's port check reads +15.0 ps on the same path
+  (u_stream/stage4[46] to stream_out_data[46]); the cause of the 32 ps
+  between the two readings was not traced. Release 1.0's top (t8) read
+  +0.8 ps here. No mend was made; signoff/pending lists the miss.
+
+Shift IR of the top: 1.408% (VDD) and 1.289% (VSS) at 1.25 x shift power
+(189.4 mW for the core), limit 2.625%; with the partition's 0.144%, 1.55%
+in all.
+
+Views
+-----
+
+``make handoff-850m`` and ``make GRADE=850m handoff
+HANDOFF_OUT=build/handoff/anc_core_850m_again``: HANDOFF PASS, 22 files,
+one manifest (sha256 e81f5542...d4e5) from both, every bad input of
+``make handoff-fail`` failing; the figures are in doc/handoff.rst, section
+Release 1.3.
+
+.. image:: anc_core_850m_final.png
+
+runs/anc_core_850m_final.png is t13b's final database drawn by
+flow/scripts/core_picture.py: partition cells in blue, top cells in green,
+the partitions' SRAMs in orange, the spine's in violet, and the clk tree
+from its port through buffers, the mux and the gates (not into the
+partitions) in red.

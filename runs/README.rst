@@ -600,3 +600,40 @@ release 1.1 are not flow runs and have no row; runs/014 records them.
      - -
      - -
      - -
+   * - g8 final
+     - 7fc1fe1 (from g8's routed database)
+     - top (1.0 GHz)
+     - final, sign-off
+     - +37.4
+     - -
+     - +4.7
+     - none
+     - 0 (sign-off DRC pass)
+     - -
+     - 3,083.1
+     - -
+   * - t13b
+     - 65b392c
+     - top (850 MHz, release 1.3)
+     - global route
+     - +4.0
+     - -
+     - +15.0
+     - none
+     - -
+     - -
+     - -
+     - -
+   * - t13b final
+     - 65b392c (route and final at 76b1dd1)
+     - top (850 MHz, release 1.3)
+     - final, sign-off
+     - +9.9
+     - -
+     - +7.4
+     - none
+     - 0 (sign-off DRC pass)
+     - -
+     - 3,026.6
+     - -
+

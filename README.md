@@ -50,8 +50,8 @@ top with 29, its lock compared. Every figure below comes from that run;
 | release | `signoff run --release` at both levels | partition: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 30 checks; lock and record compared at both | p8 (fd351df), t8 (9590a8c) | met, release 1.0 |
 | release 1.1 (ECO on t8) | SIGNOFF PASS on `signoff/anc_core_eco.toml` with frozen, equiv and rtl; the ECO's goals, set before its first run | run e17: SIGNOFF PASS, 30 checks passed (`--record`), and SIGNOFF PASS with `--release`; 108 cells added, none removed or moved, 272 nets rerouted (at most 396); setup +144.75 ps, hold +0.814 ps (FF, stream crossing) in the worst mode; views sha256 05526347...0c9d from two equal builds. The views first issued for 1.1 (e7, c3cb1606...61f4) are superseded (runs/013) | e17 (b6567a5), `--release` at 062feba; release commit 2c3c31f | met, release 1.1 |
 | release 1.2 partition (1.0 GHz grade) | clk 1.0 ns at SS with OCV; 7.0 ns an iteration; IR at most 0.3%; `--record` and `--release` SIGNOFF PASS | run g2: `--record` SIGNOFF PASS, 28 checks, and `--release` SIGNOFF PASS, 29 checks; setup +16.6 ps (func, SS), hold +4.3 ps (FF), met in every mode and corner; 7 cycles of 1.0 ns; IR 0.244%; 65.8 mW at the workload (1.0: 60.3 mW); 66,160 cells final (1.0: 62,291), utilization 52.9%, hold cells 3.21% | g2 (e397fd0), `--record` at 80da752 and `--release` at 8d945d1 | met |
-| release 1.2 top (1.0 GHz grade) | as the partition, and LEF and pin table equal to release 1.0's | run g6: `--record` SIGNOFF FAIL, 29 checks passed (DRC, LVS, timing in every mode and corner: setup +8.2 ps at SS after 4 SLVT swaps, hold +5.2 ps at FF; IR 1.911%; 278.6 mW at the workload against 254.5 mW), failed: rebuilt, as its pins differ from 1.0's in 229 places; run g7, with 1.0's pins kept, was not finished; run g8 (1.0's pins, memory write mend) routed with 0 violations and its VT-only ECO stopped at setup +37.4 ps, hold -2.9 ps, so the top is not signed off | g6 (8dc09d2 to 62530ce), g7 (62530ce), g8 (4871a1f), runs/016 | open |
-| release 1.3 top (850 MHz, memory write mend) | SIGNOFF PASS on `signoff/anc_core_850m.toml`, LEF and pin table equal to release 1.0's | function checks pass (bench 13 of 13 with `+test=memory_write`, coverage 100%, mutants 30 of 30 and 19 of 20); run t13a stopped in routing (hold -64 ps at the tree stage on the register reset synchronizer); run t13b not finished | t13a (4871a1f), t13b (65b392c), runs/017 | open |
+| release 1.2 top (1.0 GHz grade) | as the partition, and LEF and pin table equal to release 1.0's | run g8 (1.0's pins kept, memory write mend): `--record` SIGNOFF PASS, 30 checks, LEF and pin table equal to 1.0's; setup +37.4 ps at SS after 6 SLVT swaps, hold +4.7 ps (61 slower-twin hold swaps), met in every mode and corner; IR 1.911%; 278.6 mW at the workload; `--release` SIGNOFF PASS, 31 checks; views sha256 41688c54...85df4 from two equal builds. Own checks: flat timing misses hold at FF by 5.7 ps in every mode, on one scan path inside u_part2 (runs/016). Runs g6 (pins differ from 1.0's in 229 places) and g7 (not finished) are superseded | g8 (4871a1f, final stage at 7fc1fe1), `--record` on c0fcff3's tree, `--release` at d9c7ee1, runs/016 | signed off; open: flat hold at FF |
+| release 1.3 top (850 MHz, memory write mend) | SIGNOFF PASS on `signoff/anc_core_850m.toml`, LEF and pin table equal to release 1.0's | run t13b: `--record` SIGNOFF PASS, 30 checks; LEF and pin table equal to release 1.0's; setup +9.9 ps at SS, hold +7.4 ps at FF, met in every mode and corner; IR 1.749%; 254.6 mW at the workload; function checks pass (bench 13 of 13 with `+test=memory_write`, coverage 100%, mutants 30 of 30 and 19 of 20); `--release` SIGNOFF PASS, 31 checks; views sha256 e81f5542...d4e5 from two equal builds. Own checks: flat timing misses hold at FF, by 7.0 ps in func on one scan path inside u_part2 and by 16.8 ps in shift and capture on the stream_out_data outputs, which sign-off's port check reads at +15.0 ps (runs/017) | t13b (65b392c, route and final at 76b1dd1), `--record` on c0fcff3's tree, `--release` at a60ce37, runs/017 | signed off, release 1.3; open: flat hold at FF |
 
 ## Using the repository
 
@@ -89,8 +89,10 @@ chains, utilization, SLVT and hold-cell shares, insertion delay and port
 register spread, flat timing in every mode at SS, TT and FF, and shift IR
 at both levels (runs/011). `signoff run --release` passes at both levels on
 the same databases. Release 1.0 is commit 9319ce9. Release 1.1 (below) is
-commit 2c3c31f, signed off on run e17. Release 1.2, the 1.0 GHz grade, is
-not signed off: its partition is (run g2), its top is not yet (below).
+commit 2c3c31f, signed off on run e17. Release 1.2, the 1.0 GHz grade
+(runs g2 and g8), and release 1.3, the memory write mend at 850 MHz (run
+t13b), are signed off at both runs; each has one own check open, flat hold
+at FF (below).
 
 - Release 1.0 is commit 9319ce9. It is built by `make signoff` from a
   clean checkout of that commit (or of any later one, since the flow
@@ -177,20 +179,21 @@ not signed off: its partition is (run g2), its top is not yet (below).
   doc/integration.rst.
 - Release 1.3 (release 1.1's function with the bias and schedule macros
   given their own write data, so that a register-port commit to one of them
-  during a frame that writes the other stores STAGE0) is not built yet. Its
-  sources are the patched copy (eco/memory_write.patch and its bench run
-  `+test=memory_write`, which fails on the unmended copy and passes on the
-  mended one, runs/017 to come); `signoff run signoff/anc_core_850m.toml
-  --only lock,design,bench,coverage,mutants` passes on them. The partition
-  p8 was rebuilt with the same flow figures and signed off again (SIGNOFF
-  PASS, 29 checks, no `--record`). The first top run at 850 MHz was stopped
-  in detailed routing: the flow's constraints counted the mean scan_clk
-  arrival into the resets' maximum delay, and hold repair stalled at -64 ps
-  on the register domain's reset synchronizer, which sign-off's shift mode
-  would time; grades/850m/anc_core.func.sdc keeps only the resets' hold
-  budget there, and the second run was in its flow when the session ended.
-- Release 1.2 (the 1.0 GHz grade of release 1.1: same function, ID, pins
-  and outline, clk 1.0 ns, seven cycles an iteration) is built with
+  during a frame that writes the other stores STAGE0) is run t13b, built by
+  `make signoff-850m` from grades/850m with release 1.0's partition p8,
+  outline and pins (runs/017). Its sources are the patched copy
+  (eco/memory_write.patch, and its bench run `+test=memory_write`, which
+  fails on the unmended copy and passes on the mended one). `signoff run
+  signoff/anc_core_850m.toml` ends SIGNOFF PASS with `--record` (30 checks)
+  and `--release` (31): setup +9.9 ps at SS, hold +7.4 ps at FF, IR
+  1.749%, 254.6 mW at the workload, LEF and pin table equal to release
+  1.0's. Its views, by `make handoff-850m`, gave one manifest (sha256
+  e81f5542...d4e5) from two builds. Every own check passes but flat
+  timing at FF, which misses hold by 7.0 ps inside u_part2 (func) and by
+  16.8 ps on the stream outputs (shift, capture); signoff/pending lists it.
+- Release 1.2 (the 1.0 GHz grade: release 1.1's function with release
+  1.3's memory write mend, the same ID, pins and outline, clk 1.0 ns,
+  seven cycles an iteration) is built with
   `make GRADE=1g` from grades/1g, beside releases 1.0 and 1.1, whose flow
   inputs are unchanged. The partition needed one RTL change, per-lane-group
   copies of five control registers in a kept module (g1 to g2, runs/015),
@@ -198,18 +201,21 @@ not signed off: its partition is (run g2), its top is not yet (below).
   `signoff/anc_partition_1g.toml` (run g2). Its drop with the 1.0 GHz
   workload read 0.221% and 0.233% on its clock tree (the project's own
   estimate), so the grid stayed as released, and sign-off reads 0.244% on
-  the routed partition. The top (runs/016) routed with two paths short,
-  mended by threshold-voltage swaps only (g6: +8.2 ps), and its stream
-  branch offset reads 287.8 ps routed (limit 300). g6's pins were placed by
-  the pin placer, not as release 1.0's, so its LEF and pin table differ;
-  g7 keeps 1.0's pins and was in its flow when this was written. Open for
-  1.2: the top's sign-off (both runs), the own checks on the grade's final
-  databases, the grade's views built twice, and the power split against
-  1.0's 254.5 mW.
+  the routed partition. The top is run g8 (runs/016): release 1.0's pins
+  kept, the memory write mend, a routed ECO of threshold-voltage swaps
+  only (6 to SLVT for setup, 61 to a slower twin for hold). `signoff run
+  signoff/anc_core_1g.toml` ends SIGNOFF PASS with `--record` (30 checks)
+  and `--release` (31): setup +37.4 ps at SS, hold +4.7 ps, IR 1.911%,
+  278.6 mW at the workload against 1.0's 254.5 mW, LEF and pin table equal
+  to release 1.0's; its views gave one manifest (sha256 41688c54...85df4)
+  from two builds. Every own check passes on g2 and g8 but flat timing at
+  FF, which misses hold by 5.7 ps on one path inside u_part2;
+  signoff/pending lists it.
 - CI: one parallel make, which also runs release 1.1's bench, coverage
   and mutants on the patched copy. From a clean clone with an empty HOME,
-  `.ci/run` passed at 093b608 in 498 s (8.3 minutes) on this machine (later
-  commits change only documents); the partition's synthesis and placement are the critical path.
+  `.ci/run` passed at a60ce37 in 697 s (11.6 minutes) on this machine, beside
+  two view builds and the own checks (later commits change only documents
+  and run records); the partition's synthesis and placement are the critical path.
 - Mutants: directed tests put dE on, one above and one below the threshold
   in every lane (`tests/cases/boundary_*`, run by `test=forced`), read every
   SRAM wrapper's scan bypass register through the register port in capture

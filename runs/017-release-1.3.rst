@@ -111,9 +111,18 @@ and p8's final databases:
   (SI), which reads +1.5 ps in u_part0. In shift and capture mode,
   -16.8 ps (total -1,623 ps) on the stream_out_data outputs, where
   sign-off's port check reads +15.0 ps on the same path
-  (u_stream/stage4[46] to stream_out_data[46]); the cause of the 32 ps
-  between the two readings was not traced. Release 1.0's top (t8) read
-  +0.8 ps here. No mend was made; signoff/pending lists the miss.
+  (u_stream/stage4[46] to stream_out_data[46]). In the flat session the
+  output's budget counts from the register nearest the mean scan_clk
+  arrival over every flat register, a flop inside u_part0
+  (g_group[7].u_lanes.even_accept[0], 371.7 ps at FF), while sign-off
+  times the partitions by their views. The choice also depends on the
+  order of reading: with the SDC read a second time after the SPEF (a
+  scratch copy of scripts/report/flat_timing.tcl, not kept), the
+  reference became a flop in u_part2 and the path read -8.9 ps. These
+  point to the flat check's port reference rather than to
+  the port timing that sign-off passes; the check was not changed.
+  Release 1.0's top (t8) read +0.8 ps here. No mend was made;
+  signoff/pending lists the miss.
 
 Shift IR of the top: 1.408% (VDD) and 1.289% (VSS) at 1.25 x shift power
 (189.4 mW for the core), limit 2.625%; with the partition's 0.144%, 1.55%

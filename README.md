@@ -215,7 +215,8 @@ at FF (below).
   signoff/pending lists it.
 - CI: one parallel make, which also runs release 1.1's bench, coverage
   and mutants on the patched copy. From a clean clone with an empty HOME,
-  `.ci/run` passed at a60ce37 in 697 s (11.6 minutes) on this machine, beside
+  `.ci/run` passed at 6dde7dc in 690 s (11.5 minutes) on this machine, and at
+  a60ce37 in 697 s beside
   two view builds and the own checks (later commits change only documents
   and run records); the partition's synthesis and placement are the critical path.
 - Mutants: directed tests put dE on, one above and one below the threshold

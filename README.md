@@ -248,3 +248,12 @@ at FF (below).
   check (caught only by the long run of runs/014, which covers bits 22 and
   23 as well), and the 2^24 wrap runs in RTL only in that long run
   (ITER_COUNT and BEST_ITER; FLIP_COUNT's wrap in the model only).
+  Releases 1.2 and 1.3 (signoff/pending): flat hold at FF misses on one
+  scan path inside u_part2 (1.2: -5.7 ps; 1.3: -7.0 ps), and, in 1.3's
+  shift and capture modes, on the stream outputs (-16.8 ps), where the
+  flat check counts the port budgets from a register inside a partition
+  while sign-off reads +15.0 ps; 1.3's setup is +9.9 ps against 1.0's
+  +143.4 ps, and why the two differ was not traced; ID reads 0x414E4302
+  in releases 1.1, 1.2 and 1.3 alike, so software cannot tell whether
+  the memory write mend is in; with `+test=memory_write` (about 12 s
+  alone) the bench's runs together exceed the 40 s of the guide above.

@@ -280,7 +280,8 @@ coupling frame goes to coupling address (first + i) mod 8192. Data word i of
 a bias or schedule frame carries one memory word in bits 31:0, for address
 (first + i) mod 256, and its other bits are ignored. A full bias or schedule
 memory is one frame of 256 data words, and the single-port 256x32 macros then
-take one write per cycle at the full stream rate. Target 3 frames are ignored.
+take one write per cycle at the full stream rate. Target 3 frames are ignored,
+during a run too: they never set STREAM_DROP.
 
 The core number comes out of reset not valid, matching no frame, broadcast
 included, until the CORE register is written. A frame that is in progress

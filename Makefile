@@ -128,8 +128,9 @@ include flow/report.mk
 
 # SIGN-OFF
 # Every level from its sources to GDS, the partition first, whose views the top reads; the
-# partition's sign-off runs beside the top's flow. Then the top's sign-off and the project's own
-# checks. Each sign-off run writes its figures to runs/signoff.csv. Hours long; not part of CI.
+# partition's sign-off runs beside the top's flow. Then the top's sign-off, the hand-off, whose SDC
+# files the flat timing check reads, and the project's own checks. Each sign-off run writes its
+# figures to runs/signoff.csv. Hours long; not part of CI.
 SIGNOFF_RECORD ?= --record
 SIGNOFF_PARTITION_JOBS := -j 4
 
@@ -139,8 +140,8 @@ signoff:
 	$(MAKE) partition-views
 	$(MAKE) -j2 signoff-partition top-final
 	$(MAKE) signoff-core
-	$(MAKE) partition-check top-check scan-checks xcheck-netlist report
 	$(MAKE) handoff handoff-fail
+	$(MAKE) partition-check top-check scan-checks xcheck-netlist report
 
 signoff-partition: $(PARTITION_STAMPS)/final.done
 	$(SIGNOFF) run $(SIGNOFF_PARTITION_JOBS) $(PARTITION_SIGNOFF) $(SIGNOFF_RECORD) \
@@ -152,7 +153,7 @@ signoff-core: $(TOP_STAMPS)/final.done
 # RELEASE 1.3
 # Release 1.0's partition from a clean checkout, its sign-off (which the top's levels check reads),
 # then the patched top at 850 MHz, its LEF and pin table, which its sign-off holds to release
-# 1.0's, its sign-off and the own checks
+# 1.0's, its sign-off, its views and the own checks
 .PHONY: signoff-850m handoff-850m
 signoff-850m:
 	$(MAKE) partition-final
@@ -160,6 +161,7 @@ signoff-850m:
 	$(MAKE) signoff-partition & partition=$$!; $(MAKE) GRADE=850m top-final && wait $$partition
 	$(MAKE) GRADE=850m handoff-physical
 	$(MAKE) GRADE=850m signoff-core
+	$(MAKE) handoff-850m
 	$(MAKE) GRADE=850m top-check scan-checks xcheck-netlist report
 
 handoff-850m:
@@ -167,7 +169,8 @@ handoff-850m:
 
 # 1.0 GHZ GRADE
 # Both levels of the grade from a clean checkout, as make signoff builds release 1.0. The core's
-# LEF and pin table are written before the top's sign-off, which holds them to release 1.0's.
+# LEF and pin table are written before the top's sign-off, which holds them to release 1.0's; the
+# views before the own checks, whose flat timing reads their SDC files.
 .PHONY: signoff-1g handoff-1g
 signoff-1g:
 	$(MAKE) GRADE=1g partition-final
@@ -175,6 +178,7 @@ signoff-1g:
 	$(MAKE) GRADE=1g -j2 signoff-partition top-final
 	$(MAKE) GRADE=1g handoff-physical
 	$(MAKE) GRADE=1g signoff-core
+	$(MAKE) handoff-1g
 	$(MAKE) GRADE=1g partition-check top-check scan-checks xcheck-netlist report report-anneal-ir-partition
 
 handoff-1g:

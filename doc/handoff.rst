@@ -209,7 +209,12 @@ level's layout, one corner at a time (``make signoff-partition``, ``make
 signoff-core``; both run in ``make signoff``). Flat timing across both
 levels comes from ``make report-flat``, which reads both final netlists,
 the top's SPEF and the partition's SPEF for each of its four copies, with
-the top's constraints of each mode, one mode and corner to an sta session.
+the hand-off SDC of each mode and corner, one mode and corner to an sta
+session. The hand-off SDC gives the core's mean clock arrival as a number,
+so the ports count from the core's own registers, as in sign-off. The
+figures below came from the check as it was before: it read the top's
+constraints, whose at_mean_arrival then took the mean over the partitions'
+registers too.
 
 =========  =======  ==========  ========  ========  ========  =======  =======  =======
 level      mode     source      setup SS  setup TT  setup FF  hold SS  hold TT  hold FF

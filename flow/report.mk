@@ -40,8 +40,10 @@ report-clock:
 		$(REPORT_OPENROAD) scripts/report/clock_latency.tcl
 
 # FLAT TIMING
-# Both levels' final netlists and SPEF, one corner to a session. Until a level has its final
-# netlist, one is written from its newest database and timed without parasitics.
+# Both levels' final netlists and SPEF, one corner to a session, with the hand-off SDC of the
+# mode and corner from HANDOFF_OUT, whose SPEF must be the same: make the hand-off first. Until a
+# level has its final netlist, one is written from its newest database and timed without
+# parasitics against the source constraints.
 REPORT_PARTITION_NETLIST ?= $(firstword $(wildcard $(PARTITION_RESULTS)/6_final.v) $(REPORT_WORK)/netlist/anc_partition.v)
 REPORT_TOP_NETLIST ?= $(firstword $(wildcard $(TOP_RESULTS)/6_final.v) $(REPORT_WORK)/netlist/anc_core.v)
 REPORT_PARTITION_SPEF ?= $(wildcard $(PARTITION_RESULTS)/6_final.spef)
@@ -53,12 +55,14 @@ $(REPORT_WORK)/netlist/anc_partition.v: $(REPORT_PARTITION_ODB)
 $(REPORT_WORK)/netlist/anc_core.v: $(REPORT_TOP_ODB)
 	NETLIST_ODB=$< NETLIST_FILE=$@ $(REPORT_OPENROAD) scripts/report/netlist.tcl
 
-# Arguments: corner, mode (func when empty). Every mode at every corner, one session each.
+# Arguments: corner, mode (func when empty), settings that replace the ones before them. Every
+# mode at every corner, one session each.
 REPORT_FLAT_MODES := func shift capture
 REPORT_FLAT_CORNERS := slow fast typ
 report_flat = TOP_NETLIST=$(REPORT_TOP_NETLIST) PARTITION_NETLIST=$(REPORT_PARTITION_NETLIST) \
 	$(if $(and $(REPORT_TOP_SPEF),$(REPORT_PARTITION_SPEF)),TOP_SPEF=$(REPORT_TOP_SPEF) PARTITION_SPEF=$(REPORT_PARTITION_SPEF)) \
 	FLAT_SDC=$(if $(filter-out func,$(or $(2),func)),constraints/anc_core.$(2).sdc,$(TOP_FUNC_SDC)) FLAT_MODE=$(or $(2),func) FLAT_CORNER=$(1) \
+	FLAT_HANDOFF=$(HANDOFF_OUT) $(3) \
 	$(REPORT_STA) scripts/report/flat_timing.tcl
 
 REPORT_FLAT_TARGETS := $(foreach mode,$(REPORT_FLAT_MODES),$(foreach corner,$(REPORT_FLAT_CORNERS),report-flat-$(mode)-$(corner)))
@@ -137,13 +141,45 @@ report-fail: $(SHIFT_IR_PARTITION_VCD)
 	! REPORT_ODB=$(REPORT_PARTITION_ODB) HOLD_LIMIT=0 $(REPORT_OPENROAD) scripts/report/hold_share.tcl
 	! REPORT_ODB=$(PARTITION_RESULTS)/3_place.odb REPORT_SDC=constraints/anc_partition.func.sdc \
 		PORT_GROUPS="loop {flip_* cand_*}" LATENCY_GROUP=loop $(REPORT_OPENROAD) scripts/report/clock_latency.tcl
-	! TOP_SPEF=$(REPORT_WORK)/missing.spef $(call report_flat,slow)
+	! $(call report_flat,slow,,TOP_SPEF=$(REPORT_WORK)/missing.spef)
 	mkdir -p $(SHIFT_IR_WORK)
 	cp tests/cases/shift_ir/idle.vcd $(SHIFT_IR_WORK)/idle.vcd
 	! $(shift_ir_partition) SHIFT_IR_VCD=$(SHIFT_IR_WORK)/idle.vcd SHIFT_IR_SCOPE=scan_shift_tb/partition/dut \
 		$(REPORT_OPENROAD) scripts/report/shift_ir.tcl
 	! $(shift_ir_partition) SHIFT_IR_LIMITS=tests/cases/shift_ir/tight.limits.toml SHIFT_IR_VCD=$(SHIFT_IR_PARTITION_VCD) \
 		SHIFT_IR_SCOPE=scan_shift_tb/partition/dut $(REPORT_OPENROAD) scripts/report/shift_ir.tcl
+
+# The flat check's hand-off inputs, with both final SPEF files: a missing hand-off, a func file under
+# the shift file's name, a fast file under the slow one's, and a hand-off whose top SPEF is not the
+# one timed (one comment line added)
+REPORT_FLAT_BAD := $(REPORT_WORK)/flat_bad
+.PHONY: report-fail-flat
+report-fail-flat:
+	test -s "$(REPORT_TOP_SPEF)" && test -s "$(REPORT_PARTITION_SPEF)"
+	rm -rf $(REPORT_FLAT_BAD)
+	mkdir -p $(REPORT_FLAT_BAD)/mode/sdc $(REPORT_FLAT_BAD)/layout
+	ln -s $(abspath $(HANDOFF_OUT)/spef) $(REPORT_FLAT_BAD)/mode/spef
+	cp $(HANDOFF_OUT)/sdc/anc_core_fast.func.sdc $(REPORT_FLAT_BAD)/mode/sdc/anc_core_fast.shift.sdc
+	cp $(HANDOFF_OUT)/sdc/anc_core_fast.shift.sdc $(REPORT_FLAT_BAD)/mode/sdc/anc_core_slow.shift.sdc
+	ln -s $(abspath $(HANDOFF_OUT)/sdc) $(REPORT_FLAT_BAD)/layout/sdc
+	mkdir -p $(REPORT_FLAT_BAD)/layout/spef
+	ln -s $(abspath $(HANDOFF_OUT)/spef/anc_partition.spef) $(REPORT_FLAT_BAD)/layout/spef/anc_partition.spef
+	{ cat $(HANDOFF_OUT)/spef/anc_core.spef && echo "// another layout"; } > $(REPORT_FLAT_BAD)/layout/spef/anc_core.spef
+	! $(call report_flat,fast,shift,FLAT_HANDOFF=$(REPORT_FLAT_BAD)/missing)
+	! $(call report_flat,fast,shift,FLAT_HANDOFF=$(REPORT_FLAT_BAD)/mode)
+	! $(call report_flat,slow,shift,FLAT_HANDOFF=$(REPORT_FLAT_BAD)/mode)
+	! $(call report_flat,fast,shift,FLAT_HANDOFF=$(REPORT_FLAT_BAD)/layout)
+
+# VIEW DERATES
+# Whether the partition's fast view changes with the constraints' OCV derates (see the script).
+# Needs the partition's final layout and the SPEF that make partition-views leaves.
+VIEW_DERATE_DIR := $(REPORT_WORK)/view_derate
+.PHONY: report-view-derate
+report-view-derate:
+	mkdir -p $(VIEW_DERATE_DIR)
+	$(PARTITION_ORFS) run RUN_SCRIPT=$(abspath scripts/report/view_derate.tcl) \
+		ABSTRACT_CORNER=fast ABSTRACT_KIT_CORNER=BC ABSTRACT_SDC=$(abspath $(PARTITION_ABSTRACT_SDC)) \
+		VIEW_DERATE_DIR=$(abspath $(VIEW_DERATE_DIR)) RUN_LOG_NAME_STEM=view_derate
 
 # ANNEAL IR BEFORE ROUTING
 # The partition's static drop with the anneal workload's activity on an unrouted database (a

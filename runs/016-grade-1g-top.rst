@@ -186,13 +186,23 @@ register spread 12.1 ps, branch offset 285.5 ps (limit 300), shift IR
 0.126% (partition) and 1.422% (top) at 1.25 x, the partition's anneal IR
 on its tree database (0.221% and 0.233% at 1.0 x), and flat timing at SS
 and TT in every mode pass. Flat timing at FF fails hold in
-func, shift and capture mode by 5.7 ps, on one path inside u_part2: the scan
-path into g_group[1].u_lanes.g_pair[3].u_pair.even_field[14] (SI), which
-reads +0.04 ps in u_part0; in the partition alone no hold path reads
-under g2's +4.3 ps, so the path lost at least 10 ps to the top's clock
-into u_part2, more than the partition's margin. Mending it is a
-change to the partition (a hold swap there), its views and its sign-off,
-then the top's sign-off again; it was not done.
+func, shift and capture mode by 5.7 ps, on the scan path into u_part2's
+g_group[1].u_lanes.g_pair[3].u_pair.even_field[14] (SI), which reads
++0.04 ps in u_part0.
+
+Flat timing was run again with the check that reads the hand-off SDC
+(runs/017, section Flat timing against the core's port reference): ``make
+-k -j4 GRADE=1g report-flat`` on g8 and g2 gives setup +16.6 / +206.1 /
++273.8 ps (func at SS, TT, FF; +538.1 / +723.0 / +807.3 ps in shift and
+capture) and hold +21.0 / +12.1 / -5.7 ps in every mode. The path under
+zero starts at the top's u_stream/stage1[0] and enters u_part2 at
+scan_in[0], as release 1.3's does; it is the partition's worst hold path
+from scan_in[0] in ``make GRADE=1g report-view-derate``, which reads it at
++15.7 ps with the derates and +40.9 ps without, while g2's fast view is
+the same file either way. The top's sign-off times that input from the
+view, without the partition's OCV, and its worst hold at FF (+4.7 ps) is
+on other paths. The mend is on the top's side of u_part2's scan_in[0], as
+for release 1.3; it was not made.
 
 .. image:: anc_core_1g_final.png
 

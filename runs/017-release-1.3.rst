@@ -106,23 +106,72 @@ and p8's final databases:
   register spread 1.8 ps, branch offset 271.1 ps (limit 300), shift IR of
   the partition 0.144% and of the top 1.408% at 1.25 x, and flat timing at SS and TT in every
   mode (setup +9.9 ps, hold +20.0 ps at SS).
-- fail: flat hold at FF. In func mode, -7.0 ps on one path inside u_part2,
-  the scan path into g_group[0].u_lanes.g_pair[6].u_pair.even_field[0]
-  (SI), which reads +1.5 ps in u_part0. In shift and capture mode,
-  -16.8 ps (total -1,623 ps) on the stream_out_data outputs, where
-  sign-off's port check reads +15.0 ps on the same path
-  (u_stream/stage4[46] to stream_out_data[46]). In the flat session the
-  output's budget counts from the register nearest the mean scan_clk
-  arrival over every flat register, a flop inside u_part0
-  (g_group[7].u_lanes.even_accept[0], 371.7 ps at FF), while sign-off
-  times the partitions by their views. The choice also depends on the
-  order of reading: with the SDC read a second time after the SPEF (a
-  scratch copy of scripts/report/flat_timing.tcl, not kept), the
-  reference became a flop in u_part2 and the path read -8.9 ps. These
-  point to the flat check's port reference rather than to
-  the port timing that sign-off passes; the check was not changed.
-  Release 1.0's top (t8) read +0.8 ps here. No mend was made;
-  signoff/pending lists the miss.
+- fail: flat hold at FF. In func mode, -7.0 ps on the scan path into
+  u_part2's g_group[0].u_lanes.g_pair[6].u_pair.even_field[0] (SI), which
+  reads +1.5 ps in u_part0. In shift and capture mode, -16.8 ps (total
+  -1,623 ps) on the stream_out_data outputs, where sign-off's port check
+  reads +15.0 ps on the same path (u_stream/stage4[46] to
+  stream_out_data[46]). That session counted the output's budget from the
+  register nearest the mean scan_clk arrival over every flat register, a
+  flop inside u_part0 (g_group[7].u_lanes.even_accept[0], 371.7 ps at FF).
+  Both misses are read again below.
+
+Flat timing against the core's port reference
+---------------------------------------------
+
+The specification counts each port budget from the mean clock arrival at
+the core's own registers. Sign-off's at_mean_arrival finds it on the top's
+layout, where the partitions are macros and stay out of the mean; in a flat
+session the same call takes the mean over every register, the partitions'
+flops too, and so timed the ports against another register. With both
+final SPEF files, scripts/report/flat_timing.tcl now reads the hand-off SDC
+of the mode and corner (build/handoff/anc_core_850m/sdc), which gives the
+core's mean arrival as a number measured as sign-off measures it, and it
+stops unless the hand-off's two SPEF files equal the ones it reads, but for
+their ``*DATE`` line. ``make report-fail-flat`` shows it failing on a missing
+hand-off, a func file under the shift file's name, a fast file under the
+slow one's and a hand-off whose top SPEF differs by one comment line.
+
+``make -k -j4 GRADE=850m report-flat`` on t13b and p8 with that check:
+
+====================  =========  =========  =========
+mode                  SS         TT         FF
+====================  =========  =========  =========
+func setup            +9.9       +287.1     +426.0
+func hold             +20.0      +10.9      -7.0
+shift setup           +323.9     +586.9     +735.5
+shift hold            +20.0      +10.9      -7.0
+capture setup         +323.9     +586.9     +735.5
+capture hold          +20.0      +10.9      -7.0
+====================  =========  =========  =========
+
+Slack in ps. The stream outputs no longer miss. The one path under zero, in
+every mode at FF, runs from the top's u_stream/stage1[0], the end of a
+top scan segment, through two hold cells (HB4xp67) into u_part2's
+scan_in[0] and six buffers inside the partition to even_field[0]'s SI. It
+is the path of sign-off's worst hold at FF in shift mode, where sign-off
+reads +7.4 ps: data arrival 355.6 ps at u_part2/scan_in[0], and a hold
+requirement of 160.6 ps from the partition's fast view, counted from
+u_part2/clk at 195.0 ps. Flat timing of the same path, counted from that
+pin's arrival in sign-off's report, needs about 175.0 ps: the partition's
+capture clock latency, 246.8 ps with the 5% late derate, less its data
+delay, 69.0 ps with the 5% early derate, plus the flop's -2.8 ps. Without
+the derates the same sum is 159.6 ps. The two slacks differ by 14.4 ps,
+the partition's own OCV on this path.
+
+``make report-view-derate`` shows why. It writes p8's fast view twice from
+the final layout, as flow/scripts/partition_abstract.tcl does, with the
+constraints' derates and with them removed: the two files are the same but
+for the library name, while the partition's own hold from scan_in[0] reads
++18.1 and +44.1 ps. write_timing_model leaves the derates out, and the
+top's derates reach the view's delay arcs but not its check arcs, so the
+top's sign-off and its repair read every hold check at a partition input
+better than flat timing does, by about 5% of the partition's clock latency
+and internal data delay (about 15 ps at FF). The top's hold repair had no
+margin for that; u_part2's path kept +7.4 ps in the views, not enough. No
+mend was made: it needs hold cells on the top's side of u_part2's
+scan_in[0] (and margin of 15 ps or more on every partition input in the
+top's repair), a routed ECO and both sign-offs again.
 
 Shift IR of the top: 1.408% (VDD) and 1.289% (VSS) at 1.25 x shift power
 (189.4 mW for the core), limit 2.625%; with the partition's 0.144%, 1.55%

@@ -50,8 +50,8 @@ top with 29, its lock compared. Every figure below comes from that run;
 | release | `signoff run --release` at both levels | partition: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 30 checks; lock and record compared at both | p8 (fd351df), t8 (9590a8c) | met, release 1.0 |
 | release 1.1 (ECO on t8) | SIGNOFF PASS on `signoff/anc_core_eco.toml` with frozen, equiv and rtl; the ECO's goals, set before its first run | run e17: SIGNOFF PASS, 30 checks passed (`--record`), and SIGNOFF PASS with `--release`; 108 cells added, none removed or moved, 272 nets rerouted (at most 396); setup +144.75 ps, hold +0.814 ps (FF, stream crossing) in the worst mode; views sha256 05526347...0c9d from two equal builds. The views first issued for 1.1 (e7, c3cb1606...61f4) are superseded (runs/013) | e17 (b6567a5), `--release` at 062feba; release commit 2c3c31f | met, release 1.1 |
 | release 1.2 partition (1.0 GHz grade) | clk 1.0 ns at SS with OCV; 7.0 ns an iteration; IR at most 0.3%; `--record` and `--release` SIGNOFF PASS | run g2: `--record` SIGNOFF PASS, 28 checks, and `--release` SIGNOFF PASS, 29 checks; setup +16.6 ps (func, SS), hold +4.3 ps (FF), met in every mode and corner; 7 cycles of 1.0 ns; IR 0.244%; 65.8 mW at the workload (1.0: 60.3 mW); 66,160 cells final (1.0: 62,291), utilization 52.9%, hold cells 3.21% | g2 (e397fd0), `--record` at 80da752 and `--release` at 8d945d1 | met |
-| release 1.2 top (1.0 GHz grade) | as the partition, and LEF and pin table equal to release 1.0's | run g8 (1.0's pins kept, memory write mend): `--record` SIGNOFF PASS, 30 checks, LEF and pin table equal to 1.0's; setup +37.4 ps at SS after 6 SLVT swaps, hold +4.7 ps (61 slower-twin hold swaps), met in every mode and corner; IR 1.911%; 278.6 mW at the workload; `--release` SIGNOFF PASS, 31 checks; views sha256 41688c54...85df4 from two equal builds. Own checks: flat timing misses hold at FF by 5.7 ps in every mode, on one scan path inside u_part2 (runs/016). Runs g6 (pins differ from 1.0's in 229 places) and g7 (not finished) are superseded | g8 (4871a1f, final stage at 7fc1fe1), `--record` on c0fcff3's tree, `--release` at d9c7ee1, runs/016 | signed off; open: flat hold at FF |
-| release 1.3 top (850 MHz, memory write mend) | SIGNOFF PASS on `signoff/anc_core_850m.toml`, LEF and pin table equal to release 1.0's | run t13b: `--record` SIGNOFF PASS, 30 checks; LEF and pin table equal to release 1.0's; setup +9.9 ps at SS, hold +7.4 ps at FF, met in every mode and corner; IR 1.749%; 254.6 mW at the workload; function checks pass (bench 13 of 13 with `+test=memory_write`, coverage 100%, mutants 30 of 30 and 19 of 20); `--release` SIGNOFF PASS, 31 checks; views sha256 e81f5542...d4e5 from two equal builds. Own checks: flat timing misses hold at FF, by 7.0 ps in func on one scan path inside u_part2 and by 16.8 ps in shift and capture on the stream_out_data outputs, which sign-off's port check reads at +15.0 ps; the flat check counts those budgets from a register inside a partition (runs/017) | t13b (65b392c, route and final at 76b1dd1), `--record` on c0fcff3's tree, `--release` at a60ce37, runs/017 | signed off, release 1.3; open: flat hold at FF |
+| release 1.2 top (1.0 GHz grade) | as the partition, and LEF and pin table equal to release 1.0's | run g8 (1.0's pins kept, memory write mend): `--record` SIGNOFF PASS, 30 checks, LEF and pin table equal to 1.0's; setup +37.4 ps at SS after 6 SLVT swaps, hold +4.7 ps (61 slower-twin hold swaps), met in every mode and corner; IR 1.911%; 278.6 mW at the workload; `--release` SIGNOFF PASS, 31 checks; views sha256 41688c54...85df4 from two equal builds. Own checks: flat timing misses hold at FF by 5.7 ps in every mode, on the scan path from the top into u_part2's scan_in[0], which sign-off times from a partition view without OCV derates (runs/016). Runs g6 (pins differ from 1.0's in 229 places) and g7 (not finished) are superseded | g8 (4871a1f, final stage at 7fc1fe1), `--record` on c0fcff3's tree, `--release` at d9c7ee1, runs/016 | signed off; open: flat hold at FF |
+| release 1.3 top (850 MHz, memory write mend) | SIGNOFF PASS on `signoff/anc_core_850m.toml`, LEF and pin table equal to release 1.0's | run t13b: `--record` SIGNOFF PASS, 30 checks; LEF and pin table equal to release 1.0's; setup +9.9 ps at SS, hold +7.4 ps at FF, met in every mode and corner; IR 1.749%; 254.6 mW at the workload; function checks pass (bench 13 of 13 with `+test=memory_write`, coverage 100%, mutants 30 of 30 and 19 of 20); `--release` SIGNOFF PASS, 31 checks; views sha256 e81f5542...d4e5 from two equal builds. Own checks: flat timing misses hold at FF by 7.0 ps in every mode, on the scan path from the top into u_part2's scan_in[0], which sign-off reads at +7.4 ps from p8's fast view, a view without OCV derates (runs/017) | t13b (65b392c, route and final at 76b1dd1), `--record` on c0fcff3's tree, `--release` at a60ce37, runs/017 | signed off, release 1.3; open: flat hold at FF |
 
 ## Using the repository
 
@@ -189,10 +189,9 @@ at FF (below).
   1.749%, 254.6 mW at the workload, LEF and pin table equal to release
   1.0's. Its views, by `make handoff-850m`, gave one manifest (sha256
   e81f5542...d4e5) from two builds. Every own check passes but flat
-  timing at FF, which misses hold by 7.0 ps inside u_part2 (func) and by
-  16.8 ps on the stream outputs (shift, capture), where the flat check
-  counts the port budgets from a register inside a partition (runs/017);
-  signoff/pending lists it.
+  timing at FF, which misses hold by 7.0 ps in every mode on the scan path
+  from the top into u_part2's scan_in[0] (runs/017); signoff/pending
+  lists it.
 - Release 1.2 (the 1.0 GHz grade: release 1.1's function with release
   1.3's memory write mend, the same ID, pins and outline, clk 1.0 ns,
   seven cycles an iteration) is built with
@@ -211,8 +210,8 @@ at FF (below).
   278.6 mW at the workload against 1.0's 254.5 mW, LEF and pin table equal
   to release 1.0's; its views gave one manifest (sha256 41688c54...85df4)
   from two builds. Every own check passes on g2 and g8 but flat timing at
-  FF, which misses hold by 5.7 ps on one path inside u_part2;
-  signoff/pending lists it.
+  FF, which misses hold by 5.7 ps in every mode on the scan path from the
+  top into u_part2's scan_in[0] (runs/016); signoff/pending lists it.
 - CI: one parallel make, which also runs release 1.1's bench, coverage
   and mutants on the patched copy. From a clean clone with an empty HOME,
   `.ci/run` passed at 6dde7dc in 690 s (11.5 minutes) on this machine, and at
@@ -248,11 +247,18 @@ at FF (below).
   check (caught only by the long run of runs/014, which covers bits 22 and
   23 as well), and the 2^24 wrap runs in RTL only in that long run
   (ITER_COUNT and BEST_ITER; FLIP_COUNT's wrap in the model only).
-  Releases 1.2 and 1.3 (signoff/pending): flat hold at FF misses on one
-  scan path inside u_part2 (1.2: -5.7 ps; 1.3: -7.0 ps), and, in 1.3's
-  shift and capture modes, on the stream outputs (-16.8 ps), where the
-  flat check counts the port budgets from a register inside a partition
-  while sign-off reads +15.0 ps; 1.3's setup is +9.9 ps against 1.0's
+  Releases 1.2 and 1.3 (signoff/pending): flat hold at FF misses on the
+  scan path from the top's u_stream/stage1[0] into u_part2's scan_in[0]
+  (1.2: -5.7 ps; 1.3: -7.0 ps, where sign-off reads +7.4 ps). The
+  partitions' timing views hold no OCV derate (write_timing_model leaves
+  them out; `make report-view-derate`), so the top's sign-off and repair
+  read hold at every partition input about 5% of the partition's clock
+  latency and data delay better than flat timing does, about 15 ps at FF;
+  the top's repair has no margin for it. The flat check reads the hand-off
+  SDC since its port reference moved into a partition in a flat session
+  (runs/017); the flat figures of releases 1.0 and 1.1 above came from the
+  check before that change, and were not run again, since their databases
+  are not on this machine. 1.3's setup is +9.9 ps against 1.0's
   +143.4 ps, and why the two differ was not traced; ID reads 0x414E4302
   in releases 1.1, 1.2 and 1.3 alike, so software cannot tell whether
   the memory write mend is in; with `+test=memory_write` (about 12 s

@@ -226,6 +226,60 @@ chip team:
   chains hold 568 to 574 flops and a tester program written for 1.0 needs
   the new lengths. Each added flop inverts, so with four added a chain keeps
   its polarity.
-- Release 1.1 is not signed off: one goal of the ECO (the number of
-  rerouted nets) is missed, with every sign-off check passed otherwise
-  (runs/012 and the README).
+- Release 1.1 is signed off on run e17 (commit 2c3c31f; runs/013). Its
+  views are those of ``build/handoff/anc_core_eco``, manifest
+  05526347...0c9d; the views first issued for 1.1, from run e7, are
+  superseded.
+
+Release 1.2
+-----------
+
+Release 1.2 is the 1.0 GHz grade: release 1.1's function with release
+1.3's memory write change (below), clk at 1.0 ns, seven cycles an
+iteration, laid out again at both levels (runs/015, runs/016). For the chip
+team:
+
+- Unchanged: the outline, the LEF and the pin table (equal to release
+  1.0's), the bump grid, the orientations and copy offsets above, ID
+  (0x414E4302) and the scan protocol.
+- Changed: clk's period, 1.0 ns. The stream's budget stays 470 ps on each
+  side of the boundary, so the links between copies have 60 ps of the
+  cycle where 1.0 has 236 ps. Every Liberty view and SDC file changed
+  (``build/handoff/anc_core_1g``, manifest 41688c54...85df4). One copy
+  draws 278.6 mW at SS in the anneal workload.
+- Two copies at the 550 um pitch (``make handoff-1g``): setup
+  +365.0 ps at SS against the 1.0 ns edge, hold +184.3 ps at FF, from the
+  func views.
+- Scan: chains 0, 1, 8, 9, 16, 17, 24 and 25 hold 575 flops and invert;
+  the others hold 574 and do not.
+- Open: flat timing of both layouts misses hold at FF by 5.7 ps on chain
+  16, where the chain enters u_part2 (runs/016), although sign-off passes.
+  A tester that shifts at the fast corner may lose that chain's bits
+  there.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.1's function with each bias and schedule macro
+given its own write data (specification, section Release 1.3: bias and
+schedule write data),
+laid out again from synthesis at 850 MHz with release 1.0's partition,
+outline and pins (runs/017). For the chip team:
+
+- Changed: a register-port commit to the bias or schedule memory is now
+  written in a cycle in which a stream frame writes the other one. ID still
+  reads 0x414E4302, so software cannot tell 1.3 from 1.1 by it.
+- Unchanged: the outline, the LEF and the pin table (equal to release
+  1.0's), the bump grid, the orientations and copy offsets above, the clocks
+  and port budgets, and the scan protocol.
+- Changed in the views: the GDS, the top's netlist and SPEF, and every
+  Liberty view and SDC file (``build/handoff/anc_core_850m``, manifest
+  e81f5542...d4e5). One copy draws 254.6 mW at SS in the anneal workload.
+- Two copies at the 550 um pitch (``make handoff-850m``): setup +561.6 ps
+  at SS, hold +151.1 ps at FF, from the func views.
+- Scan: chains 6, 7, 14, 15, 22, 23, 30 and 31 hold 569 flops and invert;
+  the others hold 570 and do not.
+- Open: flat timing of both layouts misses hold at FF by 7.0 ps on chain
+  16, where the chain enters u_part2 (runs/017), where sign-off reads
+  +7.4 ps. A tester that shifts at the fast corner may lose that chain's
+  bits there.

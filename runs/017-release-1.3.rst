@@ -87,8 +87,20 @@ u_forced_scan/pending[21]), the path that global route's repair left last.
 The worst hold, at FF in every mode, is the stream's first stage into a
 partition's scan input (u_stream/stage1[0] to u_part2/scan_in[0]), where
 the ECO put its hold buffers. The setup figure is release 1.0's less
-134 ps: t8's flow repaired its paths further than this run's, whose repair
-stops at zero margin; no run was made to recover it.
+134 ps. The worst setup path carries four hold cells, all HB4xp67 at RVT
+(u_register_crossing/hold8609, u_register_file/hold8591 and hold8592,
+u_forced_scan/hold8593), 473.6 ps of its 1,080 ps of data delay at SS,
+from the tree stage's hold repair (1,050 hold buffers to a 15 ps margin on
+estimated wires; all four are in 4_cts.odb already). On the final layout no hold path needs them all:
+``FLAT_HOLD_THROUGH="u_register_crossing/hold8609/Y
+u_register_file/hold8591/Y u_register_file/hold8592/Y
+u_forced_scan/hold8593/Y" make GRADE=850m report-flat-func-fast`` (and
+report-flat-capture-fast) prints the worst hold path through each at FF
+with +58.9, +148.7, +95.1 and +64.2 ps, in func and capture mode alike.
+Their LVT and SLVT twins have the same footprint, so swapping them, as
+flow/scripts/top_eco_vt.tcl swaps cells for release 1.2, would recover
+setup without new wires; it was not run, since it changes the signed-off
+layout.
 
 ``signoff run signoff/anc_core_850m.toml --release`` on the same
 databases: SIGNOFF PASS, 31 checks, lock and record compared.

@@ -118,4 +118,14 @@ foreach {check side} {setup max hold min} {
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
+# PATHS ASKED FOR
+# FLAT_HOLD_THROUGH names pins, each of whose worst hold path is printed in full
+foreach name [optional_setting FLAT_HOLD_THROUGH] {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    report_abort "FLAT_HOLD_THROUGH: $name names [llength $pin] pins"
+  }
+  report_checks -path_delay min -through $pin -format full_clock_expanded -digits 1
+}
+
 report_end "FLAT TIMING"

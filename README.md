@@ -65,7 +65,7 @@ top with 29, its lock compared. Every figure below comes from that run;
 | `make signoff-850m`, `make handoff-850m`, `make GRADE=850m TARGET` | release 1.3 from grades/850m: release 1.0's partition and its sign-off, then the patched top at 850 MHz (`build/anc_core_850m`) to its `--record` sign-off on `signoff/anc_core_850m.toml` and the own checks; its views; or any flow, report or check target of the top (runs/017) |
 | `make eco-function`, `make eco-long-best-iteration`, `make eco-long-wrap` | the patched copy's bench, coverage and mutants (in CI), and the long BEST_ITER runs (runs/014, not in CI). Release 1.1's gate-level ECO on t8 (`flow/scripts/eco_*`, `eco/free_nets.txt`, `eco/hold_fixes.txt`, `eco/rounds`) is no longer built: `make eco` runs it at commit 3a2401b |
 | `make signoff-1g`, `make handoff-1g`, `make GRADE=1g TARGET` | release 1.2, the 1.0 GHz grade, from grades/1g: both levels from a clean checkout to their `--record` sign-off (`signoff/anc_partition_1g.toml`, `signoff/anc_core_1g.toml`) and the own checks, the grade's views, or any flow, report or check target of the grade (runs/015, runs/016) |
-| `make report`, `make report-flat`, `make report-shift-ir-partition`, `make scan-checks` | the project's own checks of what `signoff` does not measure (flat timing in every mode at SS, TT and FF) |
+| `make report`, `make report-flat`, `make report-shift-ir-partition`, `make scan-checks` | the project's own checks of what `signoff` does not measure (flat timing in every mode at SS, TT and FF, after `make handoff`, whose SDC files it reads; `FLAT_HOLD_THROUGH` prints named pins' worst hold paths); `make report-fail`, `make report-fail-flat`: the checks on bad inputs; `make report-view-derate`: the partition's fast view written with and without the derates |
 
 The sign-off command `signoff` (installed on the machine) is a tool this
 project needs; only its `SIGNOFF PASS` counts as signed off. It is configured
@@ -259,7 +259,10 @@ at FF (below).
   (runs/017); the flat figures of releases 1.0 and 1.1 above came from the
   check before that change, and were not run again, since their databases
   are not on this machine. 1.3's setup is +9.9 ps against 1.0's
-  +143.4 ps, and why the two differ was not traced; ID reads 0x414E4302
+  +143.4 ps: its worst path carries four RVT hold cells (473.6 ps at SS)
+  from the tree stage's hold repair, whose hold paths keep +58.9 ps or
+  more at FF on the final layout; a same-footprint swap to faster twins
+  was not run (runs/017); ID reads 0x414E4302
   in releases 1.1, 1.2 and 1.3 alike, so software cannot tell whether
   the memory write mend is in; with `+test=memory_write` (about 12 s
   alone) the bench's runs together exceed the 40 s of the guide above.

@@ -28,8 +28,11 @@ TOP_SOURCE := grade-source
 TOP_PLACE_SCRIPTS := flow/scripts/top_pins_kept.tcl designs/release-1.0/anc_core.lef
 # The routed top's ECO swaps threshold voltages for setup and changes no wire (runs/016)
 TOP_ECO_SCRIPT := flow/scripts/top_eco_vt.tcl
-TOP_FINAL_SCRIPTS := flow/scripts/top_eco_vt.tcl flow/scripts/partition_eco_apply.tcl
-TOP_ECO_APPLY = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/partition_eco_apply.tcl) RUN_LOG_NAME_STEM=6_eco_apply
+# The cells listed in flat_hold_swaps.txt take their slower twins with the ECO's swaps (runs/016)
+TOP_FINAL_SCRIPTS := flow/scripts/top_eco_vt.tcl flow/scripts/partition_eco_apply.tcl grades/1g/flat_hold_swaps.txt
+TOP_ECO_APPLY = grep -v -e '^\#' -e '^$$' grades/1g/flat_hold_swaps.txt \
+		>> $(TOP_WORK)/objects/asap7/anc_core/base/6_eco_swaps.txt && \
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/partition_eco_apply.tcl) RUN_LOG_NAME_STEM=6_eco_apply
 
 .PHONY: grade-source
 # A new copy replaces the old one only when its content differs, so that the stamps see no change

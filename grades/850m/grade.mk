@@ -13,6 +13,11 @@ TOP_FUNC_SDC := grades/850m/anc_core.func.sdc
 TOP_SIGNOFF := signoff/anc_core_850m.toml
 TOP_SOURCE := eco-source
 TOP_PLACE_SCRIPTS := flow/scripts/top_pins_kept.tcl designs/release-1.0/anc_core.lef
+# After the flow's ECO, the cells listed in flat_hold_swaps.txt take their slower twins (runs/017)
+TOP_FINAL_SCRIPTS := flow/scripts/partition_eco_apply.tcl grades/850m/flat_hold_swaps.txt
+TOP_ECO_APPLY = grep -v -e '^\#' -e '^$$' grades/850m/flat_hold_swaps.txt \
+		> $(TOP_WORK)/objects/asap7/anc_core/base/6_eco_swaps.txt && \
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/partition_eco_apply.tcl) RUN_LOG_NAME_STEM=6_eco_apply
 
 # HAND-OFF
 HANDOFF_OUT := $(BUILD)/handoff/anc_core_850m

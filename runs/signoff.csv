@@ -40,10 +40,10 @@ anc_core_850m,core_area_um2,175247
 anc_core_850m,die_area_um2,175247
 anc_core_850m,excepted_endpoints,200
 anc_core_850m,exceptions,13
-anc_core_850m,hold_slack_ns,0.007397
+anc_core_850m,hold_slack_ns,0.008197
 anc_core_850m,max_delays_ns,1.176
 anc_core_850m,period_ns,1.176
-anc_core_850m,power_mw,254.576
+anc_core_850m,power_mw,254.575
 anc_core_850m,setup_slack_ns,0.009915
 anc_core_850m,synth_cells,16168
 anc_core_850m,timed_endpoints,22652

@@ -413,33 +413,36 @@ against the ECO's bound of 396 and was never signed off. On e17:
 Release 1.3
 -----------
 
-Release 1.3's views come from its signed-off top (run t13b, runs/017) and
-p8's final partition, by ``make handoff-850m``, into
-``build/handoff/anc_core_850m``:
+Release 1.3's views come from its signed-off top (run t13c, runs/017: t13b's
+layout with the scan-input hold swaps) and p8's final partition, by ``make
+handoff-850m``, into ``build/handoff/anc_core_850m``. They supersede t13b's
+(manifest e81f5542...d4e5).
 
 - LEF and pin table: equal to designs/release-1.0's, as sign-off's rebuilt
   check also reads.
 - Every SDC file times all 432 ports as its source within 0.05 ps on the
-  layout (func at SS: setup 9.9 ps, hold 36.2 ps; at FF: hold 7.4 ps).
-- Two copies on the chain at a 550 um pitch: setup +561.6 ps at SS, hold
-  +151.1 ps at FF.
-- ``manifest.sha256``: sha256 e81f554238ac8a396e868c0fdc5dcaa6dc2148b00b784b374d14dd1d7905d4e5,
+  layout (func at SS: setup 9.9 ps, hold 36.2 ps; at FF: hold 8.2 ps).
+- Two copies on the chain at a 550 um pitch: setup +550.8 ps at SS, hold
+  +151.1 ps at FF. The RVT stream flop u_stream/stage1[0] takes 10.8 ps
+  more of the link's setup than t13b's LVT one (+561.6 ps).
+- ``manifest.sha256``: sha256 e9e459326aa092f99fc7c1a5e14afe04a29686474d44daec977f3dbb62986c46,
   the same from two builds (``build/handoff/anc_core_850m`` and
   ``build/handoff/anc_core_850m_again``, three threads each).
 
 Release 1.2
 -----------
 
-The 1.0 GHz grade's views come from run g8 and the partition g2
-(runs/015, runs/016), by ``make handoff-1g``, into
-``build/handoff/anc_core_1g``:
+The 1.0 GHz grade's views come from run g9 (g8's layout with the
+scan-input hold swaps) and the partition g2 (runs/015, runs/016), by ``make
+handoff-1g``, into ``build/handoff/anc_core_1g``. They supersede g8's
+(manifest 41688c54...85df4).
 
 - LEF and pin table: equal to designs/release-1.0's.
 - Every SDC file times all 432 ports as its source within 0.05 ps on the
   layout (func at SS: setup 37.4 ps; at FF: hold 5.1 ps).
-- Two copies on the chain at a 550 um pitch: setup +365.0 ps at SS (1.0 ns),
-  hold +184.3 ps at FF.
-- ``manifest.sha256``: sha256 41688c54acb85052357bb36a7cce76628fa4a79e4554906fc0e61e6c89185df4,
+- Two copies on the chain at a 550 um pitch: setup +354.3 ps at SS (1.0 ns),
+  hold +184.3 ps at FF (g8: +365.0 ps and +184.3 ps).
+- ``manifest.sha256``: sha256 b4010e9d53a00546cecd6601e4159408e189b7a1025052d97df8865bc29ff498,
   the same from two builds (``build/handoff/anc_core_1g`` and
   ``build/handoff/anc_core_1g_again``, three threads each).
 

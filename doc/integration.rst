@@ -245,17 +245,17 @@ team:
 - Changed: clk's period, 1.0 ns. The stream's budget stays 470 ps on each
   side of the boundary, so the links between copies have 60 ps of the
   cycle where 1.0 has 236 ps. Every Liberty view and SDC file changed
-  (``build/handoff/anc_core_1g``, manifest 41688c54...85df4). One copy
-  draws 278.6 mW at SS in the anneal workload.
+  (``build/handoff/anc_core_1g``, manifest b4010e9d...f498, from run g9).
+  One copy draws 278.6 mW at SS in the anneal workload.
 - Two copies at the 550 um pitch (``make handoff-1g``): setup
-  +365.0 ps at SS against the 1.0 ns edge, hold +184.3 ps at FF, from the
+  +354.3 ps at SS against the 1.0 ns edge, hold +184.3 ps at FF, from the
   func views.
 - Scan: chains 0, 1, 8, 9, 16, 17, 24 and 25 hold 575 flops and invert;
   the others hold 574 and do not.
-- Open: flat timing of both layouts misses hold at FF by 5.7 ps on chain
-  16, where the chain enters u_part2 (runs/016), although sign-off passes.
-  A tester that shifts at the fast corner may lose that chain's bits
-  there.
+- Flat timing of both layouts meets setup and hold in every mode and
+  corner (hold +4.3 ps at FF, inside the partition). The first layout of
+  this release (g8) missed hold by 5.7 ps at FF where chain 16 enters
+  u_part2; its views are superseded (runs/016).
 
 Release 1.3
 -----------
@@ -274,12 +274,13 @@ outline and pins (runs/017). For the chip team:
   and port budgets, and the scan protocol.
 - Changed in the views: the GDS, the top's netlist and SPEF, and every
   Liberty view and SDC file (``build/handoff/anc_core_850m``, manifest
-  e81f5542...d4e5). One copy draws 254.6 mW at SS in the anneal workload.
-- Two copies at the 550 um pitch (``make handoff-850m``): setup +561.6 ps
+  e9e45932...6c46, from run t13c). One copy draws 254.6 mW at SS in the
+  anneal workload.
+- Two copies at the 550 um pitch (``make handoff-850m``): setup +550.8 ps
   at SS, hold +151.1 ps at FF, from the func views.
 - Scan: chains 6, 7, 14, 15, 22, 23, 30 and 31 hold 569 flops and invert;
   the others hold 570 and do not.
-- Open: flat timing of both layouts misses hold at FF by 7.0 ps on chain
-  16, where the chain enters u_part2 (runs/017), where sign-off reads
-  +7.4 ps. A tester that shifts at the fast corner may lose that chain's
-  bits there.
+- Flat timing of both layouts meets setup and hold in every mode and
+  corner (hold +5.2 ps at FF, inside the partition). The first layout of
+  this release (t13b) missed hold by 7.0 ps at FF where chain 16 enters
+  u_part2; its views are superseded (runs/017).

@@ -202,9 +202,39 @@ from scan_in[0] in ``make GRADE=1g report-view-derate``, which reads it at
 the same file either way. The top's sign-off times that input from the
 view, without the partition's OCV, and its worst hold at FF (+4.7 ps) is
 on other paths. The mend is on the top's side of u_part2's scan_in[0], as
-for release 1.3; it was not made.
+for release 1.3: run g9 below.
 
 .. image:: anc_core_1g_final.png
 
 runs/anc_core_1g_final.png is g8's final database drawn by
 flow/scripts/core_picture.py, with the colours of runs/017's picture.
+
+Run g9: hold mend at the scan inputs
+------------------------------------
+
+g8's final stage again (``make GRADE=1g top-final``, from g8's route with
+the earlier stamps unchanged), with the swaps of
+grades/1g/flat_hold_swaps.txt appended to those that top_eco_vt.tcl
+chooses: u_stream/stage1[0] and u_stream/stage1[129], the top flops of
+chains 16 and 0 where they enter u_part2 and u_part0, take their RVT twin
+(SDFHx1); chain 16's segment buffer already took its RVT twin in g8's ECO.
+In a flat what-if session on g8 the two swaps took chain 16's entry from
+-5.7 to +4.9 ps and chain 0's from +0.04 to +10.8 ps at FF, and the paths
+from those flops kept over 600 ps of setup at SS. top_eco_vt.tcl chose
+the same 67 swaps as for g8, and 69 were made.
+
+Sign-off of g9 (``make GRADE=1g handoff-physical signoff-core``): LEF and
+pin table equal to release 1.0's; ``--record`` SIGNOFF PASS, 30 checks,
+and ``--release`` SIGNOFF PASS, 31 checks, with g8's figures: setup
++37.4 ps at SS, hold +4.7 ps at FF, IR 1.911%, 278.6 mW.
+
+Flat timing on g9 and g2 with g9's hand-off SDC (``make -k GRADE=1g
+HANDOFF_OUT=build/handoff/anc_core_1g_again ... report``): setup +16.6 /
++202.1 / +271.3 ps (func at SS, TT, FF; +538.1 / +723.0 / +807.3 ps in
+shift and capture) and hold +21.0 / +12.1 / +4.3 ps in every mode. The
+worst hold at FF is g2's own path into g_group[4].u_lanes.g_pair[1]'s
+odd_field[1] (SI), +4.3 ps in all four copies, as g2's sign-off reads it.
+``FLAT_HOLD_THROUGH`` on the two entries' SI pins (``make GRADE=1g
+report-flat-shift-fast``) reads chain 16's entry at +4.9 ps and chain 0's
+at +10.8 ps.
+The picture above, drawn again from g9, is the same file.

@@ -183,7 +183,8 @@ and internal data delay (about 15 ps at FF). The top's hold repair had no
 margin for that; u_part2's path kept +7.4 ps in the views, not enough. No
 mend was made: it needs hold cells on the top's side of u_part2's
 scan_in[0] (and margin of 15 ps or more on every partition input in the
-top's repair), a routed ECO and both sign-offs again.
+top's repair), a routed ECO and both sign-offs again. Run t13c (below)
+makes it by same-footprint swaps instead, with no new wire.
 
 Shift IR of the top: 1.408% (VDD) and 1.289% (VSS) at 1.25 x shift power
 (189.4 mW for the core), limit 2.625%; with the partition's 0.144%, 1.55%
@@ -205,3 +206,53 @@ flow/scripts/core_picture.py: partition cells in blue, top cells in green,
 the partitions' SRAMs in orange, the spine's in violet, and the clk tree
 from its port through buffers, the mux and the gates (not into the
 partitions) in red.
+
+Run t13c: hold mend at the scan inputs
+--------------------------------------
+
+A flat session can swap cells and time the result without touching the
+layout. On t13b, at FF, the RVT twins of u_stream/stage1[0] (SDFHx1) and
+scan_segment_buffer16 (BUFx2), the top's cells of chain 16's entry into
+u_part2, took that path from -7.0 to +6.0 ps; the paths from
+u_stream/stage1[0] keep over 750 ps of setup at SS, and the worst setup
+(+9.9 ps) does not move. The entry of chain 0 into u_part0 (+1.5 ps) has
+the same cells, u_stream/stage1[129] and scan_segment_buffer0, and takes
+the same swaps. Both LVT and RVT cells have the same footprint and pins, so
+no wire changes.
+
+grades/850m/flat_hold_swaps.txt lists the four swaps, and the grade's
+final stage makes them after the flow's routed ECO, before the final report
+and GDS. ``make GRADE=850m top-final`` redid the final stage from t13b's
+route (the earlier stamps unchanged). The flow's ECO ran as for t13b: the
+same 4 cells and 7 nets, and a reroute through 473, 387, 387, 14 and 0
+violations. The swap step then stopped on FLW-0975, since the list named
+u_stream/stage1[0]$_DFF_P_ unbraced and the database escapes the brackets.
+With braced names the stage was resumed at the swaps on the ECO's routed
+database (``ECO applied: 4 cells swapped``), then the final report and GDS.
+
+Sign-off of t13c (``make GRADE=850m handoff-physical signoff-core``): the
+LEF and pin table still equal release 1.0's, and ``--record`` ends SIGNOFF
+PASS, 30 checks. Setup +9.9 ps at SS, hold +8.2 ps at FF (the stream's
+stage2[102] to stage2[101] scan path), IR 1.749%, 254.6 mW. Chain 16's
+entry now reads +20.4 ps in sign-off and chain 0's +28.8 ps.
+``--release``: see the README.
+
+Flat timing on t13c and p8 with the hand-off SDC of t13c
+(``make -k -j3 GRADE=850m HANDOFF_OUT=build/handoff/anc_core_850m_again
+report-flat``):
+
+====================  =========  =========  =========
+mode                  SS         TT         FF
+====================  =========  =========  =========
+func setup            +9.9       +287.1     +426.0
+func hold             +20.0      +10.9      +5.2
+shift setup           +323.9     +586.9     +735.5
+shift hold            +20.0      +10.9      +5.2
+capture setup         +323.9     +586.9     +735.5
+capture hold          +20.0      +10.9      +5.2
+====================  =========  =========  =========
+
+The worst hold at FF is now p8's own (+5.2 ps, the partition's sign-off
+figure), in every copy alike. ``FLAT_HOLD_THROUGH`` on the two SI pins
+(``make GRADE=850m report-flat-shift-fast``) reads chain 16's entry into
+u_part2 at +6.0 ps and chain 0's into u_part0 at +14.9 ps.

@@ -636,4 +636,27 @@ release 1.1 are not flow runs and have no row; runs/014 records them.
      - -
      - 3,026.6
      - -
-
+   * - g9 final
+     - e006fae (g8's route, final stage again)
+     - top (1.0 GHz)
+     - final, sign-off
+     - +37.4
+     - -
+     - +4.7
+     - none
+     - 0 (sign-off DRC pass)
+     - -
+     - 3,083.1
+     - -
+   * - t13c final
+     - e006fae (t13b's route, final stage again)
+     - top (850 MHz, release 1.3)
+     - final, sign-off
+     - +9.9
+     - -
+     - +8.2
+     - none
+     - 0 (sign-off DRC pass)
+     - -
+     - 3,026.6
+     - -

@@ -50,8 +50,8 @@ top with 29, its lock compared. Every figure below comes from that run;
 | release | `signoff run --release` at both levels | partition: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 30 checks; lock and record compared at both | p8 (fd351df), t8 (9590a8c) | met, release 1.0 |
 | release 1.1 (ECO on t8) | SIGNOFF PASS on `signoff/anc_core_eco.toml` with frozen, equiv and rtl; the ECO's goals, set before its first run | run e17: SIGNOFF PASS, 30 checks passed (`--record`), and SIGNOFF PASS with `--release`; 108 cells added, none removed or moved, 272 nets rerouted (at most 396); setup +144.75 ps, hold +0.814 ps (FF, stream crossing) in the worst mode; views sha256 05526347...0c9d from two equal builds. The views first issued for 1.1 (e7, c3cb1606...61f4) are superseded (runs/013) | e17 (b6567a5), `--release` at 062feba; release commit 2c3c31f | met, release 1.1 |
 | release 1.2 partition (1.0 GHz grade) | clk 1.0 ns at SS with OCV; 7.0 ns an iteration; IR at most 0.3%; `--record` and `--release` SIGNOFF PASS | run g2: `--record` SIGNOFF PASS, 28 checks, and `--release` SIGNOFF PASS, 29 checks; setup +16.6 ps (func, SS), hold +4.3 ps (FF), met in every mode and corner; 7 cycles of 1.0 ns; IR 0.244%; 65.8 mW at the workload (1.0: 60.3 mW); 66,160 cells final (1.0: 62,291), utilization 52.9%, hold cells 3.21% | g2 (e397fd0), `--record` at 80da752 and `--release` at 8d945d1 | met |
-| release 1.2 top (1.0 GHz grade) | as the partition, and LEF and pin table equal to release 1.0's | run g8 (1.0's pins kept, memory write mend): `--record` SIGNOFF PASS, 30 checks, LEF and pin table equal to 1.0's; setup +37.4 ps at SS after 6 SLVT swaps, hold +4.7 ps (61 slower-twin hold swaps), met in every mode and corner; IR 1.911%; 278.6 mW at the workload; `--release` SIGNOFF PASS, 31 checks; views sha256 41688c54...85df4 from two equal builds. Own checks: flat timing misses hold at FF by 5.7 ps in every mode, on the scan path from the top into u_part2's scan_in[0], which sign-off times from a partition view without OCV derates (runs/016). Runs g6 (pins differ from 1.0's in 229 places) and g7 (not finished) are superseded | g8 (4871a1f, final stage at 7fc1fe1), `--record` on c0fcff3's tree, `--release` at d9c7ee1, runs/016 | signed off; open: flat hold at FF |
-| release 1.3 top (850 MHz, memory write mend) | SIGNOFF PASS on `signoff/anc_core_850m.toml`, LEF and pin table equal to release 1.0's | run t13b: `--record` SIGNOFF PASS, 30 checks; LEF and pin table equal to release 1.0's; setup +9.9 ps at SS, hold +7.4 ps at FF, met in every mode and corner; IR 1.749%; 254.6 mW at the workload; function checks pass (bench 13 of 13 with `+test=memory_write`, coverage 100%, mutants 30 of 30 and 19 of 20); `--release` SIGNOFF PASS, 31 checks; views sha256 e81f5542...d4e5 from two equal builds. Own checks: flat timing misses hold at FF by 7.0 ps in every mode, on the scan path from the top into u_part2's scan_in[0], which sign-off reads at +7.4 ps from p8's fast view, a view without OCV derates (runs/017) | t13b (65b392c, route and final at 76b1dd1), `--record` on c0fcff3's tree, `--release` at a60ce37, runs/017 | signed off, release 1.3; open: flat hold at FF |
+| release 1.2 top (1.0 GHz grade) | as the partition, and LEF and pin table equal to release 1.0's | run g9 (g8's layout, 1.0's pins kept, memory write mend, and the scan-input hold swaps): `--record` SIGNOFF PASS, 30 checks, LEF and pin table equal to 1.0's; setup +37.4 ps at SS after 6 SLVT swaps, hold +4.7 ps (61 slower-twin hold swaps, and 2 at the partitions' scan inputs), met in every mode and corner; IR 1.911%; 278.6 mW at the workload; `--release` SIGNOFF PASS, 31 checks; views sha256 b4010e9d...f498 from two equal builds. Own checks pass, flat timing in every mode and corner among them (hold +4.3 ps at FF, the partition's own). g8's views (41688c54...85df4) are superseded; runs g6 and g7 too (runs/016) | g9 (final stage at e006fae), `--record` and `--release` at d552775, runs/016 | met, release 1.2 |
+| release 1.3 top (850 MHz, memory write mend) | SIGNOFF PASS on `signoff/anc_core_850m.toml`, LEF and pin table equal to release 1.0's | run t13c (t13b's layout with the scan-input hold swaps): `--record` SIGNOFF PASS, 30 checks; LEF and pin table equal to release 1.0's; setup +9.9 ps at SS, hold +8.2 ps at FF, met in every mode and corner; IR 1.749%; 254.6 mW at the workload; function checks pass (bench 13 of 13 with `+test=memory_write`, coverage 100%, mutants 30 of 30 and 19 of 20); `--release` SIGNOFF PASS, 31 checks; views sha256 e9e45932...6c46 from two equal builds. Own checks pass, flat timing in every mode and corner among them (hold +5.2 ps at FF, the partition's own). t13b's views (e81f5542...d4e5) are superseded (runs/017) | t13c (t13b's route, final stage at e006fae), `--record` and `--release` at d552775, runs/017 | met, release 1.3 |
 
 ## Using the repository
 
@@ -90,9 +90,9 @@ register spread, flat timing in every mode at SS, TT and FF, and shift IR
 at both levels (runs/011). `signoff run --release` passes at both levels on
 the same databases. Release 1.0 is commit 9319ce9. Release 1.1 (below) is
 commit 2c3c31f, signed off on run e17. Release 1.2, the 1.0 GHz grade
-(runs g2 and g8), and release 1.3, the memory write mend at 850 MHz (run
-t13b), are signed off at both runs; each has one own check open, flat hold
-at FF (below).
+(runs g2 and g9), and release 1.3, the memory write mend at 850 MHz (run
+t13c), are signed off at both runs, and every own check passes on them
+(below).
 
 - Release 1.0 is commit 9319ce9. It is built by `make signoff` from a
   clean checkout of that commit (or of any later one, since the flow
@@ -179,19 +179,22 @@ at FF (below).
   doc/integration.rst.
 - Release 1.3 (release 1.1's function with the bias and schedule macros
   given their own write data, so that a register-port commit to one of them
-  during a frame that writes the other stores STAGE0) is run t13b, built by
+  during a frame that writes the other stores STAGE0) is run t13c, built by
   `make signoff-850m` from grades/850m with release 1.0's partition p8,
-  outline and pins (runs/017). Its sources are the patched copy
+  outline and pins (runs/017): run t13b's layout, whose final stage also
+  gives the top cells of two partition scan entries their slower twins
+  (grades/850m/flat_hold_swaps.txt). Its sources are the patched copy
   (eco/memory_write.patch, and its bench run `+test=memory_write`, which
   fails on the unmended copy and passes on the mended one). `signoff run
   signoff/anc_core_850m.toml` ends SIGNOFF PASS with `--record` (30 checks)
-  and `--release` (31): setup +9.9 ps at SS, hold +7.4 ps at FF, IR
+  and `--release` (31): setup +9.9 ps at SS, hold +8.2 ps at FF, IR
   1.749%, 254.6 mW at the workload, LEF and pin table equal to release
   1.0's. Its views, by `make handoff-850m`, gave one manifest (sha256
-  e81f5542...d4e5) from two builds. Every own check passes but flat
-  timing at FF, which misses hold by 7.0 ps in every mode on the scan path
-  from the top into u_part2's scan_in[0] (runs/017); signoff/pending
-  lists it.
+  e9e45932...6c46) from two builds; t13b's (e81f5542...d4e5) are
+  superseded. Every own check passes on t13c, flat timing in every mode
+  and corner among them; on t13b flat hold at FF missed by 7.0 ps on the
+  scan path from the top into u_part2's scan_in[0], which the swaps
+  mend (runs/017).
 - Release 1.2 (the 1.0 GHz grade: release 1.1's function with release
   1.3's memory write mend, the same ID, pins and outline, clk 1.0 ns,
   seven cycles an iteration) is built with
@@ -202,16 +205,19 @@ at FF (below).
   `signoff/anc_partition_1g.toml` (run g2). Its drop with the 1.0 GHz
   workload read 0.221% and 0.233% on its clock tree (the project's own
   estimate), so the grid stayed as released, and sign-off reads 0.244% on
-  the routed partition. The top is run g8 (runs/016): release 1.0's pins
+  the routed partition. The top is run g9 (runs/016): release 1.0's pins
   kept, the memory write mend, a routed ECO of threshold-voltage swaps
-  only (6 to SLVT for setup, 61 to a slower twin for hold). `signoff run
+  only (6 to SLVT for setup, 61 to a slower twin for hold, and the top
+  flops of two partition scan entries to their RVT twin from
+  grades/1g/flat_hold_swaps.txt). `signoff run
   signoff/anc_core_1g.toml` ends SIGNOFF PASS with `--record` (30 checks)
   and `--release` (31): setup +37.4 ps at SS, hold +4.7 ps, IR 1.911%,
   278.6 mW at the workload against 1.0's 254.5 mW, LEF and pin table equal
-  to release 1.0's; its views gave one manifest (sha256 41688c54...85df4)
-  from two builds. Every own check passes on g2 and g8 but flat timing at
-  FF, which misses hold by 5.7 ps in every mode on the scan path from the
-  top into u_part2's scan_in[0] (runs/016); signoff/pending lists it.
+  to release 1.0's; its views gave one manifest (sha256 b4010e9d...f498)
+  from two builds, and g8's (41688c54...85df4) are superseded. Every own
+  check passes on g2 and g9, flat timing in every mode and corner among
+  them; on g8 flat hold at FF missed by 5.7 ps on the scan path into
+  u_part2's scan_in[0], which the swaps mend.
 - CI: one parallel make, which also runs release 1.1's bench, coverage
   and mutants on the patched copy. From a clean clone with an empty HOME,
   `.ci/run` passed at 6dde7dc in 690 s (11.5 minutes) on this machine, and at
@@ -247,14 +253,14 @@ at FF (below).
   check (caught only by the long run of runs/014, which covers bits 22 and
   23 as well), and the 2^24 wrap runs in RTL only in that long run
   (ITER_COUNT and BEST_ITER; FLIP_COUNT's wrap in the model only).
-  Releases 1.2 and 1.3 (signoff/pending): flat hold at FF misses on the
-  scan path from the top's u_stream/stage1[0] into u_part2's scan_in[0]
-  (1.2: -5.7 ps; 1.3: -7.0 ps, where sign-off reads +7.4 ps). The
-  partitions' timing views hold no OCV derate (write_timing_model leaves
-  them out; `make report-view-derate`), so the top's sign-off and repair
-  read hold at every partition input about 5% of the partition's clock
-  latency and data delay better than flat timing does, about 15 ps at FF;
-  the top's repair has no margin for it. The flat check reads the hand-off
+  Releases 1.2 and 1.3: the partitions' timing views hold no OCV derate
+  (write_timing_model leaves them out; `make report-view-derate`), so the
+  top's sign-off and repair read hold at every partition input about 5%
+  of the partition's clock latency and data delay better than flat timing
+  does, about 15 ps at FF; the top's repair has no margin for it, and the
+  two scan entries it left short were mended by hand-listed swaps, checked
+  by flat timing (t13c's chain 16 entry +6.0 ps flat, +20.4 ps in
+  sign-off). The flat check reads the hand-off
   SDC since its port reference moved into a partition in a flat session
   (runs/017); the flat figures of releases 1.0 and 1.1 above came from the
   check before that change, and were not run again, since their databases

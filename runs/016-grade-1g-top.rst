@@ -237,4 +237,16 @@ odd_field[1] (SI), +4.3 ps in all four copies, as g2's sign-off reads it.
 ``FLAT_HOLD_THROUGH`` on the two entries' SI pins (``make GRADE=1g
 report-flat-shift-fast``) reads chain 16's entry at +4.9 ps and chain 0's
 at +10.8 ps.
+
+The other own checks on g9 (``make -k GRADE=1g
+HANDOFF_OUT=build/handoff/anc_core_1g_again top-check scan-checks
+xcheck-netlist report``, 102 minutes beside two sign-off runs) pass with
+g8's figures: top floorplan 11 of 11, XCHECK (ID 0x414E4302), scan balance
+(574 to 575 flops) and shift of all 32 chains on both netlists, SLVT 6.3% /
+13.1% / 6.9%, hold cells 3.21% and 5.48%, insertion delay 324.8 ps, stream
+register spread 12.1 ps, branch offset 285.5 ps, shift IR 0.126% and
+1.422% at 1.25 x. The partition's own checks on g2 (floorplan, anneal IR
+before routing) stand, since g2 did not change. The views, built twice
+(``make handoff-1g`` and into ``build/handoff/anc_core_1g_again``), gave
+one manifest, sha256 b4010e9d...f498; g8's are superseded.
 The picture above, drawn again from g9, is the same file.

@@ -235,7 +235,6 @@ LEF and pin table still equal release 1.0's, and ``--record`` ends SIGNOFF
 PASS, 30 checks. Setup +9.9 ps at SS, hold +8.2 ps at FF (the stream's
 stage2[102] to stage2[101] scan path), IR 1.749%, 254.6 mW. Chain 16's
 entry now reads +20.4 ps in sign-off and chain 0's +28.8 ps.
-``--release``: see the README.
 
 Flat timing on t13c and p8 with the hand-off SDC of t13c
 (``make -k -j3 GRADE=850m HANDOFF_OUT=build/handoff/anc_core_850m_again
@@ -256,3 +255,17 @@ The worst hold at FF is now p8's own (+5.2 ps, the partition's sign-off
 figure), in every copy alike. ``FLAT_HOLD_THROUGH`` on the two SI pins
 (``make GRADE=850m report-flat-shift-fast``) reads chain 16's entry into
 u_part2 at +6.0 ps and chain 0's into u_part0 at +14.9 ps.
+
+Own checks on t13c (``make -k GRADE=850m
+HANDOFF_OUT=build/handoff/anc_core_850m_again top-check scan-checks
+xcheck-netlist report``, 101 minutes beside two sign-off runs): all pass,
+with t13b's figures but flat timing: top floorplan 11 of 11, XCHECK (ID
+0x414E4302 on the patched netlist), scan balance (569 to 570 flops) and
+shift of all 32 chains on both netlists, utilization 51.8%, SLVT 1.3% /
+13.5% / 2.3%, hold cells 3.15% and 5.28%, insertion delay 301.4 ps, stream
+register spread 1.8 ps, branch offset 271.1 ps, shift IR 0.144% (partition)
+and 1.408% (top) at 1.25 x, and flat timing as in the table above.
+``--release`` on t13c: SIGNOFF PASS, 31 checks. The views, built twice
+(``make handoff-850m`` and into ``build/handoff/anc_core_850m_again``),
+gave one manifest, sha256 e9e45932...6c46; t13b's are superseded.
+runs/anc_core_850m_final.png drawn again from t13c is the same file.

@@ -50,8 +50,8 @@ top with 29, its lock compared. Every figure below comes from that run;
 | release | `signoff run --release` at both levels | partition: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 30 checks; lock and record compared at both | p8 (fd351df), t8 (9590a8c) | met, release 1.0 |
 | release 1.1 (ECO on t8) | SIGNOFF PASS on `signoff/anc_core_eco.toml` with frozen, equiv and rtl; the ECO's goals, set before its first run | run e17: SIGNOFF PASS, 30 checks passed (`--record`), and SIGNOFF PASS with `--release`; 108 cells added, none removed or moved, 272 nets rerouted (at most 396); setup +144.75 ps, hold +0.814 ps (FF, stream crossing) in the worst mode; views sha256 05526347...0c9d from two equal builds. The views first issued for 1.1 (e7, c3cb1606...61f4) are superseded (runs/013) | e17 (b6567a5), `--release` at 062feba; release commit 2c3c31f | met, release 1.1 |
 | release 1.2 partition (1.0 GHz grade) | clk 1.0 ns at SS with OCV; 7.0 ns an iteration; IR at most 0.3%; `--record` and `--release` SIGNOFF PASS | run g2: `--record` SIGNOFF PASS, 28 checks, and `--release` SIGNOFF PASS, 29 checks; setup +16.6 ps (func, SS), hold +4.3 ps (FF), met in every mode and corner; 7 cycles of 1.0 ns; IR 0.244%; 65.8 mW at the workload (1.0: 60.3 mW); 66,160 cells final (1.0: 62,291), utilization 52.9%, hold cells 3.21% | g2 (e397fd0), `--record` at 80da752 and `--release` at 8d945d1 | met |
-| release 1.2 top (1.0 GHz grade) | as the partition, and LEF and pin table equal to release 1.0's | run g9 (g8's layout, 1.0's pins kept, memory write mend, and the scan-input hold swaps): `--record` SIGNOFF PASS, 30 checks, LEF and pin table equal to 1.0's; setup +37.4 ps at SS after 6 SLVT swaps, hold +4.7 ps (61 slower-twin hold swaps, and 2 at the partitions' scan inputs), met in every mode and corner; IR 1.911%; 278.6 mW at the workload; `--release` SIGNOFF PASS, 31 checks; views sha256 b4010e9d...f498 from two equal builds. Own checks pass, flat timing in every mode and corner among them (hold +4.3 ps at FF, the partition's own). g8's views (41688c54...85df4) are superseded; runs g6 and g7 too (runs/016) | g9 (final stage at e006fae), `--record` and `--release` at d552775, runs/016 | met, release 1.2 |
-| release 1.3 top (850 MHz, memory write mend) | SIGNOFF PASS on `signoff/anc_core_850m.toml`, LEF and pin table equal to release 1.0's | run t13c (t13b's layout with the scan-input hold swaps): `--record` SIGNOFF PASS, 30 checks; LEF and pin table equal to release 1.0's; setup +9.9 ps at SS, hold +8.2 ps at FF, met in every mode and corner; IR 1.749%; 254.6 mW at the workload; function checks pass (bench 13 of 13 with `+test=memory_write`, coverage 100%, mutants 30 of 30 and 19 of 20); `--release` SIGNOFF PASS, 31 checks; views sha256 e9e45932...6c46 from two equal builds. Own checks pass, flat timing in every mode and corner among them (hold +5.2 ps at FF, the partition's own). t13b's views (e81f5542...d4e5) are superseded (runs/017) | t13c (t13b's route, final stage at e006fae), `--record` and `--release` at d552775, runs/017 | met, release 1.3 |
+| release 1.2 top (1.0 GHz grade) | as the partition, and LEF and pin table equal to release 1.0's | run g9 (g8's layout, 1.0's pins kept, memory write mend, and the scan-input hold swaps): `--record` SIGNOFF PASS, 30 checks, LEF and pin table equal to 1.0's; setup +37.4 ps at SS after 6 SLVT swaps, hold +4.7 ps (61 slower-twin hold swaps, and 2 at the partitions' scan inputs), met in every mode and corner; IR 1.911%; 278.6 mW at the workload; `--release` SIGNOFF PASS, 31 checks; views sha256 b4010e9d...f498 from two equal builds. Own checks pass, flat timing in every mode and corner among them (hold +4.3 ps at FF, the partition's own). g8's views (41688c54...85df4) are superseded; runs g6 and g7 too (runs/016) | g9 (final stage at e006fae), `--record` at e006fae, `--release` at d552775, runs/016 | met, release 1.2 |
+| release 1.3 top (850 MHz, memory write mend) | SIGNOFF PASS on `signoff/anc_core_850m.toml`, LEF and pin table equal to release 1.0's | run t13c (t13b's layout with the scan-input hold swaps): `--record` SIGNOFF PASS, 30 checks; LEF and pin table equal to release 1.0's; setup +9.9 ps at SS, hold +8.2 ps at FF, met in every mode and corner; IR 1.749%; 254.6 mW at the workload; function checks pass (bench 13 of 13 with `+test=memory_write`, coverage 100%, mutants 30 of 30 and 19 of 20); `--release` SIGNOFF PASS, 31 checks; views sha256 e9e45932...6c46 from two equal builds. Own checks pass, flat timing in every mode and corner among them (hold +5.2 ps at FF, the partition's own). t13b's views (e81f5542...d4e5) are superseded (runs/017) | t13c (t13b's route, final stage at e006fae), `--record` at e006fae, `--release` at d552775, runs/017 | met, release 1.3 |
 
 ## Using the repository
 
@@ -220,10 +220,9 @@ t13c), are signed off at both runs, and every own check passes on them
   u_part2's scan_in[0], which the swaps mend.
 - CI: one parallel make, which also runs release 1.1's bench, coverage
   and mutants on the patched copy. From a clean clone with an empty HOME,
-  `.ci/run` passed at 6dde7dc in 690 s (11.5 minutes) on this machine, and at
-  a60ce37 in 697 s beside
-  two view builds and the own checks (later commits change only documents
-  and run records); the partition's synthesis and placement are the critical path.
+  `.ci/run` passed at 6162375 in 698 s (11.6 minutes) on this machine, and at
+  0a01448 in 775 s beside two own-check runs (later commits change only
+  documents); the partition's synthesis and placement are the critical path.
 - Mutants: directed tests put dE on, one above and one below the threshold
   in every lane (`tests/cases/boundary_*`, run by `test=forced`), read every
   SRAM wrapper's scan bypass register through the register port in capture
